@@ -1,0 +1,77 @@
+{
+  "top": "iotlb_port",
+  "files": [
+    "rtl/iotlb_pkg.sv",
+    "rtl/iotlb_sync.sv",
+    "rtl/iotlb_clock_gate.sv",
+    "rtl/iotlb_async_fifo.sv",
+    "rtl/iotlb_utlb.sv",
+    "rtl/iotlb_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_port",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_port_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_core_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bagot_iotlb_tb",
+    "files": [
+      "rtl/iotlb_sram_tag.sv",
+      "rtl/iotlb_sram_data.sv",
+      "rtl/iotlb_xbar.sv",
+      "rtl/iotlb_scoreboard.sv",
+      "rtl/iotlb_fill.sv",
+      "rtl/iotlb_bank.sv",
+      "rtl/iotlb_apb.sv",
+      "rtl/iotlb_passthru.sv",
+      "rtl/bagot_iotlb.sv",
+      "model/iotlb_ref_model.sv",
+      "tb/bagot_iotlb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_port0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/iotlb_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/iotlb_port/config.mk",
+    "sdc": [
+      "constraints/iotlb_port/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
