@@ -3,6 +3,7 @@
   "files": [
     "rtl/iotlb_pkg.sv",
     "rtl/iotlb_sync.sv",
+    "rtl/iotlb_link_reset.sv",
     "rtl/iotlb_clock_gate.sv",
     "rtl/iotlb_async_fifo.sv",
     "rtl/iotlb_utlb.sv",
@@ -11,24 +12,24 @@
   "inc": [],
   "clocks": [
     {
-      "port": "clk_port",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
       "port": "clk_core",
       "period_ns": 1.25,
       "target_ns": 1.25
+    },
+    {
+      "port": "clk_port",
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
-    "port": "rst_port_n",
+    "port": "rst_core_n",
     "active": "low",
     "sync": false
   },
   "more_resets": [
     {
-      "port": "rst_core_n",
+      "port": "rst_port_n",
       "active": "low",
       "sync": false
     }
@@ -39,6 +40,7 @@
       "rtl/iotlb_sram_tag.sv",
       "rtl/iotlb_sram_data.sv",
       "rtl/iotlb_xbar.sv",
+      "rtl/iotlb_inv_match.sv",
       "rtl/iotlb_scoreboard.sv",
       "rtl/iotlb_fill.sv",
       "rtl/iotlb_bank.sv",
@@ -52,7 +54,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=utlb_hits,passthru_latency,dirty_update",
+      "+test=walk_faults",
+      "+test=apb_registers",
+      "+test=reset_each_domain",
+      "+test=retry_limit,cas_software_bits,first_write_uncached,remap_during_dirty",
+      "+test=inv_kinds,inv_walk_merge,inv_port_in_reset",
+      "+test=fill_held_way,fill_lookup_race,replay_return_route",
+      "+test=core_reset_walks,double_port_reset,short_reset_slow_port",
+      "+test=tables_full,sweep_held_way,inv_queued_answer",
+      "+test=random_mix +seed=1",
+      "+test=random_mix +seed=2"
     ],
     "instance": "dut.u_port0"
   },
