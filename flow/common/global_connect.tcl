@@ -1,0 +1,2 @@
+# Cells added by placement and repair join the supply nets by the grid's connection rules.
+global_connect
