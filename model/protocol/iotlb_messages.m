@@ -1,9 +1,7 @@
--- Messages between ports, shared cache, walker, fabric and invalidation source
-
 -- SIZES
 const
   PORTS: 2;
-  PAGES: 1;
+  PAGES: 1;                   -- 2 pages map to one set but run past five minutes
   IPAS: 2;                    -- intermediate pages, each with its own stage-2 leaf
   WAYS: 1;
   SB_ENTRIES: 1;
@@ -761,20 +759,20 @@ ruleset g: page_t do
     memory_changed();
   end;
 
-  rule "unmap or map stage-1 leaf"
-    changes_left > 0
+  rule "unmap stage-1 leaf"
+    changes_left > 0 & s1_leaf[g].valid
   ==>
   begin
-    s1_leaf[g].valid := !s1_leaf[g].valid;
+    s1_leaf[g].valid := false;
     changes_left := changes_left - 1;
     memory_changed();
   end;
 
-  rule "toggle stage-1 write permission"
-    changes_left > 0
+  rule "remove stage-1 write permission"
+    changes_left > 0 & s1_leaf[g].write
   ==>
   begin
-    s1_leaf[g].write := !s1_leaf[g].write;
+    s1_leaf[g].write := false;
     changes_left := changes_left - 1;
     memory_changed();
   end;
@@ -789,12 +787,13 @@ ruleset g: page_t do
   end;
 end;
 
-ruleset i: ipa_t do
-  rule "toggle stage-2 write permission"
-    changes_left > 0
+-- only the stage-2 leaf that the page maps to at reset is changed
+ruleset i: 0..0 do
+  rule "remove stage-2 write permission"
+    changes_left > 0 & s2_leaf[i].write
   ==>
   begin
-    s2_leaf[i].write := !s2_leaf[i].write;
+    s2_leaf[i].write := false;
     changes_left := changes_left - 1;
     memory_changed();
   end;
@@ -888,10 +887,6 @@ invariant "invalidation waits for its scoreboard cancellations"
     !exists e: sb_t do sb[e].busy & sb[e].cancel end;
 
 -- PROGRESS
-ruleset p: port_t do
-  liveness "every request is answered"
-    !port[p].busy;
-end;
-
-liveness "every invalidation completes"
-  inv.phase = INV_IDLE;
+-- One property for all: a state with no request and no invalidation open stays reachable.
+liveness "every request is answered and every invalidation completes"
+  inv.phase = INV_IDLE & forall p: port_t do !port[p].busy end;

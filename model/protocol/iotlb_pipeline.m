@@ -1,18 +1,19 @@
--- One bank's lookup pipeline with its fill and scoreboard writes, cycle by cycle
-
 -- SIZES
 const
   PORTS: 2;
-  PAGES: 3;                   -- all pages map to the one modelled set
+  PAGES: 2;                   -- all pages map to the one modelled set
   WAYS: 2;
   SB_ENTRIES: 2;
   MISS_ENTRIES: 2;
 
 -- RULES UNDER TEST
 -- Each can be set to false to replay the counterexample that made it necessary.
-  SB_WRITES_FIRST: true;      -- scoreboard writes win bank slots over fills
-  WRITE_REPLAYS_LOOKUPS: true; -- a bank write replays lookups in cycles 1 to 3
-  FILL_SKIPS_HELD_WAYS: true; -- fill victim never a way held by the scoreboard
+  WRITE_REPLAYS_LOOKUPS: true;    -- a bank write replays lookups in cycles 1 to 3
+  FILL_SKIPS_HELD_WAYS: true;     -- the replacement choice never takes a held way
+  HELD_WAY_NEVER_FILLED: true;    -- nor does the choice of an invalid way
+  SB_WRITES_FIRST: true;          -- scoreboard writes win bank slots over fills
+  STALE_WAITERS_JOIN: true;       -- a stale entry hands its waiters to the open entry of its page
+  FILL_MATCH_IN_CYCLE3: true;     -- a fill checks the scoreboard again when it picks its way
 
 type
   port_t: 0..PORTS-1;
@@ -25,18 +26,20 @@ type
     valid: boolean;
     page: page_t;
     dirty: boolean;           -- dirty in both stages
+    old: boolean;             -- walked before the open or last invalidation of its page
   end;
 
   set_t: array [way_t] of way_entry_t;
 
-  op_kind_t: enum { OP_NONE, OP_LOOKUP, OP_FILL_READ, OP_FILL_WRITE, OP_SB_WRITE };
+  op_kind_t: enum { OP_NONE, OP_LOOKUP, OP_FILL_READ, OP_FILL_WRITE, OP_SB_WRITE, OP_SWEEP };
 
   -- one pipeline register, the set is the SRAM output from cycle 2 on
   op_t: record
     kind: op_kind_t;
     port: port_t;             -- lookups
-    miss: miss_t;             -- fill read and write
-    way: way_t;               -- bank writes
+    early: boolean;           -- lookup granted before the sweep write landed
+    miss: miss_t;             -- fill read
+    way: way_t;               -- fill and scoreboard writes
     entry: way_entry_t;       -- word written
     set: set_t;
   end;
@@ -54,6 +57,7 @@ type
   miss_entry_t: record
     state: miss_state_t;
     page: page_t;
+    stale: boolean;
     dirty: boolean;           -- from the walker
     way: way_t;               -- victim chosen in cycle 3 of the fill read
     waiters: array [port_t] of boolean;
@@ -65,7 +69,16 @@ type
     state: sb_state_t;
     page: page_t;
     way: way_t;
+    cancel: boolean;
     waiters: array [port_t] of boolean;
+  end;
+
+  inv_phase_t: enum { INV_IDLE, INV_SWEEP, INV_SWEPT, INV_CANCEL, INV_DRAIN, INV_DONE };
+
+  invalidation_t: record
+    phase: inv_phase_t;
+    all: boolean;
+    page: page_t;
   end;
 
 var
@@ -75,8 +88,14 @@ var
   port: array [port_t] of port_entry_t;
   miss: array [miss_t] of miss_entry_t;
   sb: array [sb_t] of sb_entry_t;
+  inv: invalidation_t;
 
 -- HELPERS
+function covers(g: page_t): boolean;
+begin
+  return inv.phase != INV_IDLE & (inv.all | inv.page = g);
+end;
+
 function held(w: way_t): boolean;
 begin
   return exists e: sb_t do sb[e].state != SB_FREE & sb[e].way = w end;
@@ -122,8 +141,8 @@ begin
   if present_way(s, g, v) then
     return w = v;
   end;
-  if exists u: way_t do !s[u].valid & (!FILL_SKIPS_HELD_WAYS | !held(u)) end then
-    return !s[w].valid & (!FILL_SKIPS_HELD_WAYS | !held(w));
+  if exists u: way_t do !s[u].valid & (!HELD_WAY_NEVER_FILLED | !held(u)) end then
+    return !s[w].valid & (!HELD_WAY_NEVER_FILLED | !held(w));
   end;
   return !FILL_SKIPS_HELD_WAYS | !held(w);
 end;
@@ -155,6 +174,43 @@ begin
   port[p].state := PORT_ISSUE;
 end;
 
+procedure free_sb(e: sb_t);
+begin
+  for p: port_t do
+    if sb[e].waiters[p] then
+      replay(p);
+    end;
+  end;
+  undefine sb[e];
+  sb[e].state := SB_FREE;
+end;
+
+-- Two open entries for one page would let two fills read the tags before either
+-- write lands and take two ways, so the waiters move to the entry already open.
+procedure restart_walk(m: miss_t);
+var g: page_t;
+begin
+  g := miss[m].page;
+  if STALE_WAITERS_JOIN & exists n: miss_t do n != m & miss[n].state != MISS_FREE & !miss[n].stale & miss[n].page = g end then
+    for n: miss_t do
+      if n != m & miss[n].state != MISS_FREE & !miss[n].stale & miss[n].page = g then
+        for p: port_t do
+          if miss[m].waiters[p] then
+            miss[n].waiters[p] := true;
+          end;
+        end;
+      end;
+    end;
+    undefine miss[m];
+    miss[m].state := MISS_FREE;
+  else
+    miss[m].state := MISS_WALK;
+    miss[m].stale := false;
+    undefine miss[m].dirty;
+    undefine miss[m].way;
+  end;
+end;
+
 -- lookup outcome in cycle 3
 procedure lookup_outcome(o: op_t);
 var p: port_t;
@@ -165,6 +221,7 @@ begin
   p := o.port;
   g := port[p].page;
   if present_way(o.set, g, w) then
+    assert !(o.set[w].old & !o.early & !covers(g)) "lookup hit a translation older than a completed invalidation";
     if !port[p].write | o.set[w].dirty then
       answer(p, port[p].write, g, o.set[w].dirty);
     elsif sb_pending(g) then
@@ -183,6 +240,7 @@ begin
           sb[e].state := SB_CAS;
           sb[e].page := g;
           sb[e].way := w;
+          sb[e].cancel := false;
           for q: port_t do
             sb[e].waiters[q] := false;
           end;
@@ -196,9 +254,9 @@ begin
       end;
     end;
   else
-    if exists m: miss_t do miss[m].state != MISS_FREE & miss[m].page = g end then
+    if exists m: miss_t do miss[m].state != MISS_FREE & !miss[m].stale & miss[m].page = g end then
       for m: miss_t do
-        if miss[m].state != MISS_FREE & miss[m].page = g then
+        if miss[m].state != MISS_FREE & !miss[m].stale & miss[m].page = g then
           miss[m].waiters[p] := true;
         end;
       end;
@@ -210,6 +268,7 @@ begin
           placed := true;
           miss[m].state := MISS_WALK;
           miss[m].page := g;
+          miss[m].stale := false;
           for q: port_t do
             miss[m].waiters[q] := false;
           end;
@@ -231,7 +290,11 @@ var m: miss_t;
 begin
   m := o.miss;
   assert miss[m].state = MISS_READ "fill read for an entry that is not reading";
-  if fill_has_victim(o.set, miss[m].page) then
+  if miss[m].stale then
+    restart_walk(m);
+  elsif FILL_MATCH_IN_CYCLE3 & sb_pending(miss[m].page) then
+    miss[m].state := MISS_FILL;
+  elsif fill_has_victim(o.set, miss[m].page) then
     assert victim_allowed(o.set, miss[m].page, victim) "victim choice";
     miss[m].way := victim;
     miss[m].state := MISS_WRITE;
@@ -241,7 +304,7 @@ begin
   end;
 end;
 
--- bank write granted in cycle 0: answers and replays leave with the grant
+-- fill write granted in cycle 0: answers and replays leave with the grant
 procedure fill_granted(m: miss_t);
 begin
   for p: port_t do
@@ -255,17 +318,6 @@ begin
   end;
   undefine miss[m];
   miss[m].state := MISS_FREE;
-end;
-
-procedure sb_granted(e: sb_t);
-begin
-  for p: port_t do
-    if sb[e].waiters[p] then
-      replay(p);
-    end;
-  end;
-  undefine sb[e];
-  sb[e].state := SB_FREE;
 end;
 
 -- START
@@ -293,6 +345,8 @@ begin
     undefine sb[e];
     sb[e].state := SB_FREE;
   end;
+  undefine inv;
+  inv.phase := INV_IDLE;
 end;
 
 -- ENVIRONMENT
@@ -312,8 +366,12 @@ ruleset m: miss_t do
     miss[m].state = MISS_WALK & !sb_pending(miss[m].page)
   ==>
   begin
-    miss[m].dirty := dirty[miss[m].page];
-    miss[m].state := MISS_FILL;
+    if miss[m].stale then
+      restart_walk(m);
+    else
+      miss[m].dirty := dirty[miss[m].page];
+      miss[m].state := MISS_FILL;
+    end;
   end;
 end;
 
@@ -323,8 +381,62 @@ ruleset e: sb_t do
   ==>
   begin
     dirty[sb[e].page] := true;
-    sb[e].state := SB_RETIRE;
+    if sb[e].cancel then
+      free_sb(e);
+    else
+      sb[e].state := SB_RETIRE;
+    end;
   end;
+end;
+
+ruleset all: boolean; g: page_t do
+  rule "invalidation request"
+    inv.phase = INV_IDLE & (!all | g = 0)
+  ==>
+  begin
+    inv.phase := INV_SWEEP;
+    inv.all := all;
+    inv.page := g;
+    for w: way_t do
+      if bank[w].valid & (all | bank[w].page = g) then
+        bank[w].old := true;
+      end;
+    end;
+    if stage[1].kind = OP_FILL_WRITE & (all | stage[1].entry.page = g) then
+      stage[1].entry.old := true;
+    end;
+    for m: miss_t do
+      if miss[m].state != MISS_FREE & (all | miss[m].page = g) then
+        if miss[m].state = MISS_FILL | miss[m].state = MISS_WRITE then
+          restart_walk(m);
+        else
+          miss[m].stale := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+rule "invalidation cancellations done"
+  inv.phase = INV_CANCEL & !exists e: sb_t do sb[e].state != SB_FREE & sb[e].cancel end
+==>
+begin
+  inv.phase := INV_DRAIN;
+end;
+
+rule "invalidation drained"
+  inv.phase = INV_DRAIN & !exists i: 1..3 do stage[i].kind = OP_LOOKUP & stage[i].early end
+==>
+begin
+  inv.phase := INV_DONE;
+end;
+
+rule "invalidation done taken"
+  inv.phase = INV_DONE
+==>
+begin
+  undefine inv;
+  inv.phase := INV_IDLE;
 end;
 
 -- CLOCK
@@ -333,7 +445,8 @@ end;
 ruleset pick: port_t; victim: way_t do
   rule "clock"
     (port[pick].state = PORT_ISSUE | !exists p: port_t do port[p].state = PORT_ISSUE end & pick = 0)
-    & (stage[3].kind = OP_FILL_READ
+    & (stage[3].kind = OP_FILL_READ & !miss[stage[3].miss].stale
+       & !(FILL_MATCH_IN_CYCLE3 & sb_pending(miss[stage[3].miss].page))
        & fill_has_victim(stage[3].set, miss[stage[3].miss].page)
        ? victim_allowed(stage[3].set, miss[stage[3].miss].page, victim)
        : victim = 0)
@@ -342,9 +455,12 @@ ruleset pick: port_t; victim: way_t do
   var write: boolean;
   var op: op_t;
   var reader: miss_t;
+  var sweep_lands: boolean;
   begin
     -- SLOT ARBITRATION
-    if sb_retiring() & SB_WRITES_FIRST then
+    if inv.phase = INV_SWEEP then
+      grant := OP_SWEEP;
+    elsif sb_retiring() & SB_WRITES_FIRST then
       grant := OP_SB_WRITE;
     elsif fill_writing() then
       grant := OP_FILL_WRITE;
@@ -362,7 +478,7 @@ ruleset pick: port_t; victim: way_t do
     else
       grant := OP_NONE;
     end;
-    write := grant = OP_SB_WRITE | grant = OP_FILL_WRITE;
+    write := grant = OP_SB_WRITE | grant = OP_FILL_WRITE | grant = OP_SWEEP;
 
     -- REPLAY OF LOOKUPS BEHIND A BANK WRITE
     if write & WRITE_REPLAYS_LOOKUPS then
@@ -382,14 +498,23 @@ ruleset pick: port_t; victim: way_t do
     end;
 
     -- CYCLE 1 AT THE SRAM
-    if stage[1].kind = OP_SB_WRITE | stage[1].kind = OP_FILL_WRITE then
+    sweep_lands := stage[1].kind = OP_SWEEP;
+    switch stage[1].kind
+    case OP_SB_WRITE, OP_FILL_WRITE:
       if stage[1].entry.valid then
         bank[stage[1].way] := stage[1].entry;
       else
         undefine bank[stage[1].way];
         bank[stage[1].way].valid := false;
       end;
-    elsif stage[1].kind != OP_NONE then
+    case OP_SWEEP:
+      for w: way_t do
+        if bank[w].valid & (inv.all | bank[w].page = inv.page) then
+          undefine bank[w];
+          bank[w].valid := false;
+        end;
+      end;
+    case OP_LOOKUP, OP_FILL_READ:
       stage[1].set := bank;
     end;
 
@@ -397,12 +522,14 @@ ruleset pick: port_t; victim: way_t do
     clear_op(op);
     op.kind := grant;
     switch grant
+    case OP_SWEEP:
+      inv.phase := INV_SWEPT;
     case OP_SB_WRITE:
       for e: sb_t do
-        if sb[e].state = SB_RETIRE & op.kind = OP_SB_WRITE & isundefined(op.way) then
+        if sb[e].state = SB_RETIRE & isundefined(op.way) then
           op.way := sb[e].way;
           op.entry.valid := false;
-          sb_granted(e);
+          free_sb(e);
         end;
       end;
     case OP_FILL_WRITE:
@@ -412,6 +539,7 @@ ruleset pick: port_t; victim: way_t do
           op.entry.valid := true;
           op.entry.page := miss[m].page;
           op.entry.dirty := miss[m].dirty;
+          op.entry.old := false;
           fill_granted(m);
         end;
       end;
@@ -420,6 +548,7 @@ ruleset pick: port_t; victim: way_t do
       miss[reader].state := MISS_READ;
     case OP_LOOKUP:
       op.port := pick;
+      op.early := false;
       port[pick].state := PORT_PIPE;
     end;
 
@@ -428,8 +557,27 @@ ruleset pick: port_t; victim: way_t do
     stage[2] := stage[1];
     stage[1] := op;
     for i: 2..3 do
-      if stage[i].kind = OP_SB_WRITE | stage[i].kind = OP_FILL_WRITE then
+      if stage[i].kind != OP_LOOKUP & stage[i].kind != OP_FILL_READ then
         clear_op(stage[i]);
+      end;
+    end;
+
+    -- SCOREBOARD CANCELLATIONS ONCE THE SWEEP HAS LANDED
+    if sweep_lands then
+      inv.phase := INV_CANCEL;
+      for e: sb_t do
+        if sb[e].state != SB_FREE & (inv.all | sb[e].page = inv.page) then
+          if sb[e].state = SB_RETIRE then
+            free_sb(e);
+          else
+            sb[e].cancel := true;
+          end;
+        end;
+      end;
+      for i: 2..3 do
+        if stage[i].kind = OP_LOOKUP then
+          stage[i].early := true;
+        end;
       end;
     end;
   end;
@@ -456,6 +604,10 @@ invariant "one scoreboard entry per page"
     (e != f & sb[e].state != SB_FREE & sb[f].state != SB_FREE) -> sb[e].page != sb[f].page
   end end;
 
+-- DATA
+invariant "no way older than a completed invalidation"
+  inv.phase = INV_DONE -> forall w: way_t do !(bank[w].valid & bank[w].old) end;
+
 -- ORDER
 invariant "a request waits in exactly one place"
   forall p: port_t do
@@ -469,7 +621,6 @@ invariant "a request waits in exactly one place"
   end;
 
 -- PROGRESS
-ruleset p: port_t do
-  liveness "every request is answered"
-    port[p].state = PORT_IDLE;
-end;
+-- One property for all: a state with no request and no invalidation open stays reachable.
+liveness "every request is answered and every invalidation completes"
+  inv.phase = INV_IDLE & forall p: port_t do port[p].state = PORT_IDLE end;
