@@ -1,0 +1,174 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by readers who had only
+the requirements and the plan. Each fault below was shown with a concrete
+failing case, and the plan was fixed before the RTL. Rows R1 to R11 come from
+the first review. Rows S1 to S6 come from a second review of the fixed plan,
+and each of them held, so each has its own fix.
+
+Tests are runs of the top-level testbench, selected by name. Runs are flow or
+sign-off runs on the named database. None of them has been run yet, since the
+RTL and the testbench are written after this review. The last column is
+updated as each one runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 17 12
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - A write misses on a clean page that is cached nowhere. Its fill answers
+       every waiting request, so no compare-and-swap is sent and the micro-TLB
+       installs the page as writable.
+     - high
+     - A fill answers only reads, and writes to pages already dirty in both
+       stages. Other writes replay as lookups after the bank write and go to
+       the scoreboard.
+     - ``first_write_uncached``
+     - not yet run
+   * - R2
+     - A pending update waits on page A in a way that a fill for page B of the
+       same set then replaces. The update's whole-word write puts A's host
+       page under B's tag.
+     - high
+     - The entry keeps set, way and data word. Replacement skips held ways,
+       a fill whose ways are all held waits, and scoreboard writes go ahead of
+       fills.
+     - ``fill_held_way``
+     - not yet run
+   * - R3
+     - A second port merges into a walk after acknowledging an invalidation,
+       and installs the old translation after the invalidation completes.
+     - high
+     - Answers from matched walks and from lookups in flight carry no-install,
+       the port marks every outstanding slot, and the micro-TLBs are
+       invalidated only after the sweep and the drain.
+     - ``inv_walk_merge``
+     - not yet run
+   * - R4
+     - A port reset clears the port halves of the queues but not the core
+       halves, so stale requests replay and a new slot takes an old answer.
+     - high
+     - A reset of either domain resets both halves of every crossing. Ready
+       and valid stay low until both are out of reset, and old answers are
+       dropped.
+     - ``reset_each_domain``
+     - not yet run
+   * - R5
+     - With one port held in reset, its acknowledge never comes and the
+       invalidation never completes.
+     - high
+     - A port whose link is down is sent no invalidation and counts as
+       acknowledged. A cluster holds its port in reset before stopping its
+       clock.
+     - ``inv_port_in_reset``
+     - not yet run
+   * - R6
+     - After a core reset a late fill for an old walk id is installed under a
+       new page's tag, and an invalidation taken before the reset never
+       completes.
+     - medium
+     - The walker, the compare-and-swap port and the invalidation source are
+       reset with the core. A core reset also clears every micro-TLB.
+     - ``core_reset_walks``
+     - not yet run
+   * - R7
+     - The cache does not hold the descriptors' software bits or the stage-1
+       output address, so every first compare-and-swap miscompares, and a
+       retry limit of 1 faults every first write.
+     - medium
+     - Each descriptor is first read by a compare-and-swap that cannot change
+       memory and is not counted as a retry.
+     - ``cas_software_bits``
+     - not yet run
+   * - R8
+     - Lookups past the SRAM read miss a fill that is being written, open a
+       second walk, and the page ends up in two ways.
+     - medium
+     - Each bank write replays the lookups in cycles 1 to 3 on its set. A
+       fill checks the set's tags first, and a miss entry stays open until
+       its write is visible.
+     - ``fill_lookup_race``
+     - not yet run
+   * - R9
+     - The partition outline was sized on the area before the scan swap and
+       came out at 51.7%, and its hold budget used yet another area.
+     - medium
+     - The partition is sized on the area after the swap (4,900 um2, 74 by
+       66 um) and the top is derived from it (387 by 193 um). Both are
+       measured on the placed design.
+     - floorplan check on first placed partition and top
+     - not yet run
+   * - R10
+     - A 45 ps SRAM tap leaves too little of the 100 ps core skew for the
+       flops, and an undelayed APB tree sits 330 to 480 ps before the core
+       tree in shift, with 46 crossing endpoints left out of the hold count.
+     - medium
+     - The tap is 35 ps at SS, the flops fall within 65 ps with gated
+       branches balanced, the APB root is delayed to about 450 ps and the
+       port trees are built to 300 to 350 ps.
+     - clock report after first clock tree
+     - not yet run
+   * - R11
+     - Three figures were wrong. The derated SRAM read is 240 ps, an SRAM pin
+       without the tap needs about one hold buffer and not five, and only M6
+       runs west to east for the pass-through.
+     - medium
+     - The figures are corrected in the specification.
+     - first placed top timing and congestion
+     - not yet run
+   * - S1
+     - A walk in flight during an invalidation fills after ``inv_done`` and
+       puts the old translation back.
+     - high
+     - Matching miss entries are marked stale. A stale entry takes no
+       joiners, its fill is discarded, and its requests are walked again.
+     - ``inv_walk_merge``
+     - not yet run
+   * - S2
+     - The dirty update swaps a descriptor that software has remapped and
+       answers the write with the old host page.
+     - high
+     - After the swaps the entry invalidates its way instead of writing it,
+       and the writes are answered from a new walk.
+     - ``remap_during_dirty``
+     - not yet run
+   * - S3
+     - Two port resets flip the generation bit back, and a reused slot takes
+       an answer from before the first reset.
+     - high
+     - After a port reset the core half drops old answers and sends no new
+       request until all of them have come back.
+     - ``double_port_reset``
+     - not yet run
+   * - S4
+     - A replayed lookup comes back in the same cycle as the other bank's
+       answer to the same port, and one answer is lost.
+     - high
+     - A replay counts as its port's issue in the cycle it re-enters and
+       holds back that port's new request.
+     - ``replay_return_route``
+     - not yet run
+   * - S5
+     - A reset of a few cycles of a fast clock is missed by the synchronizer
+       of a slower clock, so only one half of a crossing is reset.
+     - high
+     - The reset is captured in its own domain and carried across by a
+       request and acknowledge handshake that holds the link down until the
+       other side has answered.
+     - ``short_reset_slow_port``
+     - not yet run
+   * - S6
+     - The scan capture cycle was never timed, although one test clock drives
+       every functional crossing across trees up to 300 ps apart.
+     - medium
+     - A third timing mode, ``capture``, with ``scan_en`` 0, ``test_mode`` 1
+       and the test clock on all six clock ports.
+     - sign-off timing in capture mode
+     - not yet run

@@ -1,0 +1,1215 @@
+Bagot-IOTLB specification
+=========================
+
+Bagot-IOTLB is the translation cache of one of the chip's two IOMMUs. It
+serves four engine clusters, each on its own clock. A cluster sends a 48-bit
+IOVA with its PASID, VMID and a write bit, and gets back a 44-bit host
+address or a fault. Translation is nested in two stages, and the page-table
+walker is outside the block.
+
+Each cluster's request enters its own port partition. A 12-entry micro-TLB
+in flops answers most requests in the cluster's clock. A miss crosses to the
+core clock through an asynchronous queue and reaches one of two
+set-interleaved banks of a shared 4-way cache. A bank hit is answered from
+the bank. A bank miss goes to the walker on the east edge, and its fill is
+written into the bank and answered. The first write to a page that is not
+dirty in both stages waits in a scoreboard while the block sets the accessed
+and dirty bits of both leaf descriptors by compare-and-swap on the fabric.
+Invalidations arrive on the east edge and clear the banks, the pending work
+and the four micro-TLBs before they complete.
+
+The block also carries the read-data network's 512-bit bus from the west
+edge to the east edge with a fixed latency of two core cycles. It has no
+logic in common with the translation path.
+
+What is seen at the ports and registers, including the outcome of every
+request that can meet another on one page or resource, is given in
+*Bagot-IOTLB interface*. This document gives the design behind it, its
+floorplan, clocking and test.
+
+Levels and names
+----------------
+
+We build two levels in ASAP7 with OpenROAD-flow-scripts. The partition is
+hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - routing layers
+     - supply pins
+   * - partition
+     - ``iotlb_port``
+     - ``u_port0`` to ``u_port3``
+     - about 22,000 each
+     - M1 to M5
+     - M5
+   * - top
+     - ``bagot_iotlb``
+     -
+     - about 18,000 of its own
+     - M1 to M7
+     - M8 and M9 mesh
+
+Cell counts above are first estimates. Measured counts are to be entered
+here at first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at first synthesis
+     - flops
+     - cell area before scan swap
+     - cell area after scan swap
+   * - partition
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+   * - top, own cells
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+
+The RTL units are the following modules, one module to a file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - function
+   * - partition
+     - ``iotlb_utlb``
+     - micro-TLB
+   * - partition
+     - ``iotlb_async_fifo``
+     - request queue and response queue
+   * - partition
+     - ``iotlb_port``
+     - slot table, invalidation crossing, link reset, and the two above
+   * - top
+     - ``iotlb_xbar``
+     - crossbar from the four partitions to the two banks, and the return route
+   * - top
+     - ``iotlb_bank``
+     - one bank, 4 ways of 256 sets (two instances)
+   * - top
+     - ``iotlb_fill``
+     - miss table, walks, fills, invalidations and the tag sweep
+   * - top
+     - ``iotlb_scoreboard``
+     - pending dirty updates and their compare-and-swaps
+   * - top
+     - ``iotlb_apb``
+     - APB registers and their crossing to the core clock
+   * - top
+     - ``iotlb_passthru``
+     - read-data network registers
+   * - both
+     - ``iotlb_sram_tag``, ``iotlb_sram_data``, ``iotlb_clock_gate``, ``iotlb_sync``
+     - the only users of SRAMs, clock gates and synchronizers
+
+Widths and encodings shared by the units are in ``iotlb_pkg``.
+
+Clocks and modes
+----------------
+
+Every clock is asynchronous to the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - top port
+     - partition port
+     - period
+     - domain
+   * - ``clk_core``
+     - ``clk_core``
+     - ``clk_core``
+     - 1.25 ns
+     - shared cache, east interfaces, pass-through, core half of each partition
+   * - ``clk_port0`` to ``clk_port3``
+     - ``clk_port0`` to ``clk_port3``
+     - ``clk_port`` (SDC name ``clk_port``)
+     - 1.0 ns, any period from 1.0 to 5 ns must work
+     - port half of partition N
+   * - ``clk_apb``
+     - ``clk_apb``
+     - none
+     - 10 ns
+     - APB side of ``iotlb_apb``
+   * - ``clk_test``
+     - all six clock ports
+     - both clock ports
+     - 10 ns
+     - every flop, in ``shift`` and ``capture``
+
+A cluster scales its own clock, so a port clock can be slower than
+``clk_core``. We design every crossing for the full range of port periods.
+
+We time three modes. The tester drives one 100 MHz clock into all six clock
+ports in both test modes, so ``clk_test`` is one SDC clock with six source
+ports and there is no separate test clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - ``test_mode``
+     - what it times
+   * - ``func``
+     - ``clk_core``, ``clk_port0`` to ``clk_port3``, ``clk_apb``
+     - 0
+     - 0
+     - normal operation. Each crossing between clocks is bounded by
+       ``set_max_delay -ignore_clock_latency`` to the shorter period of its
+       two clocks, with the hold check removed.
+   * - ``shift``
+     - ``clk_test``
+     - 1
+     - 1
+     - scan shift through every chain
+   * - ``capture``
+     - ``clk_test``
+     - 0
+     - 1
+     - the capture cycle, flop to flop across the six trees
+
+Setup uncertainty is 3% of the period and hold uncertainty is 10 ps in every
+mode. Case analysis sets ``scan_en`` and ``test_mode`` as in the table.
+``capture`` exists because every functional path between two domains becomes
+a timed path when one clock drives all the trees. Its setup is easy at
+10 ns, but its hold spans the difference between the trees, which is the same
+difference that the crossings see in ``shift``.
+
+Targets hold at SS (0.63 V, 100 C) for setup and at SS and FF for hold.
+
+Timing budgets at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers of each
+interface. We keep every port register within 30 ps of that mean at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min and max
+     - output delay, hold and max
+   * - ``portN_req_*``, ``portN_rsp_*``
+     - ``clk_portN``
+     - 60 ps, 400 ps
+     - 30 ps, 450 ps
+   * - ``walk_*``, ``cas_*``, ``inv_*``
+     - ``clk_core``
+     - 60 ps, 500 ps
+     - 0 ps, 550 ps
+   * - ``rdn_in_*``, ``rdn_out_*``
+     - ``clk_core``
+     - 50 ps, 600 ps
+     - 50 ps, 600 ps
+   * - ``apb_*``
+     - ``clk_apb``
+     - 0, 5 ns
+     - 0, 5 ns
+
+SLVT cells are at most 35% of the cells at each level. We map to LVT and RVT
+first and use SLVT only where repair needs it.
+
+The port partition
+------------------
+
+Each partition holds the micro-TLB and every crossing between its cluster's
+clock and ``clk_core``. Its port side runs on ``clk_port`` and its core side
+on ``clk_core``. The core side only forwards misses and answers. Every
+decision about a miss is made at the top.
+
+Micro-TLB
+~~~~~~~~~
+
+``iotlb_utlb`` is fully associative, with ``UTLB_ENTRIES`` entries in flops
+(default 12, from 8 to 16 after trial synthesis). An entry holds valid, VMID,
+PASID, VPN[35:0], PPN[31:0], read, write and dirty, where dirty means dirty in
+both stages.
+
+A request's VPN is ``iova[47:12]``. A read hits a valid entry with matching
+VMID, PASID and VPN and read set. A write hits such an entry only with write
+and dirty both set. A hit is answered in the port clock with
+``{ppn, iova[11:0]}``, and the micro-TLB sustains one request and one hit
+answer in every port cycle. Everything else is a miss. The micro-TLB never
+decides a fault, so a read of a page without read permission also goes to the
+core, which answers with the permission fault.
+
+An answer from the core is installed only when it has no fault, does not
+carry the no-install bit, and its slot was not marked no-install. An entry
+that already holds the page is updated in place and is never duplicated.
+Otherwise the lowest-numbered invalid entry is taken, or else the next entry
+in round-robin order.
+
+Queues and slot table
+~~~~~~~~~~~~~~~~~~~~~
+
+The request queue (port to core) and the response queue (core to port) are
+``iotlb_async_fifo`` instances of 8 entries with Gray-coded pointers. Requests
+are taken in order. Each miss takes one of 8 slots, and a slot is taken only
+when the response queue has room for its answer, so the core side never holds
+back an answer. With no free slot, ``req_ready`` is low, and a hit behind
+the blocked miss waits as well.
+
+The slot table on the port side keeps, for each slot, the cluster's tag, the
+page offset, VMID, PASID, VPN, the write bit and a no-install bit. The core
+side sends ``{generation, slot}`` on ``core_req_slot``, the top returns it
+unchanged on ``core_rsp_slot``, and the core side drops an answer whose slot
+is not outstanding. The generation bit lives in the core side, flips at
+each port reset and is cleared only by a core reset.
+
+An answer is sent to the cluster as ``{core_rsp_ppn, offset}`` with the
+slot's tag, or with address 0 when it carries a fault. Answers and hits share
+one response output, and responses leave in any order.
+
+Invalidation crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The top holds ``core_inv_valid`` with the kind and fields until
+``core_inv_ack``. The request crosses to the port clock by a request and
+acknowledge handshake. The port side drops every matching entry, marks every
+outstanding slot no-install, and waits until every response that it had
+already formed (a micro-TLB hit, or an answer in its response queue) has been
+handed to the cluster. Only then does it acknowledge. ``core_inv_ack`` is one
+``clk_core`` pulse. An old answer that was already queued would otherwise
+reach the cluster after ``inv_done``, since the no-install mark keeps it only
+out of the micro-TLB. The matching rules for the four kinds are in
+*Bagot-IOTLB interface*, section Invalidation.
+
+Link reset
+~~~~~~~~~~
+
+The two halves of the partition reset together. When either domain is
+reset, both halves of both queues and of the invalidation handshake are
+reset. A short reset seen only by the faster clock must still reach the
+slower one, so we carry it across as a four-phase handshake in each
+direction:
+
+#. The side in reset captures its reset in a request flop of its own domain,
+   resets its halves and closes its side of the link.
+#. The other side sees the request through ``iotlb_sync``, resets its halves
+   of the queues and of the invalidation handshake, closes its side of the
+   link and raises its acknowledge.
+#. Once its own reset has ended and the acknowledge has been seen, the first
+   side drops its request.
+#. The other side sees the request drop, releases its halves and drops its
+   acknowledge. Its side of the link opens here.
+#. The first side sees the acknowledge drop, and its side of the link opens.
+
+A side sends nothing until its side of the link is open, so neither half ever
+writes into a queue whose other half is in reset. A reset that comes again
+during the handshake sets the request again. ``core_link_up`` is high in
+``clk_core`` only while the core side of the link is open, and ``req_ready``
+is low while the port side is closed.
+
+After a port reset, the core side keeps the record of the slots that were
+outstanding at the top. It drops every answer for them and sends no new
+request until all of them have come back. A reused slot number can therefore
+never take an old answer, however many port resets come in a row.
+
+A core reset also clears the micro-TLB, and the port side answers every
+outstanding miss with fault 6 (reset).
+
+The top
+-------
+
+Crossbar
+~~~~~~~~
+
+``iotlb_xbar`` routes each partition's ``core_req_`` to bank ``vpn[0]``. Each
+partition input has a two-entry skid buffer whose ready is a register, so no
+combinational ready crosses the partition boundary. A port issues at most one
+lookup per cycle.
+
+A replayed lookup counts as its port's issue in the cycle it re-enters, and
+holds back that port's new request. The two banks therefore never answer one
+port in the same cycle. Each port has one return path per cycle. Answers from
+fills and from the scoreboard take free return cycles, and one that waits
+blocks its port's next issue to get a free cycle.
+
+Banks
+~~~~~
+
+Each ``iotlb_bank`` holds 4 ways of 256 sets. The set index is ``vpn[8:1]``
+and the address tag is ``vpn[35:9]``. Each way has a 256x64 tag SRAM and a
+256x128 data SRAM, behind ``iotlb_sram_tag`` and ``iotlb_sram_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - fields, low bit first
+     - bits
+   * - tag, 64 bits
+     - valid, VMID[15:0], PASID[19:0], tag[26:0]
+     - 1 + 16 + 20 + 27 = 64
+   * - data, 128 bits
+     - PPN[31:0], read, write, stage-1 accessed, stage-1 dirty, stage-2
+       accessed, stage-2 dirty, stage-1 leaf address [43:3], stage-2 leaf
+       address [43:3], 4 spare bits at 0
+     - 32 + 6 + 41 + 41 + 4 = 124 used
+
+The SRAM registers its read data inside the macro, and a write is a whole
+word, since there is no write mask. Each bank starts one lookup per core
+cycle. A bank slot goes to the invalidation sweep first, then to a
+scoreboard write, a fill write, a fill's tag read, a replayed lookup, and
+new lookups last, in round-robin order over the ports.
+
+A hit is decided as follows.
+
+* A read of a page with read set is answered.
+* A read of a page without read, and a write of a page without write, are
+  answered with fault 3.
+* A write of a page with write set and both dirty bits set is answered.
+* A write of a page with write set and either dirty bit clear goes to the
+  scoreboard. It opens an entry, or joins the entry already open for that
+  page.
+
+Every answer carries the page's read and write permissions and
+``core_rsp_dirty`` set when both dirty bits are set.
+
+A bank write sets up its SRAM address in cycle 1 of its slot, as a lookup
+does, so every lookup granted after the write's slot sees it. Each bank
+write (fill, scoreboard write or sweep) compares its set with the lookups in
+pipeline cycles 1 to 3 of its bank and replays those that match, so no lookup
+acts on a set read before the write.
+
+Fill and invalidation unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``iotlb_fill`` keeps an 8-entry miss table. The entry index is the walk id.
+A miss to a page (VMID, PASID, VPN) that already has an open entry that is not
+stale joins it. Otherwise it opens a new entry, which sends one walk. When
+the table is full, the miss is replayed as a lookup until an entry is free.
+
+A fill whose fault field is not zero answers every waiting request with that
+fault and writes nothing. Otherwise the fill reads the set's tags in a bank
+slot of its own and chooses its way in cycle 3 of that slot, against the
+scoreboard holds of that cycle. Its write slot follows, and only other bank
+writes, which replay every lookup behind them, can come in between.
+
+* A page already present is updated in place, so a page is never held in two
+  ways.
+* Else the fill takes an invalid way that no scoreboard entry holds, else an
+  LFSR choice among the valid ways that no entry holds. A way held by a
+  pending entry is never a victim, even when an invalidation has cleared it,
+  because the entry may still write that way before it retires.
+* A fill whose four ways are all held waits with ``walk_fill_ready`` low.
+* A walk or a fill that matches a pending scoreboard entry waits until that
+  entry retires. The fill compares again in its cycle 3, because a replayed
+  write can open an entry on the page during the tag read. On a match it
+  waits, and reads the tags again after the entry retires.
+
+The miss entry takes joiners until the fill's write slot is granted. It
+closes in that cycle, and the fill answers its waiting reads and its waiting
+writes to a page that grants write and is dirty in both stages. A waiting
+read of a page without read, or write of a page without write, gets fault 3.
+Every other waiting write is replayed as a lookup, hits, and goes to the
+scoreboard.
+
+After a core reset the unit clears every tag of both banks, one set of each
+bank per cycle for 256 cycles, before the banks take a lookup.
+
+Scoreboard
+~~~~~~~~~~
+
+``iotlb_scoreboard`` holds 8 pending dirty updates. The entry index is the
+compare-and-swap id. An entry keeps VMID, PASID, VPN, set, way, the 128-bit
+data word and the list of waiting writes. Every lookup, walk issue, fill and
+invalidation compares against all 8 entries in one cycle. When all 8 entries
+are busy, a write that needs a new entry is replayed as a lookup until one is
+free.
+
+The cache holds neither the stage-1 output address nor the descriptors'
+software bits, so no compare value can be built from the cache alone. The
+entry reads each descriptor first, with a compare-and-swap that cannot change
+memory, and then swaps it. The address of each compare-and-swap is the leaf
+address from the data word with three zero bits below it. Stage 2 is updated
+before stage 1, and a stage whose dirty bit is already set in the data word
+is skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - compare
+     - swap
+     - result
+   * - 1. read stage-2 leaf
+     - 0
+     - 0
+     - the returned value is the descriptor. Memory is unchanged, since a
+       match writes 0 over 0. Not a retry.
+   * - 2. set stage-2 accessed and dirty
+     - value read
+     - value read with bits 6 and 7 set
+     - a returned value equal to the compare is success. Otherwise the
+       returned value becomes the next compare, the swap is rebuilt from it,
+       and one retry is counted.
+   * - 3. read stage-1 leaf
+     - 0
+     - 0
+     - as step 1
+   * - 4. set stage-1 accessed and dirty
+     - value read
+     - value read with bits 6 and 7 set
+     - as step 2
+
+The rules around the sequence are these.
+
+* Every returned value, from a read or from a miscompare, is first checked
+  for valid (bit 0) and write (bit 2). If either is clear, the entry ends,
+  the cached way is invalidated and the waiting writes replay as misses.
+* A value read with the dirty bit (bit 7) already set needs no swap, and its
+  step 2 or 4 is not sent. A miscompare that returns a value with the dirty
+  bit set also ends that stage and is not counted as a retry.
+* Retries are counted per entry over both stages. One more retry than the
+  ``RETRY_LIMIT`` register allows answers the waiting writes with fault 4.
+  The entry then retires without a bank write, and the cached way stays as it
+  was.
+* When every needed swap has succeeded, the entry invalidates its cached way
+  and the waiting writes replay as misses. Their walk finds both leaves
+  dirty, and the fill answers them.
+* Writes to the page that arrive while the entry is open join it and are
+  answered with it.
+
+The entry invalidates its way rather than writing the dirty bits back. The
+cache does not hold the stage-1 output address, so it cannot tell whether a
+descriptor was remapped between the fill and the swap, and only a new walk
+gives the page that the descriptor now maps. An uncontended first write
+therefore takes four fabric round trips and one walk.
+
+Invalidation
+~~~~~~~~~~~~
+
+The unit takes one invalidation at a time and keeps ``inv_req_ready`` low
+until ``inv_done`` is taken. An invalidation runs these steps in order.
+
+#. Matching miss-table entries are marked stale. A stale entry takes no
+   joiners, and its fill is discarded without a bank write or an answer.
+   When that fill has returned, the same entry walks again, with the same
+   walk id, for its waiting requests. If another entry for the page has
+   opened meanwhile, the waiting requests join that one instead and the
+   stale entry is freed, so at most one entry for a page is open to
+   joiners.
+#. The sweep clears the matching ways of every set of both banks. This step
+   ends when the last sweep write has been performed, not when its slot is
+   granted.
+#. Matching scoreboard entries are marked for cancellation, and each is
+   cancelled once any compare-and-swap it has already sent has returned. An
+   entry that has finished its swaps and waits for its bank slot is cancelled
+   at once. Cancelled entries write nothing into the bank, and their writes
+   replay.
+#. Every lookup issued before this point finishes (pipeline drain).
+#. ``core_inv_`` goes to every port whose ``core_link_up`` is high. A port
+   counts as acknowledged when it acknowledges, or when its link goes down.
+#. ``inv_done_valid`` rises and stays high until ``inv_done_ready``.
+
+Every answer for a page that the invalidation covers, sent on ``core_rsp_``
+from its acceptance until ``inv_done``, carries the no-install bit. Answers
+for other pages in that window may carry it too, at the cost of a later
+micro-TLB miss. The micro-TLBs are invalidated only after the sweep and the
+drain, and each port acknowledges only after its old responses have left, so
+no cluster receives a translation that the invalidation removed once
+``inv_done`` has been taken.
+
+A port in reset is sent no invalidation, and its acknowledge counts as
+given, because its reset empties its micro-TLB and its slot table. Each
+port's raw reset is therefore also seen at the top through
+``core_link_up``, and an invalidation never waits for a port whose link is
+down.
+
+Register block
+~~~~~~~~~~~~~~
+
+``iotlb_apb`` holds control, status, the retry limit, the fault record and
+the event counters. Every register lives in ``clk_core`` and is reset by the
+core reset. The APB side holds only the handshake that carries each access
+to the core clock and back, with its data held until acknowledged. That
+handshake resets in the same way as a partition's link, so either side may
+be reset alone. The register map is in *Bagot-IOTLB interface*, section
+Registers.
+
+Pass-through
+~~~~~~~~~~~~
+
+``iotlb_passthru`` registers ``rdn_in_*`` at the west edge and again at the
+east edge, so ``rdn_out_*`` is the input exactly two ``clk_core`` cycles
+later. The data registers are clock-gated by the valid of their stage through
+``iotlb_clock_gate``. The valid and tag registers are reset by the core
+reset. The data registers are not reset.
+
+Lookup pipeline
+---------------
+
+The requirement is a shared-cache hit back at the partition boundary within
+6 core cycles. We plan for 5, which leaves room for one wire stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+     - register at the end
+   * - 0
+     - request leaves the partition's flop, crossbar arbitrates
+     - bank address register beside the SRAMs
+   * - 1
+     - SRAM address and enable set up
+     - SRAM input register
+   * - 2
+     - SRAM read (240 ps at SS with the 10% derate), four tag compares
+     - hit vector and data registers
+   * - 3
+     - way select, permission and dirty check, scoreboard match
+     - bank response register
+   * - 4
+     - return route to the partition
+     - return register at the partition's pins
+   * - 5
+     - ``core_rsp_valid`` at the partition boundary
+     -
+
+Reset of each clock domain
+--------------------------
+
+Resets are active low and asynchronous at the pins. Each domain synchronizes
+its own reset with ``iotlb_sync`` (two flops, no reset), and every register
+uses a synchronous reset from that synchronizer, because ASAP7 scan flops
+have no asynchronous reset. A reset pulse must last at least 4 cycles of its
+own domain's clock, with that clock running. A reset of any one domain alone
+must work in mid-traffic, and no port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what the other domains see
+   * - ``rst_core_n``
+     - the whole ``clk_core`` domain: crossbar, banks' pipelines, miss table,
+       scoreboard, registers, pass-through valid and tag, and the core half
+       of each partition. The tag sweep follows.
+     - every link goes down. Each port side clears its micro-TLB and answers
+       its outstanding misses with fault 6. APB accesses complete with an
+       error until the core is out of reset.
+   * - ``portN_rst_n``
+     - partition N's port side: micro-TLB, slot table, its halves of the
+       queues and of the invalidation handshake. Requests and responses in
+       progress at the port are lost.
+     - partition N's link goes down and its core half resets its halves. The
+       core half drops the old answers and holds new requests until all have
+       come back. Invalidations count port N as acknowledged.
+   * - ``apb_presetn``
+     - the APB side of ``iotlb_apb`` and the handshake across to the core.
+       No register changes.
+     - nothing outside the register block
+
+The walker, the fabric's compare-and-swap port and the invalidation source
+are reset with ``rst_core_n``, so no walk, compare-and-swap or invalidation
+survives a core reset. A cluster holds its port in reset before it stops its
+clock. The timing of each reset as seen at the ports is in *Bagot-IOTLB
+interface*, section Reset.
+
+Protocol model findings
+-----------------------
+
+The shared cache, the fill and invalidation unit and the scoreboard form a
+small protocol in which lookups, walks, fills, compare-and-swaps and
+invalidations meet on one page, one way or one scoreboard entry. We
+model-check it with two Murphi models, run by rumur, before the RTL of these
+units is written.
+
+* The message model treats a lookup as one atomic step, and a bank write as
+  another. Walks, fills, compare-and-swaps, micro-TLB invalidations and their
+  acknowledgements are separate steps, and the walker reads memory at a step
+  of its own. Software changes to the leaf descriptors, invalidation requests
+  and one core reset can happen at any step. Each port has one miss slot, one
+  micro-TLB entry and a one-entry response queue.
+* The pipeline model follows one bank cycle by cycle. It holds lookup cycles
+  0 to 3, the bank write slots of fills, scoreboard retirements and the
+  sweep, the replay of lookups behind a bank write, the fill's tag read and
+  way choice, the scoreboard match of all entries, and the invalidation steps
+  that touch the bank. The compare-and-swap sequence is one step there,
+  because the message model checks it.
+
+``make model`` runs the message model once and the pipeline model at two
+sizes outside CI. It fails if a run finds an error, runs past five minutes or
+cannot start. ``make counterexamples`` switches off each rule that the
+checker added, one at a time, and requires its counterexample to be found
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - property checked
+     - model
+   * - ownership
+     - a way held by a pending scoreboard entry holds no other page
+     - both
+   * - ownership
+     - a page is never held in two ways of a set
+     - both
+   * - ownership
+     - a fill never writes a way that a scoreboard entry holds
+     - pipeline
+   * - ownership
+     - at most one open miss entry and at most one scoreboard entry per page
+     - both
+   * - data
+     - every answer uses a translation that memory held after the last
+       completed invalidation of its page
+     - messages
+   * - data
+     - a write is answered only with a translation that, at some time after
+       that invalidation, had write permission in both stages and both dirty
+       bits set
+     - messages
+   * - data
+     - a write is never answered before both descriptors are dirty in memory
+     - pipeline
+   * - data
+     - no way holds a translation walked before a completed invalidation
+     - pipeline
+   * - order
+     - a request waits in exactly one place (lookup, miss entry, scoreboard
+       entry or response queue)
+     - both
+   * - order
+     - an invalidation reaches the ports only after its scoreboard
+       cancellations
+     - messages
+   * - progress
+     - every request is answered and every invalidation completes
+     - both
+
+Progress is one liveness property. From every reachable state, a state must
+be reachable in which no request is outstanding and no invalidation is open.
+Ports may stop issuing, so this covers every request and every invalidation.
+A core reset answers every request, so only one is allowed in a run and every
+state after it is checked without that escape.
+
+Software may change a descriptor and invalidate later, so an answer between
+the change and ``inv_done`` may still use the old translation. After
+``inv_done``, only translations that memory has held since the invalidation
+was taken are allowed. A write answered with a host page for which memory
+never had both dirty bits set is an error at any time. That covers a
+remapped stage-1 leaf, in which the cached stage-2 leaf address belongs to
+the old intermediate page and only a new walk gives the right host page. A
+message that arrives in a state that does not expect it, such as an answer
+for a slot that is not outstanding or a second answer for one slot, is also
+an error.
+
+The models found four faults in the architecture. Each is fixed above, can
+be switched off in the models to replay it, and becomes a test of the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing sequence
+     - fix
+     - test
+   * - C1
+     - A scoreboard entry holds way 0 for page 0 and waits for its
+       compare-and-swap. An invalidation of page 0 clears way 0, and a fill
+       for page 1 of the same set takes the now invalid way 0 while the entry
+       still holds it.
+     - a way held by a pending entry is never a fill victim, valid or not
+     - ``fill_held_invalid_way``
+   * - C2
+     - A port takes ``core_inv`` while the answer for page 1 is still in its
+       response queue, acknowledges, and hands the old translation to the
+       cluster after ``inv_done``.
+     - a port acknowledges only after every response it had already formed
+       has been handed to the cluster, so ``inv_done`` can wait on a
+       cluster's ``rsp_ready``
+     - ``inv_queued_answer``
+   * - C3
+     - An invalidation makes miss entry 0 stale. A second port's miss on the
+       page opens entry 1, entry 0 walks again when its old fill returns, and
+       the two fills read the set's tags in consecutive cycles and write the
+       page into two ways.
+     - when a stale entry's fill returns, its waiting requests join the open
+       entry for the page if there is one, and the stale entry walks again
+       only when there is none
+     - ``stale_waiters_join``
+   * - C4
+     - A fill's tag read is granted while no scoreboard entry matches its
+       page. A replayed write then opens an entry on the page's way, and the
+       fill writes that way under the pending entry.
+     - the fill compares with the scoreboard again in cycle 3 and, on a
+       match, waits and reads the tags again after the entry retires
+     - ``fill_scoreboard_recheck``
+
+Three rules were confirmed by removing them. Without the replay of lookups
+in cycles 1 to 3 behind a bank write, a write hit opens a scoreboard entry on
+a way that a fill then gives to another page. Without the LFSR choice
+skipping held ways, a fill writes a held way. Without stale miss entries, a
+fill with the old translation answers after ``inv_done``.
+
+Two rules were not shown necessary at these sizes. Scoreboard writes ahead
+of fills never mattered, because with two miss entries a waiting fill never
+holds every slot. The port's no-install mark on its outstanding slots was not
+shown necessary once the port acknowledges only after delivering its queued
+answers, but that run stopped at its time limit, so it proves nothing. We
+keep both rules.
+
+Several rules were open until the models fixed them. The RTL follows the
+models on each.
+
+* A miss while no miss entry is free, or a write that needs a scoreboard
+  entry while none is free, is replayed as a lookup. It is never dropped and
+  never holds the pipeline.
+* A read that returns a descriptor already dirty skips the swap for that
+  stage. A miscompare that returns a dirty descriptor ends the stage without
+  counting a retry.
+* Every returned descriptor is checked for valid and write, and either one
+  clear invalidates the cached way and replays the waiting writes.
+* Retries are counted per entry over both stages, fault 4 is given at the
+  miscompare that takes the count past ``RETRY_LIMIT``, and the cached way is
+  then left as it is.
+* An entry that has set every dirty bit it needed invalidates its way in a
+  bank write slot of its own. A cancelled entry writes nothing into the bank and replays its writes
+  when its compare-and-swap in flight returns. An entry waiting for its bank
+  slot when the sweep lands is cancelled at once.
+* A bank write sets up its address in cycle 1 of its slot. A fill's miss
+  entry closes when its write slot is granted, and the fill answers in that
+  cycle.
+* A fill reads the set's tags in a slot of its own and chooses its way in
+  cycle 3, and only bank writes come between that slot and its write slot.
+* Bank slots go to the sweep, a scoreboard write, a fill write, a fill's tag
+  read and a lookup, in that order.
+* The sweep step ends when the last sweep write has been performed, and the
+  scoreboard cancellations are marked then.
+* Every answer for a page that an open invalidation covers carries the
+  no-install bit.
+
+The models leave out the following.
+
+* More than one set of one bank. The second bank, the crossbar's skid
+  buffers and the rule that a replay counts as its port's issue are not
+  modelled, because with one bank and one request per port no two answers
+  can meet on a port's return path.
+* The sweep of 256 sets. With one set the drain never holds back an answer,
+  so the rule that the drain waits for every lookup issued until the last
+  sweep write is argued, not checked.
+* Port resets, the link reset and the slot generation bit. One core reset is
+  modelled in each run.
+* VMID and PASID. There is one address space, so ``INV_ALL`` stands for
+  ``INV_VMID`` and ``INV_PASID``.
+* In the message model, more than one page, one way and one scoreboard entry
+  (two pages ran past five minutes), and more than two software changes in a
+  run. Stage-2 leaves never become invalid and are never remapped, and the
+  accessed bits are not modelled. A compare-and-swap and its response are one
+  step.
+* In the pipeline model, the micro-TLBs, software changes to the descriptors
+  and the compare-and-swap detail. Answers leave in cycle 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sizes
+     - states
+     - rules fired
+     - time
+   * - messages
+     - 2 ports, 1 page, 2 intermediate pages, 1 way, 1 scoreboard entry, 1
+       miss entry, retry limit 1, 2 table changes
+     - 7,924,081
+     - 32,146,464
+     - 193 s
+   * - pipeline, two ways
+     - 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 2 miss entries
+     - 1,589,724
+     - 4,175,680
+     - 31 s
+   * - pipeline, one way
+     - 2 ports, 2 pages, 1 way, 2 scoreboard entries, 2 miss entries
+     - 688,834
+     - 1,796,092
+     - 11 s
+
+Times are wall-clock with 4 threads on a loaded machine, liveness included.
+The message run spends 46 s exploring and the rest on the liveness proof.
+With 2 pages and 2 scoreboard entries the message model had explored more
+than 30 million states in 200 s, with one table change, no reset and no
+error, when it was stopped, so that size is not part of ``make model``.
+
+``make counterexamples`` finds every case above in under 2 minutes in all.
+The liveness check was seen to fail once, on a copy of the pipeline model in
+which compare-and-swaps never complete. The two removals that have no switch
+in the models (stale miss entries and the port's no-install mark) were
+one-off edits of the message model at 2 pages.
+
+Floorplan
+---------
+
+We measure utilization as sign-off reports it, as cells, taps and macros over
+the core area, on the placed design with the scan flops swapped in. Every
+size below is a first estimate. We re-derive each one from the first
+synthesis and enter the measured figure in the last column.
+
+Partition
+~~~~~~~~~
+
+The partition has no macros, so its 58% is cell area over core area. We size
+it on the area after the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - estimate
+     - measured
+   * - cell area before the scan swap
+     - first estimate
+     - 2,600 um2
+     - to be measured at first synthesis
+   * - scan swap
+     - about 3,300 flops, each 0.073 um2 larger as ``SDFHx1`` than as
+       ``DFFHQNx1``
+     - +240 um2
+     - to be measured at first synthesis
+   * - cell area after the swap
+     - 2,600 + 240
+     - 2,840 um2
+     - to be measured at first synthesis
+   * - core area
+     - 2,840 / 0.58
+     - 4,900 um2
+     - to be measured at first synthesis
+   * - core outline
+     - 74 by 66 um is 4,884 um2, 58.1%. The height leaves 18 um of the 84 um
+       band beside it.
+     - 74 by 66 um
+     - to be measured at first synthesis
+
+The port pins are on the partition's outer edge with ``clk_port`` and the
+core pins on its inner edge with ``clk_core``, facing the crossbar. The inner
+edge carries 202 pins and the outer edge 184 with the scan pins. Both edges
+are horizontal in the north orientation, so the pins use M3 and M5, and a
+74 um edge offers about 1,540 M5 tracks, seven or more tracks for each pin.
+
+Top
+~~~
+
+At the top, 52% counts the four partitions and the 16 SRAMs as macros. The
+top is a 2:1 rectangle with its long edges north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - estimate
+     - measured
+   * - partitions
+     - 4 x 4,900 um2
+     - 19,600 um2
+     - to be measured at first synthesis
+   * - SRAMs
+     - 8 x 16.72 x 42 um (256x64) plus 8 x 16.72 x 84 um (256x128)
+     - 16,854 um2
+     - fixed by the macros
+   * - top's own cells
+     - about 18,000 cells
+     - 2,400 um2
+     - to be measured at first synthesis
+   * - core area
+     - (19,600 + 16,854 + 2,400) / 0.52
+     - 74,720 um2
+     - to be measured at first synthesis
+   * - core outline
+     - 2:1, the square root of 74,720 / 2 is 193.3
+     - 387 by 193 um
+     - to be measured at first synthesis
+   * - north and south bands
+     - height of a 256x128 SRAM, or of two stacked 256x64 SRAMs
+     - 84 um each
+     - fixed by the macros
+   * - centre band
+     - 193 - 2 x 84
+     - 25 um
+     - follows the outline
+
+The top's standard cells fill only about 6% of the area left between the
+macros, so the top is limited by pins and wires rather than by cells.
+
+::
+
+    north edge: port0_*, port1_*, partition 0 and 1 scan pins
+   +------+---------+---+------------------------+---+---------+------------+
+   | west | port 0  |   | bank 0: 4 data SRAMs   |   | port 1  | east strip |
+   | strip| (R0)    |gap| and 2 stacks of 2 tag  |gap| (R0)    | east I/O   |
+   | rdn  |         |   | SRAMs, pins facing in  |   |         | registers, |
+   | in   +---------+---+------------------------+---+---------+ APB, CAS,  |
+   | regs | centre band: crossbar, bank pipelines, scoreboard,  | fill, rdn  |
+   |      | miss table, clk_core trunk                          | out regs   |
+   |      +---------+---+------------------------+---+---------+            |
+   |      | port 2  |   | bank 1 SRAMs           |   | port 3  |            |
+   |      | (MX)    |   |                        |   | (MX)    |            |
+   +------+---------+---+------------------------+---+---------+------------+
+    south edge: port2_*, port3_*, partition 2 and 3 scan pins
+
+Each SRAM band holds six columns of 16.72 um (four data SRAMs and two stacks
+of two tag SRAMs). The SRAMs have every signal pin on one edge in M4, so we
+place them upright in pairs, one in MY and one in R0, with their pins facing
+across a channel. A channel holds that pair's address, enable and write-data
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - across the die, west to east
+     - width
+     - reason
+   * - west strip
+     - 16 um
+     - ``rdn_in`` registers and their repeaters
+   * - partition 0 or 2
+     - 74 um
+     - partition outline
+   * - gap
+     - 8 um
+     - read-data network repeaters, partition halo
+   * - SRAM band
+     - 144.3 um
+     - 6 x 16.72 um of SRAM, three pin channels of 12 um, two back-to-back
+       gaps of 4 um
+   * - gap
+     - 8 um
+     - as above
+   * - partition 1 or 3
+     - 74 um
+     - partition outline
+   * - east strip
+     - 62.7 um
+     - the rest of 387 um
+
+Every channel and gap between neighbouring macros is at most 12 um. A pin
+channel must carry its pair's signals down to the centre band. For a pair of
+data SRAMs that is 256 read bits, one 128-bit write bus shared by the pair
+and about 20 address and enable bits, about 404 wires. A 12 um channel offers
+about 770 vertical tracks on M3, M5 and M7, so it is about half used.
+
+The east edge carries about 1,250 pins (walker, fill, compare-and-swap,
+invalidation, APB, ``rdn_out_*``, the top's scan chains, clocks and resets),
+about 6.5 per um of its 193 um, on M4 and M6. The west edge carries the 521
+``rdn_in_*`` pins.
+
+Pass-through route
+~~~~~~~~~~~~~~~~~~
+
+The read-data network crosses the die from the west strip to the east strip
+in one full cycle. M7 is vertical in ASAP7, so the crossing uses M6 only. It
+runs over the north and south bands, about 261 signals over each. A band of
+84 um offers 84 / 0.064 = 1,312 M6 tracks, so the bus takes about 20% of M6
+there. The partitions route only M1 to M5 and the SRAMs block only M1 to M4,
+so M6 and M7 over them belong to the top. Repeaters stand in the gaps beside
+the partitions and in the two strips, and no unbuffered run is longer than
+the 144 um SRAM band.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+M8 and M9 carry the top's power mesh. It drops through to the partitions' M5
+supply pins and to the SRAMs' M4 pins. The static drop limit is 2% per rail,
+and the drops of the two levels add, so we share it out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop limit per rail
+   * - partition
+     - 0.5%
+   * - top, from its pins to every cell, SRAM and partition pin
+     - 1.5%
+
+SRAM power for the analysis is 3 mW for each 256x64 and 5 mW for each
+256x128, 64 mW in all and 32 mW for each bank. A data SRAM draws about
+3.6 W/mm2 and a tag SRAM about 4.3 W/mm2 of its own area, several times the
+density of the logic, so the mesh is denser over the two SRAM bands than over
+the centre band. The power of the logic is taken from the sustained workload
+run. It is to be measured at first placement.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - root pin
+     - insertion target
+     - skew target
+     - structure
+   * - ``clk_core``
+     - east edge, middle
+     - 600 ps to every flop and SRAM, partitions included
+     - 100 ps
+     - trunk along the centre band. 330 ps to each partition's ``clk_core``
+       pin and 250 ps inside the partition.
+   * - ``clk_portN``
+     - over partition N's ``clk_port`` pin
+     - 300 to 350 ps
+     - 80 ps
+     - short entry from the die edge, tree inside the partition
+   * - ``clk_apb``
+     - east edge
+     - about 450 ps, our own target
+     - 80 ps, our own target
+     - local tree in the east strip, delayed at its root
+
+Every SRAM input needs 50 ps of hold at every corner. We tap each SRAM's clock
+pin 35 ps at SS (about 20 ps at FF) ahead of the registers that drive it,
+which leaves about 5 ps of hold margin over the launching flop's clock to
+output at FF. The tap takes 35 ps of the 100 ps skew, so every flop, gated
+branches included, must fall within 65 ps, and we balance the gated branches
+to that. Setup into the SRAM loses the same 35 ps, which is why the address
+and write-data registers stand in the SRAMs' pin channels.
+
+The APB tree is delayed at its root to about 450 ps, so that it arrives within
+about 150 ps of the core tree at the 46 crossing flops in the test modes. An
+undelayed APB tree of 100 to 150 ps would arrive 330 to 480 ps before the core
+tree there. The port trees are built to 300 to 350 ps, so in the test modes
+they arrive up to 300 ps before the core tree at the partitions' crossing
+flops.
+
+Hold-buffer budget
+~~~~~~~~~~~~~~~~~~
+
+Hold buffers may take at most 8% of each partition's cell area and 10% of the
+top's. We count them at FF, in the small hold buffer of the kit
+(``HB1xp67``, 0.058 um2, about 12 to 15 ps at FF), against a flop clock to
+output of about 35 ps at FF. The estimates rest on the first cell areas and
+are to be replaced by the measured counts after the first clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, one copy
+     - endpoints
+     - hold buffers
+     - area
+   * - budget, 8% of 2,840 um2 after the scan swap
+     -
+     -
+     - 227 um2
+   * - port to core crossings in ``shift`` and ``capture``, port trees up to
+       300 ps ahead
+     - about 110
+     - about 1,600
+     - 93 um2
+   * - functional hold within each clock, port I/O
+     -
+     -
+     - 134 um2 left
+   * - measured
+     -
+     - to be measured after the first clock tree
+     - to be measured after the first clock tree
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - endpoints
+     - hold buffers
+     - area
+   * - budget, 10% of 2,400 um2
+     -
+     -
+     - 240 um2
+   * - SRAM inputs with the early tap (without it about one buffer each,
+       99 um2)
+     - 1,696
+     - reserve for pins whose local skew takes the margin
+     - 20 um2
+   * - APB to core crossings in ``shift`` and ``capture``, about 150 ps
+     - 46
+     - about 340
+     - 20 um2
+   * - ``rdn_out_*``, 50 ps of output hold against a 35 ps clock to output
+     - 521
+     - about 800, one or two each
+     - 47 um2
+   * - ``rdn_in_*``, 50 ps minimum input delay
+     - 521
+     - none expected
+     - 0
+   * - functional hold within ``clk_core``, east I/O
+     -
+     -
+     - 153 um2 left
+   * - measured
+     -
+     - to be measured after the first clock tree
+     - to be measured after the first clock tree
+
+Core to port paths in the test modes have the opposite sign and need no
+buffers, and so do core to APB paths. The crossing endpoints are the same in
+``shift`` and ``capture``, so one repair serves both. In ``func`` the
+crossings carry no hold check.
+
+Scan
+----
+
+Flops are mapped to non-scan cells that have a scan twin and swapped to
+``SDFH`` cells by script after the floorplan. Chains are stitched by location
+after global placement. The RTL declares every scan port and ties
+``scan_out`` low until the flow stitches the chains.
+
+* A chain holds at most 300 flops.
+* A chain stays inside one clock domain, so no shift path joins two trees and
+  no lockup latch is needed.
+* No chain crosses a partition boundary.
+* No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+     - capacity at 300 flops
+     - flops, port and core domains (or core and APB)
+   * - partition N
+     - 16
+     - ``scan_in[16N+15:16N]``, ``scan_out[16N+15:16N]``
+     - 4,800
+     - to be measured at first synthesis
+   * - top
+     - 24
+     - ``scan_in[87:64]``, ``scan_out[87:64]``
+     - 7,200
+     - to be measured at first synthesis
+
+Each domain rounds up to whole chains, so a partition's two domains together
+may use 16 chains and the top's ``clk_core`` flops at most 23, since the APB
+domain needs at least one. The partition's estimate of about 3,300 flops fits
+in 11 to 13 chains. ``test_mode`` and ``scan_en`` together open every clock
+gate in the test modes.
