@@ -1,0 +1,441 @@
+// One bank of the shared cache: four ways of 256 sets and its lookup pipeline.
+module iotlb_bank
+  import iotlb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // LOOKUP ISSUE (CYCLE 0)
+  input  logic                   lookup_valid,
+  output logic                   lookup_ready,
+  input  logic [VPN_W-1:0]       lookup_vpn,
+  input  logic [PASID_W-1:0]     lookup_pasid,
+  input  logic [VMID_W-1:0]      lookup_vmid,
+  input  logic                   lookup_write,
+  input  logic [1:0]             lookup_port,
+  input  logic [SLOT_ID_W-1:0]   lookup_slot,
+
+  // WAY CLEAR FROM THE SCOREBOARD
+  input  logic                   clear_valid,
+  output logic                   clear_ready,
+  input  logic [7:0]             clear_set,
+  input  logic [3:0]             clear_ways,
+
+  // OPERATION FROM THE FILL UNIT
+  input  logic                   op_valid,
+  output logic                   op_ready,
+  input  logic                   op_urgent,           // ahead of scoreboard clears
+  input  logic                   op_write,            // tag write, else tag read and compare
+  input  logic                   op_data_write,
+  input  logic                   op_sweep,            // read result goes to the sweep
+  input  logic [7:0]             op_set,
+  input  logic [3:0]             op_ways,
+  input  logic                   op_tag_valid,
+  input  logic [VMID_W-1:0]      op_vmid,
+  input  logic [PASID_W-1:0]     op_pasid,
+  input  logic [26:0]            op_tag,
+  input  logic                   op_match_vmid,
+  input  logic                   op_match_pasid,
+  input  logic                   op_match_tag,
+  input  logic [127:0]           op_data,             // sampled in the cycle after the grant
+  output logic                   result_valid,
+  output logic                   result_sweep,
+  output logic [7:0]             result_set,
+  output logic [3:0]             result_match,
+  output logic [3:0]             result_used,
+
+  // LOOKUP OUTCOME (CYCLE 3)
+  output logic                   miss_valid,
+  input  logic                   miss_taken,
+  output logic                   update_valid,
+  input  logic                   update_taken,
+  output logic                   fault_request,
+  input  logic                   fault_allowed,
+  output logic                   replay_valid,
+  output logic [VPN_W-1:0]       look_vpn,
+  output logic [PASID_W-1:0]     look_pasid,
+  output logic [VMID_W-1:0]      look_vmid,
+  output logic [1:0]             look_port,
+  output logic [SLOT_ID_W-1:0]   look_slot,
+  output logic [3:0]             look_way,
+  output logic [40:0]            look_s1_leaf,
+  output logic [40:0]            look_s2_leaf,
+  output logic                   look_s1_dirty,
+  output logic                   look_s2_dirty,
+
+  // BANK RESPONSE REGISTER (CYCLE 4)
+  output logic                   answer_valid,
+  output logic [1:0]             answer_port,
+  output logic [SLOT_ID_W-1:0]   answer_slot,
+  output logic [PPN_W-1:0]       answer_ppn,
+  output logic                   answer_read,
+  output logic                   answer_write,
+  output logic                   answer_dirty,
+  output logic [FAULT_W-1:0]     answer_fault,
+  output logic [VPN_W-1:0]       answer_vpn,
+  output logic                   answer_request_write,
+
+  // EVENTS
+  output logic                   evt_lookup,
+  output logic                   evt_hit
+);
+
+  // WORD LAYOUTS
+  localparam int TAG_VALID     = 0;
+  localparam int TAG_VMID_LSB  = 1;
+  localparam int TAG_PASID_LSB = 17;
+  localparam int TAG_ADDR_LSB  = 37;
+  localparam int DATA_READ     = 32;
+  localparam int DATA_WRITE    = 33;
+  localparam int DATA_S1_DIRTY = 35;
+  localparam int DATA_S2_DIRTY = 37;
+  localparam int DATA_S1_LEAF  = 38;
+  localparam int DATA_S2_LEAF  = 79;
+
+  // SLOT ARBITRATION
+  logic clear_go;
+  logic op_go;
+  logic lookup_go;
+  logic write_go;
+  logic [7:0] write_set;
+
+  assign clear_ready  = !(op_valid && op_urgent);
+  assign op_ready     = op_urgent || !clear_valid;
+  assign lookup_ready = !clear_valid && !op_valid;
+
+  assign clear_go  = clear_valid && clear_ready;
+  assign op_go     = op_valid && op_ready;
+  assign lookup_go = lookup_valid && lookup_ready;
+  assign write_go  = clear_go || (op_go && op_write);
+  assign write_set = clear_go ? clear_set : op_set;
+
+  // TAG SRAM INPUT REGISTERS
+  logic [3:0]  tag_enable;
+  logic        tag_write;
+  logic [7:0]  tag_address;
+  logic [63:0] tag_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_enable <= 4'b0000;
+      tag_write  <= 1'b0;
+    end else if (clear_go) begin
+      tag_enable <= clear_ways;
+      tag_write  <= 1'b1;
+    end else if (op_go) begin
+      tag_enable <= op_write ? op_ways : 4'b1111;
+      tag_write  <= op_write;
+    end else begin
+      tag_enable <= {4{lookup_go}};
+      tag_write  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_go) begin
+      tag_address <= clear_set;
+    end else if (op_go) begin
+      tag_address <= op_set;
+    end else if (lookup_go) begin
+      tag_address <= lookup_vpn[8:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_go) begin
+      tag_write_data <= '0;
+    end else if (op_go && op_write) begin
+      tag_write_data <= op_tag_valid ? {op_tag, op_pasid, op_vmid, 1'b1} : '0;
+    end
+  end
+
+  // STAGE 1
+  logic                 stage1_valid;
+  logic                 stage1_lookup;
+  logic                 stage1_sweep;
+  logic                 stage1_data_write;
+  logic                 stage1_replay;
+  logic [3:0]           stage1_ways;
+  logic [VPN_W-1:0]     stage1_vpn;
+  logic [PASID_W-1:0]   stage1_pasid;
+  logic [VMID_W-1:0]    stage1_vmid;
+  logic [2:0]           stage1_match;
+  logic                 stage1_write;
+  logic [1:0]           stage1_port;
+  logic [SLOT_ID_W-1:0] stage1_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= lookup_go || (op_go && (!op_write || op_data_write));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_go) begin
+      stage1_lookup     <= 1'b0;
+      stage1_sweep      <= op_sweep;
+      stage1_data_write <= op_write && op_data_write;
+      stage1_ways       <= op_ways;
+      stage1_vpn        <= {op_tag, op_set, 1'b0};
+      stage1_pasid      <= op_pasid;
+      stage1_vmid       <= op_vmid;
+      stage1_match      <= {op_match_tag, op_match_pasid, op_match_vmid};
+    end else begin
+      stage1_lookup     <= 1'b1;
+      stage1_sweep      <= 1'b0;
+      stage1_data_write <= 1'b0;
+      stage1_vpn        <= lookup_vpn;
+      stage1_pasid      <= lookup_pasid;
+      stage1_vmid       <= lookup_vmid;
+      stage1_match      <= 3'b111;
+    end
+    stage1_replay <= 1'b0;
+    stage1_write  <= lookup_write;
+    stage1_port   <= lookup_port;
+    stage1_slot   <= lookup_slot;
+  end
+
+  // DATA SRAM INPUT REGISTERS
+  // The data SRAMs are read one cycle after the tag SRAMs, so the way select in cycle 3
+  // works on the macro outputs and no copy of the four data words is kept.
+  logic [3:0]   data_enable;
+  logic         data_write;
+  logic [7:0]   data_address;
+  logic [127:0] data_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_enable <= 4'b0000;
+      data_write  <= 1'b0;
+    end else if (stage1_valid && stage1_lookup) begin
+      data_enable <= 4'b1111;
+      data_write  <= 1'b0;
+    end else if (stage1_valid && stage1_data_write) begin
+      data_enable <= stage1_ways;
+      data_write  <= 1'b1;
+    end else begin
+      data_enable <= 4'b0000;
+      data_write  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      data_address <= stage1_vpn[8:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid && stage1_data_write) begin
+      data_write_data <= op_data;
+    end
+  end
+
+  // WAYS
+  logic [3:0][63:0]  tag_read_data;
+  logic [3:0][127:0] data_read_data;
+
+  for (genvar way = 0; way < 4; way++) begin : g_way
+    iotlb_sram_tag u_tag (
+      .clk        (clk),
+      .enable     (tag_enable[way]),
+      .write      (tag_write),
+      .address    (tag_address),
+      .write_data (tag_write_data),
+      .read_data  (tag_read_data[way])
+    );
+
+    iotlb_sram_data u_data (
+      .clk        (clk),
+      .enable     (data_enable[way]),
+      .write      (data_write),
+      .address    (data_address),
+      .write_data (data_write_data),
+      .read_data  (data_read_data[way])
+    );
+  end
+
+  // STAGE 2
+  logic                 stage2_valid;
+  logic                 stage2_lookup;
+  logic                 stage2_sweep;
+  logic                 stage2_replay;
+  logic [VPN_W-1:0]     stage2_vpn;
+  logic [PASID_W-1:0]   stage2_pasid;
+  logic [VMID_W-1:0]    stage2_vmid;
+  logic [2:0]           stage2_match;
+  logic                 stage2_write;
+  logic [1:0]           stage2_port;
+  logic [SLOT_ID_W-1:0] stage2_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid && !stage1_data_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_lookup <= stage1_lookup;
+    stage2_sweep  <= stage1_sweep;
+    stage2_replay <= stage1_replay || (write_go && stage1_vpn[8:1] == write_set);
+    stage2_vpn    <= stage1_vpn;
+    stage2_pasid  <= stage1_pasid;
+    stage2_vmid   <= stage1_vmid;
+    stage2_match  <= stage1_match;
+    stage2_write  <= stage1_write;
+    stage2_port   <= stage1_port;
+    stage2_slot   <= stage1_slot;
+  end
+
+  // TAG COMPARE
+  logic [3:0] way_used;
+  logic [3:0] way_match;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      way_used[way]  = tag_read_data[way][TAG_VALID];
+      way_match[way] = way_used[way]
+                    && (!stage2_match[0] || tag_read_data[way][TAG_VMID_LSB +: VMID_W] == stage2_vmid)
+                    && (!stage2_match[1] || tag_read_data[way][TAG_PASID_LSB +: PASID_W] == stage2_pasid)
+                    && (!stage2_match[2] || tag_read_data[way][TAG_ADDR_LSB +: 27] == stage2_vpn[35:9]);
+    end
+  end
+
+  // STAGE 3
+  logic                 stage3_valid;
+  logic                 stage3_lookup;
+  logic                 stage3_sweep;
+  logic                 stage3_replay;
+  logic [3:0]           stage3_hit;
+  logic [3:0]           stage3_used;
+  logic [VPN_W-1:0]     stage3_vpn;
+  logic [PASID_W-1:0]   stage3_pasid;
+  logic [VMID_W-1:0]    stage3_vmid;
+  logic                 stage3_write;
+  logic [1:0]           stage3_port;
+  logic [SLOT_ID_W-1:0] stage3_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_lookup <= stage2_lookup;
+    stage3_sweep  <= stage2_sweep;
+    stage3_replay <= stage2_replay || (write_go && stage2_vpn[8:1] == write_set);
+    stage3_hit    <= way_match;
+    stage3_used   <= way_used;
+    stage3_vpn    <= stage2_vpn;
+    stage3_pasid  <= stage2_pasid;
+    stage3_vmid   <= stage2_vmid;
+    stage3_write  <= stage2_write;
+    stage3_port   <= stage2_port;
+    stage3_slot   <= stage2_slot;
+  end
+
+  // WAY SELECT
+  logic [127:0] hit_data;
+  logic         hit;
+
+  always_comb begin
+    hit_data = '0;
+    for (int way = 0; way < 4; way++) begin
+      hit_data = hit_data | (data_read_data[way] & {128{stage3_hit[way]}});
+    end
+  end
+
+  assign hit = |stage3_hit;
+
+  // OUTCOME
+  logic stage3_is_lookup;
+  logic killed;
+  logic live;
+  logic permission_fault;
+  logic needs_update;
+  logic answer_now;
+
+  assign stage3_is_lookup = stage3_valid && stage3_lookup;
+  assign killed           = stage3_replay || (write_go && stage3_vpn[8:1] == write_set);
+  assign live             = stage3_is_lookup && !killed;
+  assign permission_fault = stage3_write ? !hit_data[DATA_WRITE] : !hit_data[DATA_READ];
+  assign needs_update     = stage3_write && hit_data[DATA_WRITE] && !(hit_data[DATA_S1_DIRTY] && hit_data[DATA_S2_DIRTY]);
+
+  assign miss_valid    = live && !hit;
+  assign update_valid  = live && hit && needs_update;
+  assign fault_request = live && hit && permission_fault;
+  assign answer_now    = live && hit && !needs_update && (!permission_fault || fault_allowed);
+  assign replay_valid  = stage3_is_lookup && (killed
+                                              || (miss_valid && !miss_taken)
+                                              || (update_valid && !update_taken)
+                                              || (fault_request && !fault_allowed));
+
+  assign look_vpn      = stage3_vpn;
+  assign look_pasid    = stage3_pasid;
+  assign look_vmid     = stage3_vmid;
+  assign look_port     = stage3_port;
+  assign look_slot     = stage3_slot;
+  assign look_way      = stage3_hit;
+  assign look_s1_leaf  = hit_data[DATA_S1_LEAF +: 41];
+  assign look_s2_leaf  = hit_data[DATA_S2_LEAF +: 41];
+  assign look_s1_dirty = hit_data[DATA_S1_DIRTY];
+  assign look_s2_dirty = hit_data[DATA_S2_DIRTY];
+
+  // BANK RESPONSE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= answer_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_now) begin
+      answer_port          <= stage3_port;
+      answer_slot          <= stage3_slot;
+      answer_ppn           <= hit_data[PPN_W-1:0];
+      answer_read          <= hit_data[DATA_READ];
+      answer_write         <= hit_data[DATA_WRITE];
+      answer_dirty         <= hit_data[DATA_S1_DIRTY] && hit_data[DATA_S2_DIRTY];
+      answer_fault         <= permission_fault ? FAULT_PERMISSION : FAULT_NONE;
+      answer_vpn           <= stage3_vpn;
+      answer_request_write <= stage3_write;
+    end
+  end
+
+  // READ RESULTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= stage3_valid && !stage3_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_sweep <= stage3_sweep;
+    result_set   <= stage3_vpn[8:1];
+    result_match <= stage3_hit;
+    result_used  <= stage3_used;
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_lookup <= 1'b0;
+      evt_hit    <= 1'b0;
+    end else begin
+      evt_lookup <= lookup_go;
+      evt_hit    <= live && hit;
+    end
+  end
+
+endmodule

@@ -1,0 +1,469 @@
+// Crossbar from the four partitions to the two banks, with replays and the return route.
+module iotlb_xbar
+  import iotlb_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // PARTITION REQUESTS
+  input  logic [3:0]                    core_req_valid,
+  output logic [3:0]                    core_req_ready,
+  input  logic [3:0][VPN_W-1:0]         core_req_vpn,
+  input  logic [3:0][PASID_W-1:0]       core_req_pasid,
+  input  logic [3:0][VMID_W-1:0]        core_req_vmid,
+  input  logic [3:0]                    core_req_write,
+  input  logic [3:0][SLOT_ID_W-1:0]     core_req_slot,
+
+  // PARTITION ANSWERS
+  output logic [3:0]                    core_rsp_valid,
+  output logic [3:0][SLOT_ID_W-1:0]     core_rsp_slot,
+  output logic [3:0][PPN_W-1:0]         core_rsp_ppn,
+  output logic [3:0]                    core_rsp_read,
+  output logic [3:0]                    core_rsp_write,
+  output logic [3:0]                    core_rsp_dirty,
+  output logic [3:0][FAULT_W-1:0]       core_rsp_fault,
+  output logic [3:0]                    core_rsp_noinstall,
+  input  logic                          no_install,
+
+  // REQUEST ATTRIBUTES BY PORT AND SLOT
+  output logic [31:0]                   request_write,
+  output logic [31:0]                   request_generation,
+
+  // LOOKUP ISSUE PER BANK
+  output logic [1:0]                    lookup_valid,
+  input  logic [1:0]                    lookup_ready,
+  output logic [1:0][VPN_W-1:0]         lookup_vpn,
+  output logic [1:0][PASID_W-1:0]       lookup_pasid,
+  output logic [1:0][VMID_W-1:0]        lookup_vmid,
+  output logic [1:0]                    lookup_write,
+  output logic [1:0][1:0]               lookup_port,
+  output logic [1:0][SLOT_ID_W-1:0]     lookup_slot,
+
+  // REPLAYS
+  input  logic [1:0]                    bank_replay_valid,
+  input  logic [1:0][1:0]               bank_replay_port,
+  input  logic [1:0][SLOT_ID_W-1:0]     bank_replay_slot,
+  input  logic [31:0]                   fill_replay,         // by port and slot
+  input  logic [31:0]                   update_replay,
+
+  // LOOKUP ANSWERS FROM THE BANKS
+  input  logic [1:0]                    bank_answer_valid,
+  input  logic [1:0][1:0]               bank_answer_port,
+  input  logic [1:0][SLOT_ID_W-1:0]     bank_answer_slot,
+  input  logic [1:0][PPN_W-1:0]         bank_answer_ppn,
+  input  logic [1:0]                    bank_answer_read,
+  input  logic [1:0]                    bank_answer_write,
+  input  logic [1:0]                    bank_answer_dirty,
+  input  logic [1:0][FAULT_W-1:0]       bank_answer_fault,
+  input  logic [1:0][VPN_W-1:0]         bank_answer_vpn,
+  input  logic [1:0]                    bank_answer_request_write,
+  input  logic [1:0]                    bank_fault_request,
+  output logic [1:0]                    bank_fault_allowed,
+
+  // ANSWERS FROM THE FILL UNIT
+  input  logic [3:0]                    fill_answer_valid,
+  output logic [3:0]                    fill_answer_taken,
+  input  logic [3:0][SLOT_ID_W-1:0]     fill_answer_slot,
+  input  logic [3:0][PPN_W-1:0]         fill_answer_ppn,
+  input  logic [3:0]                    fill_answer_read,
+  input  logic [3:0]                    fill_answer_write,
+  input  logic [3:0]                    fill_answer_dirty,
+  input  logic [3:0][FAULT_W-1:0]       fill_answer_fault,
+  input  logic [3:0][VPN_W-1:0]         fill_answer_vpn,
+  input  logic [3:0]                    fill_answer_request_write,
+
+  // FAULT ANSWERS FROM THE SCOREBOARD
+  input  logic                          update_answer_valid,
+  output logic                          update_answer_taken,
+  input  logic [1:0]                    update_answer_port,
+  input  logic [SLOT_ID_W-1:0]          update_answer_slot,
+  input  logic [VPN_W-1:0]              update_answer_vpn,
+
+  // FAULT RECORD
+  output logic                          fault_valid,
+  output logic [FAULT_W-1:0]            fault_code,
+  output logic [1:0]                    fault_port,
+  output logic                          fault_write,
+  output logic [VPN_W-1:0]              fault_vpn
+);
+
+  // REQUEST CONTEXTS
+  // Every request taken from a partition keeps its fields here by port and slot until it
+  // is answered, so a replay never needs room anywhere else.
+  logic [3:0][SLOTS-1:0][VPN_W-1:0]   context_vpn;
+  logic [3:0][SLOTS-1:0][PASID_W-1:0] context_pasid;
+  logic [3:0][SLOTS-1:0][VMID_W-1:0]  context_vmid;
+
+  logic [3:0] incoming;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      incoming[port] = core_req_valid[port] && core_req_ready[port];
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_context
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (incoming[port] && core_req_slot[port][SLOT_W-1:0] == SLOT_W'(slot)) begin
+          context_vpn[port][slot]                 <= core_req_vpn[port];
+          context_pasid[port][slot]               <= core_req_pasid[port];
+          context_vmid[port][slot]                <= core_req_vmid[port];
+          request_write[port * SLOTS + slot]      <= core_req_write[port];
+          request_generation[port * SLOTS + slot] <= core_req_slot[port][SLOT_W];
+        end
+      end
+    end
+  end
+
+  // SKID BUFFERS
+  // Two slot numbers per port in arrival order. The ready is a register.
+  logic [3:0][1:0]             skid_count;
+  logic [3:0][1:0][SLOT_W-1:0] skid_slot;
+  logic [3:0]                  skid_ready;
+  logic [3:0]                  issued_new;
+
+  assign core_req_ready = skid_ready;
+
+  for (genvar port = 0; port < 4; port++) begin : g_skid
+    logic       pop;
+    logic       push;
+    logic [1:0] count_after_pop;
+    logic [1:0] count_next;
+
+    assign pop             = issued_new[port] && skid_count[port] != 2'd0;
+    assign push            = incoming[port] && !(issued_new[port] && skid_count[port] == 2'd0);
+    assign count_after_pop = skid_count[port] - 2'(pop);
+    assign count_next      = count_after_pop + 2'(push);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_count[port] <= 2'd0;
+        skid_ready[port] <= 1'b0;
+      end else begin
+        skid_count[port] <= count_next;
+        skid_ready[port] <= count_next < 2'd2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        skid_slot[port][0] <= skid_slot[port][1];
+      end
+      if (push) begin
+        skid_slot[port][count_after_pop[0]] <= core_req_slot[port][SLOT_W-1:0];
+      end
+    end
+  end
+
+  // PORT CANDIDATES
+  // A port offers a pending replay first, else its oldest new request.
+  logic [31:0]                replay_pending;
+  logic [3:0][SLOT_W-1:0]     replay_pointer;
+  logic [3:0]                 blocked;           // an answer waits for this port's return cycle
+  logic                       side_fault_claim;  // a faulted answer waits for the fault record
+  logic [3:0]                 candidate_valid;
+  logic [3:0]                 candidate_replay;
+  logic [3:0][SLOT_W-1:0]     candidate_index;
+  logic [3:0][VPN_W-1:0]      candidate_vpn;
+  logic [3:0][PASID_W-1:0]    candidate_pasid;
+  logic [3:0][VMID_W-1:0]     candidate_vmid;
+  logic [3:0]                 candidate_write;
+  logic [3:0][SLOT_ID_W-1:0]  candidate_slot;
+
+  // The replay each port offers next is chosen a cycle ahead from the pending bits, so a
+  // replay set in this cycle is offered from the cycle after next.
+  logic [3:0]              replay_ready;
+  logic [3:0][SLOT_W-1:0]  replay_choice;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      candidate_replay[port] = replay_ready[port];
+      if (replay_ready[port]) begin
+        candidate_index[port] = replay_choice[port];
+      end else if (skid_count[port] != 2'd0) begin
+        candidate_index[port] = skid_slot[port][0];
+      end else begin
+        candidate_index[port] = core_req_slot[port][SLOT_W-1:0];
+      end
+      candidate_valid[port] = !blocked[port] && (candidate_replay[port] || skid_count[port] != 2'd0 || incoming[port]);
+      if (candidate_replay[port] || skid_count[port] != 2'd0) begin
+        candidate_vpn[port]   = context_vpn[port][candidate_index[port]];
+        candidate_pasid[port] = context_pasid[port][candidate_index[port]];
+        candidate_vmid[port]  = context_vmid[port][candidate_index[port]];
+        candidate_write[port] = request_write[port * SLOTS + 32'(candidate_index[port])];
+        candidate_slot[port]  = {request_generation[port * SLOTS + 32'(candidate_index[port])], candidate_index[port]};
+      end else begin
+        candidate_vpn[port]   = core_req_vpn[port];
+        candidate_pasid[port] = core_req_pasid[port];
+        candidate_vmid[port]  = core_req_vmid[port];
+        candidate_write[port] = core_req_write[port];
+        candidate_slot[port]  = core_req_slot[port];
+      end
+    end
+  end
+
+  // BANK ARBITRATION
+  logic [1:0][1:0] bank_pointer;
+  logic [1:0]      bank_pick;
+  logic [1:0][1:0] bank_pick_port;
+  logic [3:0]      issued;
+
+  always_comb begin
+    bank_pick      = 2'b00;
+    bank_pick_port = '0;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int step = 0; step < 4; step++) begin
+        logic [1:0] port;
+        port = bank_pointer[bank] + 2'(step);
+        if (!bank_pick[bank] && candidate_valid[port] && candidate_vpn[port][0] == 1'(bank)) begin
+          bank_pick[bank]      = 1'b1;
+          bank_pick_port[bank] = port;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    issued = 4'b0000;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_pick[bank] && lookup_ready[bank]) begin
+        issued[bank_pick_port[bank]] = 1'b1;
+      end
+    end
+    issued_new = issued & ~candidate_replay;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      lookup_valid[bank] = bank_pick[bank];
+      lookup_vpn[bank]   = candidate_vpn[bank_pick_port[bank]];
+      lookup_pasid[bank] = candidate_pasid[bank_pick_port[bank]];
+      lookup_vmid[bank]  = candidate_vmid[bank_pick_port[bank]];
+      lookup_write[bank] = candidate_write[bank_pick_port[bank]];
+      lookup_port[bank]  = bank_pick_port[bank];
+      lookup_slot[bank]  = candidate_slot[bank_pick_port[bank]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_pointer <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (bank_pick[bank] && lookup_ready[bank]) begin
+          bank_pointer[bank] <= bank_pick_port[bank] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // PENDING REPLAYS
+  logic [31:0]            replay_set;
+  logic [31:0]            replay_clear;
+  logic [31:0]            pending_left;
+  logic [3:0][SLOT_W-1:0] pointer_next;
+
+  always_comb begin
+    replay_set   = fill_replay | update_replay;
+    replay_clear = 32'd0;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_replay_valid[bank]) begin
+        replay_set[{bank_replay_port[bank], bank_replay_slot[bank][SLOT_W-1:0]}] = 1'b1;
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      pointer_next[port] = replay_pointer[port];
+      if (issued[port] && candidate_replay[port]) begin
+        replay_clear[{2'(port), candidate_index[port]}] = 1'b1;
+        pointer_next[port] = candidate_index[port] + 3'd1;
+      end
+    end
+    pending_left = replay_pending & ~replay_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_pending <= 32'd0;
+      replay_pointer <= '0;
+      replay_ready   <= 4'b0000;
+    end else begin
+      replay_pending <= pending_left | replay_set;
+      replay_pointer <= pointer_next;
+      for (int port = 0; port < 4; port++) begin
+        replay_ready[port] <= pending_left[port * SLOTS +: SLOTS] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      for (int step = SLOTS - 1; step >= 0; step--) begin
+        logic [SLOT_W-1:0] slot;
+        slot = pointer_next[port] + SLOT_W'(step);
+        if (pending_left[port * SLOTS + 32'(slot)]) begin
+          replay_choice[port] <= slot;
+        end
+      end
+    end
+  end
+
+  // RETURN ROUTE
+  // Lookup answers own their return cycle. A fill or scoreboard answer takes a port's
+  // free cycle, and at most one faulted answer per cycle goes to the fault record.
+  logic [3:0] lookup_here;
+  logic [3:0] lookup_bank;
+  logic       lookup_fault;
+  logic [3:0] fill_go;
+  logic       update_go;
+  logic       fault_token;
+
+  always_comb begin
+    lookup_here  = 4'b0000;
+    lookup_bank  = 4'b0000;
+    lookup_fault = 1'b0;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_answer_valid[bank]) begin
+        lookup_here[bank_answer_port[bank]] = 1'b1;
+        lookup_bank[bank_answer_port[bank]] = 1'(bank);
+        if (bank_answer_fault[bank] != FAULT_NONE) begin
+          lookup_fault = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    fault_token = !lookup_fault;
+    fill_go     = 4'b0000;
+    update_go   = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      if (fill_answer_valid[port] && !lookup_here[port]) begin
+        if (fill_answer_fault[port] == FAULT_NONE) begin
+          fill_go[port] = 1'b1;
+        end else if (fault_token) begin
+          fill_go[port] = 1'b1;
+          fault_token   = 1'b0;
+        end
+      end
+    end
+    if (update_answer_valid && !lookup_here[update_answer_port] && !fill_go[update_answer_port] && fault_token) begin
+      update_go = 1'b1;
+    end
+  end
+
+  assign fill_answer_taken   = fill_go;
+  assign update_answer_taken = update_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked          <= 4'b0000;
+      side_fault_claim <= 1'b0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        blocked[port] <= (fill_answer_valid[port] && !fill_go[port])
+                      || (update_answer_valid && !update_go && update_answer_port == 2'(port));
+      end
+      side_fault_claim <= (|(fill_answer_valid & ~fill_go & {fill_answer_fault[3] != FAULT_NONE,
+                                                              fill_answer_fault[2] != FAULT_NONE,
+                                                              fill_answer_fault[1] != FAULT_NONE,
+                                                              fill_answer_fault[0] != FAULT_NONE}))
+                       || (update_answer_valid && !update_go);
+    end
+  end
+
+  // FAULTED LOOKUPS
+  // Both banks may not fault in one cycle, and none may while a side fault waits. A
+  // lookup turned away here is replayed.
+  logic fault_turn;
+
+  assign bank_fault_allowed[0] = !side_fault_claim && !(bank_fault_request[1] && fault_turn);
+  assign bank_fault_allowed[1] = !side_fault_claim && !(bank_fault_request[0] && !fault_turn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_turn <= 1'b0;
+    end else if (bank_fault_request[0] && bank_fault_request[1] && !side_fault_claim) begin
+      fault_turn <= !fault_turn;
+    end
+  end
+
+  // RETURN REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_rsp_valid <= 4'b0000;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        core_rsp_valid[port] <= lookup_here[port] || fill_go[port] || (update_go && update_answer_port == 2'(port));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (lookup_here[port]) begin
+        core_rsp_slot[port]  <= bank_answer_slot[lookup_bank[port]];
+        core_rsp_ppn[port]   <= bank_answer_ppn[lookup_bank[port]];
+        core_rsp_read[port]  <= bank_answer_read[lookup_bank[port]];
+        core_rsp_write[port] <= bank_answer_write[lookup_bank[port]];
+        core_rsp_dirty[port] <= bank_answer_dirty[lookup_bank[port]];
+        core_rsp_fault[port] <= bank_answer_fault[lookup_bank[port]];
+      end else if (fill_go[port]) begin
+        core_rsp_slot[port]  <= fill_answer_slot[port];
+        core_rsp_ppn[port]   <= fill_answer_ppn[port];
+        core_rsp_read[port]  <= fill_answer_read[port];
+        core_rsp_write[port] <= fill_answer_write[port];
+        core_rsp_dirty[port] <= fill_answer_dirty[port];
+        core_rsp_fault[port] <= fill_answer_fault[port];
+      end else begin
+        core_rsp_slot[port]  <= update_answer_slot;
+        core_rsp_ppn[port]   <= '0;
+        core_rsp_read[port]  <= 1'b0;
+        core_rsp_write[port] <= 1'b0;
+        core_rsp_dirty[port] <= 1'b0;
+        core_rsp_fault[port] <= FAULT_DIRTY;
+      end
+      core_rsp_noinstall[port] <= no_install;
+    end
+  end
+
+  // FAULT RECORD
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_valid <= 1'b0;
+    end else begin
+      fault_valid <= lookup_fault
+                  || |(fill_go & {fill_answer_fault[3] != FAULT_NONE,
+                                  fill_answer_fault[2] != FAULT_NONE,
+                                  fill_answer_fault[1] != FAULT_NONE,
+                                  fill_answer_fault[0] != FAULT_NONE})
+                  || update_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_answer_valid[bank] && bank_answer_fault[bank] != FAULT_NONE) begin
+        fault_code  <= bank_answer_fault[bank];
+        fault_port  <= bank_answer_port[bank];
+        fault_write <= bank_answer_request_write[bank];
+        fault_vpn   <= bank_answer_vpn[bank];
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (fill_go[port] && fill_answer_fault[port] != FAULT_NONE) begin
+        fault_code  <= fill_answer_fault[port];
+        fault_port  <= 2'(port);
+        fault_write <= fill_answer_request_write[port];
+        fault_vpn   <= fill_answer_vpn[port];
+      end
+    end
+    if (update_go) begin
+      fault_code  <= FAULT_DIRTY;
+      fault_port  <= update_answer_port;
+      fault_write <= 1'b1;
+      fault_vpn   <= update_answer_vpn;
+    end
+  end
+
+endmodule
