@@ -5,7 +5,7 @@ SHELL       := /bin/bash
 BUILD       := build
 SIGNOFF_J   ?= 8
 
-.PHONY: all lock bench early ci model signoff clean-signoff
+.PHONY: all lock bench mutants ci ci-function ci-port ci-top xcheck model signoff
 
 all: ci
 
@@ -17,6 +17,24 @@ lock:
 bench:
 	signoff run signoff/bagot_iotlb.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/bagot_iotlb_bench
 	signoff run signoff/iotlb_port.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/iotlb_port_bench
+
+mutants:
+	signoff run signoff/bagot_iotlb.toml --only mutants -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/bagot_iotlb_mutants
+
+xcheck:
+	scripts/own_check xcheck scripts/xcheck_sim.sh
+
+# LANDING CHECK
+# Function, the partition to global placement and the top's synthesis run side by side.
+ci: lock
+	$(MAKE) -j 3 --output-sync=target ci-function ci-port ci-top
+
+ci-function: bench mutants xcheck
+
+ci-port: port-place port-checks port-early
+
+ci-top: top-synth
+	signoff run signoff/bagot_iotlb.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(BUILD)/signoff_ci/bagot_iotlb_early
 
 # PROTOCOL MODELS (outside CI)
 model:
