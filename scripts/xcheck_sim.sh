@@ -26,8 +26,8 @@ if [ "${1:-}" = "--self-test" ]; then
   mkdir -p "$build"
   "$0" --inject $signal > "$log" 2>&1
   status=$?
-  if [ $status -ne 0 ] && grep -q "^FAIL $signal " "$log" && grep -q "^xcheck: [0-9]* passed, [1-9][0-9]* failed" "$log"; then
-    grep "^FAIL $signal \|^xcheck:" "$log" | sed 's/^/  /'
+  if [ $status -ne 0 ] && grep -q "^  FAIL $signal " "$log" && grep -q "^xcheck: [0-9]* passed, [1-9][0-9]* failed$" "$log"; then
+    grep "^  FAIL $signal \|^reset pulse\|^xcheck: [0-9]* passed" "$log" | sed 's/^/  /'
     echo "self-test: the check failed on an undriven $signal (exit $status)"
     echo "self-test: 1 passed, 0 failed"
     exit 0
@@ -59,9 +59,9 @@ sources=$(python3 -c 'import json; print(" ".join(json.load(open("designs/bagot_
 # Icarus 13 rejects the RTL itself: variable indexes into packed arrays inside always_comb loops
 # (iotlb_bank, iotlb_xbar, iotlb_fill, iotlb_scoreboard) give "Array index expressions must be
 # constant here". Yosys elaborates the RTL with slang instead and writes it back as a flat
-# word-level netlist. Case statements and memories are expanded into multiplexers, whose ?:
-# gives X wherever an unknown select could change the result, so the netlist is never more
-# optimistic about X than the RTL's own if and case.
+# word-level netlist. Case statements and memories are expanded into multiplexers, so an unknown
+# select gives X wherever the choices differ, where the RTL's own if and case would quietly take
+# one branch.
 netlist=$build/bagot_iotlb_rtl.v
 unset_output=""
 [ -n "$inject" ] && unset_output="connect -unset $inject;"
