@@ -319,6 +319,14 @@ during the handshake sets the request again. ``core_link_up`` is high in
 ``clk_core`` only while the core side of the link is open, and ``req_ready``
 is low while the port side is closed.
 
+Each side also synchronizes the other side's reset pin. While that pin is seen
+low, the side keeps its link closed and ignores the other side's request and
+acknowledge. This matters at power-up, when the faster side leaves reset
+before the slower side's handshake flops have taken their reset. Those flops
+are reset by the third edge of their own clock, and the pin stays low for at
+least four, so the first value read after the pin rises is a defined one. The
+handshake then runs as above.
+
 After a port reset, the core side keeps the record of the slots that were
 outstanding at the top. It drops every answer for them and sends no new
 request until all of them have come back. A reused slot number can therefore
@@ -343,6 +351,11 @@ holds back that port's new request. The two banks therefore never answer one
 port in the same cycle. Each port has one return path per cycle. Answers from
 fills and from the scoreboard take free return cycles, and one that waits
 blocks its port's next issue to get a free cycle.
+
+Replays from the banks, the fill unit and the scoreboard are registered before
+they join a port's pending replays. The replay that each port offers next is
+chosen a cycle ahead, so a replay reported in one cycle is offered three
+cycles later.
 
 Banks
 ~~~~~
@@ -389,7 +402,11 @@ A bank write sets up its SRAM address in cycle 1 of its slot, as a lookup
 does, so every lookup granted after the write's slot sees it. Each bank
 write (fill, scoreboard write or sweep) compares its set with the lookups in
 pipeline cycles 1 to 3 of its bank and replays those that match, so no lookup
-acts on a set read before the write.
+acts on a set read before the write. A lookup decides in cycle 4, and a write
+granted in that cycle takes effect after it. Such a lookup is therefore
+ordered before the write. A write hit in that cycle cannot open a scoreboard
+entry on the way that a fill is writing, because no entry opens in the fill's
+set during its write step.
 
 Fill and invalidation unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,8 +418,8 @@ the table is full, the miss is replayed as a lookup until an entry is free.
 
 A fill whose fault field is not zero answers every waiting request with that
 fault and writes nothing. Otherwise the fill reads the set's tags in a bank
-slot of its own and chooses its way in cycle 3 of that slot, against the
-scoreboard holds of that cycle. Its write slot follows, and only other bank
+slot of its own, takes the result in cycle 3 of that slot and chooses its way
+in the next cycle, against the scoreboard holds of that cycle. Its write slot follows, and only other bank
 writes, which replay every lookup behind them, can come in between.
 
 * A page already present is updated in place, so a page is never held in two
@@ -413,8 +430,8 @@ writes, which replay every lookup behind them, can come in between.
   because the entry may still write that way before it retires.
 * A fill whose four ways are all held waits with ``walk_fill_ready`` low.
 * A walk or a fill that matches a pending scoreboard entry waits until that
-  entry retires. The fill compares again in its cycle 3, because a replayed
-  write can open an entry on the page during the tag read. On a match it
+  entry retires. The fill compares again when it chooses its way, because a
+  replayed write can open an entry on the page during the tag read. On a match it
   waits, and reads the tags again after the entry retires.
 
 The miss entry takes joiners until the fill's write slot is granted. It
@@ -556,6 +573,18 @@ later. The data registers are clock-gated by the valid of their stage through
 ``iotlb_clock_gate``. The valid and tag registers are reset by the core
 reset. The data registers are not reset.
 
+Clock gating
+~~~~~~~~~~~~
+
+Storage that is written rarely holds its value behind a clock gate instead of
+a multiplexer on every bit. We gate each request context of the crossbar by
+port and slot, the page and result fields of each miss-table entry, the page
+fields and compare value of each scoreboard entry, and the capture registers
+of fills, invalidations, compare-and-swap requests and responses, and fill
+answers. Each group has its own ``iotlb_clock_gate``, enabled by the write of
+that group, with ``scan_en`` or ``test_mode`` as the test enable. None of these
+registers is reset.
+
 Lookup pipeline
 ---------------
 
@@ -572,31 +601,39 @@ The requirement is a shared-cache hit back at the partition boundary within
      - request leaves the partition's flop, crossbar arbitrates
      - bank address register beside the SRAMs
    * - 1
-     - SRAM address and enable set up
-     - SRAM input register
+     - tag SRAM address and enable set up
+     - tag SRAM input register
    * - 2
-     - SRAM read (240 ps at SS with the 10% derate), four tag compares
-     - hit vector and data registers
+     - tag SRAM read (240 ps at SS with the 10% derate), four tag compares,
+       data SRAM address set up
+     - hit vector register, data SRAM input register
    * - 3
-     - way select, permission and dirty check, scoreboard match
-     - bank response register
+     - data SRAM read, way select
+     - selected data word register
    * - 4
-     - return route to the partition
+     - permission and dirty check, miss table and scoreboard match, return
+       route to the partition
      - return register at the partition's pins
    * - 5
      - ``core_rsp_valid`` at the partition boundary
      -
 
+No SRAM output passes more than the way select before a register, and every
+decision on a lookup is taken from registers in cycle 4.
+
 Reset of each clock domain
 --------------------------
 
 Resets are active low and asynchronous at the pins. Each domain synchronizes
-its own reset with ``iotlb_sync`` (two flops, no reset), and every register
-uses a synchronous reset from that synchronizer, because ASAP7 scan flops
-have no asynchronous reset. A reset pulse must last at least 4 cycles of its
-own domain's clock, with that clock running. A reset of any one domain alone
-must work in mid-traffic, and no port accepts a transfer while the logic
-behind it is in reset.
+its own reset with ``iotlb_sync`` (two flops, clear input tied low), and every
+register uses a synchronous reset from that synchronizer, because ASAP7 scan
+flops have no asynchronous reset. The synchronizers of the link, invalidation
+and APB handshakes are cleared by the synchronized reset of the domain that
+they sample in, and the Gray pointer synchronizers of a queue by the link
+clear of their side. Only the synchronizers of reset pins have no clear. A
+reset pulse must last at least 4 cycles of its own domain's clock, with that
+clock running. A reset of any one domain alone must work in mid-traffic, and
+no port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +795,9 @@ testbench.
      - A fill's tag read is granted while no scoreboard entry matches its
        page. A replayed write then opens an entry on the page's way, and the
        fill writes that way under the pending entry.
-     - the fill compares with the scoreboard again in cycle 3 and, on a
-       match, waits and reads the tags again after the entry retires
+     - the fill compares with the scoreboard again when it chooses its way
+       and, on a match, waits and reads the tags again after the entry
+       retires
      - ``fill_scoreboard_recheck``
 
 Three rules were confirmed by removing them. Without the replay of lookups
@@ -797,7 +835,8 @@ models on each.
   entry closes when its write slot is granted, and the fill answers in that
   cycle.
 * A fill reads the set's tags in a slot of its own and chooses its way in
-  cycle 3, and only bank writes come between that slot and its write slot.
+  the cycle after the result, and only bank writes come between that slot
+  and its write slot.
 * Bank slots go to the sweep, a scoreboard write, a fill write, a fill's tag
   read and a lookup, in that order.
 * The sweep step ends when the last sweep write has been performed, and the

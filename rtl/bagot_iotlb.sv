@@ -137,9 +137,10 @@ module bagot_iotlb
   logic rst_n;
 
   iotlb_sync u_reset_sync (
-    .clk (clk_core),
-    .d   (rst_core_n),
-    .q   (rst_n)
+    .clk   (clk_core),
+    .clear (1'b0),
+    .d     (rst_core_n),
+    .q     (rst_n)
   );
 
   // PARTITION SIGNALS
@@ -473,6 +474,7 @@ module bagot_iotlb
   iotlb_xbar u_xbar (
     .clk                       (clk_core),
     .rst_n                     (rst_n),
+    .test_enable               (test_mode || scan_en),
     .core_req_valid            (core_req_valid),
     .core_req_ready            (core_req_ready),
     .core_req_vpn              (core_req_vpn),
@@ -612,6 +614,7 @@ module bagot_iotlb
   iotlb_fill u_fill (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .test_enable          (test_mode || scan_en),
     .miss_valid           (miss_valid),
     .miss_taken           (miss_taken),
     .miss_vpn             (look_vpn),
@@ -700,6 +703,7 @@ module bagot_iotlb
   iotlb_scoreboard u_scoreboard (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_enable        (test_mode || scan_en),
     .update_valid       (update_valid),
     .update_taken       (update_taken),
     .update_vpn         (look_vpn),

@@ -64,10 +64,12 @@ module iotlb_apb
 
   // RESETS AND LINK STATE
   logic apb_reset;
+  logic apb_core_held;             // core reset pin low, seen in clk_apb
   logic apb_peer_reset;
   logic apb_link_up;
   logic apb_link_clear;
   logic core_reset;
+  logic core_apb_held;
   logic core_peer_reset;
   logic core_link_up;
   logic core_link_clear;
@@ -76,23 +78,25 @@ module iotlb_apb
     .clk_a        (clk_apb),
     .rst_a_n      (apb_presetn),
     .a_reset      (apb_reset),
+    .a_peer_held  (apb_core_held),
     .a_peer_reset (apb_peer_reset),
     .a_link_up    (apb_link_up),
     .a_link_clear (apb_link_clear),
     .clk_b        (clk_core),
     .rst_b_n      (rst_core_n),
     .b_reset      (core_reset),
+    .b_peer_held  (core_apb_held),
     .b_peer_reset (core_peer_reset),
     .b_link_up    (core_link_up),
     .b_link_clear (core_link_clear)
   );
 
   // The handshake below holds no pointers, so it is reset by the link state
-  // alone and the clear and peer outputs have no load here. No register has
-  // bits in pwdata[30:8], and the address is decoded on bits 11:2.
+  // alone and the clear and peer reset outputs have no load here. No register
+  // has bits in pwdata[30:8], and the address is decoded on bits 11:2.
   logic unused_inputs;
 
-  assign unused_inputs = ^{apb_peer_reset, apb_link_clear, core_peer_reset, core_link_clear, pwdata[30:8], paddr[1:0]};
+  assign unused_inputs = ^{apb_peer_reset, apb_link_clear, core_apb_held, core_peer_reset, core_link_clear, pwdata[30:8], paddr[1:0]};
 
   // APB SIDE
   logic                  apb_request;
@@ -102,21 +106,15 @@ module iotlb_apb
   logic [7:0]            apb_wdata;            // only bits 31 and 7:0 are ever written
   logic                  apb_wdata_top;
   logic                  apb_start;
-  logic                  core_reset_n_at_apb;
   logic                  core_ack;
   logic [APB_DATA_W-1:0] core_rdata;
   logic                  core_error;
 
   iotlb_sync u_sync_ack (
-    .clk (clk_apb),
-    .d   (core_ack),
-    .q   (apb_ack_at_apb)
-  );
-
-  iotlb_sync u_sync_core_reset (
-    .clk (clk_apb),
-    .d   (rst_core_n),
-    .q   (core_reset_n_at_apb)
+    .clk   (clk_apb),
+    .clear (apb_reset),
+    .d     (core_ack),
+    .q     (apb_ack_at_apb)
   );
 
   assign apb_start = psel && !pready && !apb_request && !apb_ack_at_apb;
@@ -132,8 +130,8 @@ module iotlb_apb
       prdata      <= '0;
     end else if (!apb_link_up) begin
       apb_request <= 1'b0;
-      pready      <= psel && penable && !pready && !core_reset_n_at_apb;
-      pslverr     <= psel && penable && !pready && !core_reset_n_at_apb;
+      pready      <= psel && penable && !pready && apb_core_held;
+      pslverr     <= psel && penable && !pready && apb_core_held;
       prdata      <= '0;
     end else if (apb_request && apb_ack_at_apb) begin
       apb_request <= 1'b0;
@@ -169,9 +167,10 @@ module iotlb_apb
   logic                  write_enable;
 
   iotlb_sync u_sync_request (
-    .clk (clk_core),
-    .d   (apb_request),
-    .q   (apb_request_at_core)
+    .clk   (clk_core),
+    .clear (core_reset),
+    .d     (apb_request),
+    .q     (apb_request_at_core)
   );
 
   always_ff @(posedge clk_core) begin

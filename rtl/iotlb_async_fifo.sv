@@ -84,15 +84,17 @@ module iotlb_async_fifo #(
   // POINTER SYNCHRONIZERS
   for (genvar i = 0; i < PTR_W; i++) begin : g_sync
     iotlb_sync u_sync_write (
-      .clk (read_clk),
-      .d   (write_gray[i]),
-      .q   (write_gray_at_read[i])
+      .clk   (read_clk),
+      .clear (read_reset),
+      .d     (write_gray[i]),
+      .q     (write_gray_at_read[i])
     );
 
     iotlb_sync u_sync_read (
-      .clk (write_clk),
-      .d   (read_gray[i]),
-      .q   (read_gray_at_write[i])
+      .clk   (write_clk),
+      .clear (write_reset),
+      .d     (read_gray[i]),
+      .q     (read_gray_at_write[i])
     );
   end
 

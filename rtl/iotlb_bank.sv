@@ -44,7 +44,7 @@ module iotlb_bank
   output logic [3:0]             result_match,
   output logic [3:0]             result_used,
 
-  // LOOKUP OUTCOME (CYCLE 3)
+  // LOOKUP OUTCOME (CYCLE 4)
   output logic                   miss_valid,
   input  logic                   miss_taken,
   output logic                   update_valid,
@@ -63,7 +63,7 @@ module iotlb_bank
   output logic                   look_s1_dirty,
   output logic                   look_s2_dirty,
 
-  // BANK RESPONSE REGISTER (CYCLE 4)
+  // LOOKUP ANSWER (CYCLE 4)
   output logic                   answer_valid,
   output logic [1:0]             answer_port,
   output logic [SLOT_ID_W-1:0]   answer_slot,
@@ -199,7 +199,7 @@ module iotlb_bank
 
   // DATA SRAM INPUT REGISTERS
   // The data SRAMs are read one cycle after the tag SRAMs, so the way select in cycle 3
-  // works on the macro outputs and no copy of the four data words is kept.
+  // works on the macro outputs and only the selected word is registered.
   logic [3:0]   data_enable;
   logic         data_write;
   logic [7:0]   data_address;
@@ -343,7 +343,6 @@ module iotlb_bank
 
   // WAY SELECT
   logic [127:0] hit_data;
-  logic         hit;
 
   always_comb begin
     hit_data = '0;
@@ -352,80 +351,105 @@ module iotlb_bank
     end
   end
 
-  assign hit = |stage3_hit;
+  // STAGE 4
+  // The selected data word is registered before any decision is taken on it.
+  logic                 stage4_valid;
+  logic                 stage4_replay;
+  logic [3:0]           stage4_hit;
+  logic [VPN_W-1:0]     stage4_vpn;
+  logic [PASID_W-1:0]   stage4_pasid;
+  logic [VMID_W-1:0]    stage4_vmid;
+  logic                 stage4_write;
+  logic [1:0]           stage4_port;
+  logic [SLOT_ID_W-1:0] stage4_slot;
+  logic [PPN_W-1:0]     stage4_ppn;
+  logic                 stage4_read_allowed;
+  logic                 stage4_write_allowed;
+  logic                 stage4_s1_dirty;
+  logic                 stage4_s2_dirty;
+  logic [40:0]          stage4_s1_leaf;
+  logic [40:0]          stage4_s2_leaf;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid && stage3_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_replay        <= stage3_replay || (write_go && stage3_vpn[8:1] == write_set);
+    stage4_hit           <= stage3_hit;
+    stage4_vpn           <= stage3_vpn;
+    stage4_pasid         <= stage3_pasid;
+    stage4_vmid          <= stage3_vmid;
+    stage4_write         <= stage3_write;
+    stage4_port          <= stage3_port;
+    stage4_slot          <= stage3_slot;
+    stage4_ppn           <= hit_data[PPN_W-1:0];
+    stage4_read_allowed  <= hit_data[DATA_READ];
+    stage4_write_allowed <= hit_data[DATA_WRITE];
+    stage4_s1_dirty      <= hit_data[DATA_S1_DIRTY];
+    stage4_s2_dirty      <= hit_data[DATA_S2_DIRTY];
+    stage4_s1_leaf       <= hit_data[DATA_S1_LEAF +: 41];
+    stage4_s2_leaf       <= hit_data[DATA_S2_LEAF +: 41];
+  end
 
   // OUTCOME
-  logic stage3_is_lookup;
+  logic hit;
   logic killed;
   logic live;
   logic permission_fault;
   logic needs_update;
   logic answer_now;
 
-  assign stage3_is_lookup = stage3_valid && stage3_lookup;
-  assign killed           = stage3_replay || (write_go && stage3_vpn[8:1] == write_set);
-  assign live             = stage3_is_lookup && !killed;
-  assign permission_fault = stage3_write ? !hit_data[DATA_WRITE] : !hit_data[DATA_READ];
-  assign needs_update     = stage3_write && hit_data[DATA_WRITE] && !(hit_data[DATA_S1_DIRTY] && hit_data[DATA_S2_DIRTY]);
+  assign hit              = |stage4_hit;
+  assign killed           = stage4_replay;
+  assign live             = stage4_valid && !killed;
+  assign permission_fault = stage4_write ? !stage4_write_allowed : !stage4_read_allowed;
+  assign needs_update     = stage4_write && stage4_write_allowed && !(stage4_s1_dirty && stage4_s2_dirty);
 
   assign miss_valid    = live && !hit;
   assign update_valid  = live && hit && needs_update;
   assign fault_request = live && hit && permission_fault;
   assign answer_now    = live && hit && !needs_update && (!permission_fault || fault_allowed);
-  assign replay_valid  = stage3_is_lookup && (killed
-                                              || (miss_valid && !miss_taken)
-                                              || (update_valid && !update_taken)
-                                              || (fault_request && !fault_allowed));
+  assign replay_valid  = stage4_valid && (killed
+                                          || (miss_valid && !miss_taken)
+                                          || (update_valid && !update_taken)
+                                          || (fault_request && !fault_allowed));
 
-  assign look_vpn      = stage3_vpn;
-  assign look_pasid    = stage3_pasid;
-  assign look_vmid     = stage3_vmid;
-  assign look_port     = stage3_port;
-  assign look_slot     = stage3_slot;
-  assign look_way      = stage3_hit;
-  assign look_s1_leaf  = hit_data[DATA_S1_LEAF +: 41];
-  assign look_s2_leaf  = hit_data[DATA_S2_LEAF +: 41];
-  assign look_s1_dirty = hit_data[DATA_S1_DIRTY];
-  assign look_s2_dirty = hit_data[DATA_S2_DIRTY];
+  assign look_vpn      = stage4_vpn;
+  assign look_pasid    = stage4_pasid;
+  assign look_vmid     = stage4_vmid;
+  assign look_port     = stage4_port;
+  assign look_slot     = stage4_slot;
+  assign look_way      = stage4_hit;
+  assign look_s1_leaf  = stage4_s1_leaf;
+  assign look_s2_leaf  = stage4_s2_leaf;
+  assign look_s1_dirty = stage4_s1_dirty;
+  assign look_s2_dirty = stage4_s2_dirty;
 
-  // BANK RESPONSE REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      answer_valid <= 1'b0;
-    end else begin
-      answer_valid <= answer_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (answer_now) begin
-      answer_port          <= stage3_port;
-      answer_slot          <= stage3_slot;
-      answer_ppn           <= hit_data[PPN_W-1:0];
-      answer_read          <= hit_data[DATA_READ];
-      answer_write         <= hit_data[DATA_WRITE];
-      answer_dirty         <= hit_data[DATA_S1_DIRTY] && hit_data[DATA_S2_DIRTY];
-      answer_fault         <= permission_fault ? FAULT_PERMISSION : FAULT_NONE;
-      answer_vpn           <= stage3_vpn;
-      answer_request_write <= stage3_write;
-    end
-  end
+  // ANSWER
+  // The answer goes straight to the crossbar, whose return register is the only one
+  // between the decision and the partition.
+  assign answer_valid         = answer_now;
+  assign answer_port          = stage4_port;
+  assign answer_slot          = stage4_slot;
+  assign answer_ppn           = stage4_ppn;
+  assign answer_read          = stage4_read_allowed;
+  assign answer_write         = stage4_write_allowed;
+  assign answer_dirty         = stage4_s1_dirty && stage4_s2_dirty;
+  assign answer_fault         = permission_fault ? FAULT_PERMISSION : FAULT_NONE;
+  assign answer_vpn           = stage4_vpn;
+  assign answer_request_write = stage4_write;
 
   // READ RESULTS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= stage3_valid && !stage3_lookup;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    result_sweep <= stage3_sweep;
-    result_set   <= stage3_vpn[8:1];
-    result_match <= stage3_hit;
-    result_used  <= stage3_used;
-  end
+  assign result_valid = stage3_valid && !stage3_lookup;
+  assign result_sweep = stage3_sweep;
+  assign result_set   = stage3_vpn[8:1];
+  assign result_match = stage3_hit;
+  assign result_used  = stage3_used;
 
   // EVENTS
   always_ff @(posedge clk) begin

@@ -4,8 +4,9 @@ module iotlb_fill
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
-  // MISSES FROM THE BANKS (CYCLE 3)
+  // MISSES FROM THE BANKS (CYCLE 4)
   input  logic [1:0]                    miss_valid,
   output logic [1:0]                    miss_taken,
   input  logic [1:0][VPN_W-1:0]         miss_vpn,
@@ -198,13 +199,20 @@ module iotlb_fill
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (inv_req_valid && inv_req_ready) begin
-      inv_kind  <= inv_req_kind;
-      inv_vmid  <= inv_req_vmid;
-      inv_pasid <= inv_req_pasid;
-      inv_vpn   <= inv_req_vpn;
-    end
+  logic inv_clk;
+
+  iotlb_clock_gate u_inv_gate (
+    .clk         (clk),
+    .enable      (inv_req_valid && inv_req_ready),
+    .test_enable (test_enable),
+    .gated_clk   (inv_clk)
+  );
+
+  always_ff @(posedge inv_clk) begin
+    inv_kind  <= inv_req_kind;
+    inv_vmid  <= inv_req_vmid;
+    inv_pasid <= inv_req_pasid;
+    inv_vpn   <= inv_req_vpn;
   end
 
   // SWEEP
@@ -321,13 +329,17 @@ module iotlb_fill
   assign miss_taken[1] = miss_valid[1] && (join_entry[1] || allocate[1]);
 
   // WALK ISSUE
-  // A walk whose page has a pending dirty update is skipped for now and tried again
-  // on a later turn of the pointer.
+  // A candidate entry is picked a cycle ahead, and its page is checked against the pending
+  // dirty updates in the next cycle. A candidate with a pending update is skipped for now
+  // and tried again on a later turn of the pointer.
   logic [2:0] walk_pointer;
   logic       walk_pick;
   logic [2:0] walk_entry;
+  logic       candidate_valid;
+  logic [2:0] candidate_entry;
   logic       walk_slot_free;
   logic       walk_load;
+  logic       candidate_done;
 
   always_comb begin
     walk_pick  = 1'b0;
@@ -335,24 +347,27 @@ module iotlb_fill
     for (int step = 0; step < ENTRIES; step++) begin
       logic [2:0] entry;
       entry = walk_pointer + 3'(step);
-      if (!walk_pick && entry_valid[entry] && !entry_walked[entry]) begin
+      if (!walk_pick && entry_valid[entry] && !entry_walked[entry]
+          && !(candidate_valid && candidate_entry == entry)) begin
         walk_pick  = 1'b1;
         walk_entry = entry;
       end
     end
   end
 
-  assign walk_check_vpn   = entry_vpn[walk_entry];
-  assign walk_check_pasid = entry_pasid[walk_entry];
-  assign walk_check_vmid  = entry_vmid[walk_entry];
+  assign walk_check_vpn   = entry_vpn[candidate_entry];
+  assign walk_check_pasid = entry_pasid[candidate_entry];
+  assign walk_check_vmid  = entry_vmid[candidate_entry];
   assign walk_slot_free   = !walk_req_valid || walk_req_ready;
-  assign walk_load        = walk_pick && walk_slot_free && !walk_check_match;
+  assign walk_load        = candidate_valid && walk_slot_free && !walk_check_match;
+  assign candidate_done   = candidate_valid && walk_slot_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_req_valid <= 1'b0;
-      walk_pointer   <= 3'd0;
-      evt_walk       <= 1'b0;
+      walk_req_valid  <= 1'b0;
+      walk_pointer    <= 3'd0;
+      candidate_valid <= 1'b0;
+      evt_walk        <= 1'b0;
     end else begin
       evt_walk <= walk_req_valid && walk_req_ready;
       if (walk_load) begin
@@ -360,18 +375,27 @@ module iotlb_fill
       end else if (walk_req_ready) begin
         walk_req_valid <= 1'b0;
       end
-      if (walk_pick && walk_slot_free) begin
-        walk_pointer <= walk_entry + 3'd1;
+      if (!candidate_valid || candidate_done) begin
+        candidate_valid <= walk_pick;
+        if (walk_pick) begin
+          walk_pointer <= walk_entry + 3'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!candidate_valid || candidate_done) begin
+      candidate_entry <= walk_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (walk_load) begin
-      walk_req_vpn   <= entry_vpn[walk_entry];
-      walk_req_pasid <= entry_pasid[walk_entry];
-      walk_req_vmid  <= entry_vmid[walk_entry];
-      walk_req_id    <= walk_entry;
+      walk_req_vpn   <= entry_vpn[candidate_entry];
+      walk_req_pasid <= entry_pasid[candidate_entry];
+      walk_req_vmid  <= entry_vmid[candidate_entry];
+      walk_req_id    <= candidate_entry;
     end
   end
 
@@ -519,14 +543,24 @@ module iotlb_fill
     end
   end
 
+  logic take_clk;
+
+  iotlb_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (fill_take),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    fill_entry <= walk_fill_id;
+    fill_word  <= walk_fill_data[119:0];
+    fill_vpn   <= entry_vpn[walk_fill_id];
+    fill_pasid <= entry_pasid[walk_fill_id];
+    fill_vmid  <= entry_vmid[walk_fill_id];
+  end
+
   always_ff @(posedge clk) begin
-    if (fill_take) begin
-      fill_entry <= walk_fill_id;
-      fill_word  <= walk_fill_data[119:0];
-      fill_vpn   <= entry_vpn[walk_fill_id];
-      fill_pasid <= entry_pasid[walk_fill_id];
-      fill_vmid  <= entry_vmid[walk_fill_id];
-    end
     if (fill_state == ENGINE_WAIT) begin
       probe_hit  <= result_match[fill_bank];
       probe_used <= result_used[fill_bank];
@@ -660,6 +694,10 @@ module iotlb_fill
   logic        chosen_denied;
   logic [ENTRIES-1:0][31:0] pickable;
 
+  // Each port's entry and slot are found alongside the port choice.
+  logic [3:0][2:0] port_entry;
+  logic [3:0][2:0] port_slot;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       pickable[entry] = answer_bits[entry];
@@ -670,9 +708,17 @@ module iotlb_fill
     for (int port = 0; port < 4; port++) begin
       answer_room[port]    = !answer_valid[port] && !(chosen && chosen_port == 2'(port));
       answer_waiting[port] = 1'b0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      port_entry[port]     = 3'd0;
+      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
         if (pickable[entry][port * SLOTS +: SLOTS] != 8'd0) begin
           answer_waiting[port] = answer_room[port];
+          port_entry[port]     = 3'(entry);
+        end
+      end
+      port_slot[port] = 3'd0;
+      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+        if (pickable[port_entry[port]][port * SLOTS + slot]) begin
+          port_slot[port] = 3'(slot);
         end
       end
     end
@@ -686,18 +732,8 @@ module iotlb_fill
         pick_port   = port;
       end
     end
-    pick_entry = 3'd0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (pickable[entry][{pick_port, 3'd0} +: SLOTS] != 8'd0) begin
-        pick_entry = 3'(entry);
-      end
-    end
-    pick_slot = 3'd0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (pickable[pick_entry][{pick_port, 3'(slot)}]) begin
-        pick_slot = 3'(slot);
-      end
-    end
+    pick_entry = port_entry[pick_port];
+    pick_slot  = port_slot[pick_port];
   end
 
   always_ff @(posedge clk) begin
@@ -745,22 +781,29 @@ module iotlb_fill
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (answer_load[port]) begin
-        answer_slot[port]          <= {request_generation[chosen_index], chosen_slot};
-        answer_ppn[port]           <= entry_ppn[chosen_entry];
-        answer_read[port]          <= entry_read[chosen_entry];
-        answer_write[port]         <= entry_write[chosen_entry];
-        answer_dirty[port]         <= entry_dirty[chosen_entry];
-        answer_vpn[port]           <= entry_vpn[chosen_entry];
-        answer_request_write[port] <= chosen_write;
-        if (entry_fault[chosen_entry] != FAULT_NONE) begin
-          answer_fault[port] <= entry_fault[chosen_entry];
-        end else if (chosen_denied) begin
-          answer_fault[port] <= FAULT_PERMISSION;
-        end else begin
-          answer_fault[port] <= FAULT_NONE;
-        end
+    logic answer_clk;
+
+    iotlb_clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (answer_load[port]),
+      .test_enable (test_enable),
+      .gated_clk   (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+      answer_slot[port]          <= {request_generation[chosen_index], chosen_slot};
+      answer_ppn[port]           <= entry_ppn[chosen_entry];
+      answer_read[port]          <= entry_read[chosen_entry];
+      answer_write[port]         <= entry_write[chosen_entry];
+      answer_dirty[port]         <= entry_dirty[chosen_entry];
+      answer_vpn[port]           <= entry_vpn[chosen_entry];
+      answer_request_write[port] <= chosen_write;
+      if (entry_fault[chosen_entry] != FAULT_NONE) begin
+        answer_fault[port] <= entry_fault[chosen_entry];
+      end else if (chosen_denied) begin
+        answer_fault[port] <= FAULT_PERMISSION;
+      end else begin
+        answer_fault[port] <= FAULT_NONE;
       end
     end
   end
@@ -822,14 +865,11 @@ module iotlb_fill
         entry_sent[entry]   <= 1'b0;
         entry_filled[entry]    <= 1'b0;
         entry_answering[entry] <= 1'b0;
-        entry_vpn[entry]    <= allocated_bank[1] ? miss_vpn[1] : miss_vpn[0];
-        entry_pasid[entry]  <= allocated_bank[1] ? miss_pasid[1] : miss_pasid[0];
-        entry_vmid[entry]   <= allocated_bank[1] ? miss_vmid[1] : miss_vmid[0];
       end else begin
         if (inv_state == INV_STALE && entry_valid[entry] && entry_sent[entry] && inv_match[entry]) begin
           entry_stale[entry] <= 1'b1;
         end
-        if (walk_load && walk_entry == 3'(entry)) begin
+        if (walk_load && candidate_entry == 3'(entry)) begin
           entry_walked[entry] <= 1'b1;
         end
         if (walk_req_valid && walk_req_ready && walk_req_id == 3'(entry)) begin
@@ -844,14 +884,37 @@ module iotlb_fill
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (fill_take && fill_known && walk_fill_id == 3'(entry)) begin
-        entry_ppn[entry]   <= walk_fill_data[FILL_PPN_LSB +: PPN_W];
-        entry_read[entry]  <= walk_fill_data[FILL_READ];
-        entry_write[entry] <= walk_fill_data[FILL_WRITE];
-        entry_dirty[entry] <= walk_fill_data[FILL_S1_DIRTY] && walk_fill_data[FILL_S2_DIRTY];
-        entry_fault[entry] <= fill_fault;
-      end
+    // The page is written when the entry opens and the result when its fill arrives, each
+    // behind a clock gate of its own.
+    logic page_clk;
+    logic result_clk;
+
+    iotlb_clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (allocated),
+      .test_enable (test_enable),
+      .gated_clk   (page_clk)
+    );
+
+    iotlb_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (fill_take && fill_known && walk_fill_id == 3'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      entry_vpn[entry]   <= allocated_bank[1] ? miss_vpn[1] : miss_vpn[0];
+      entry_pasid[entry] <= allocated_bank[1] ? miss_pasid[1] : miss_pasid[0];
+      entry_vmid[entry]  <= allocated_bank[1] ? miss_vmid[1] : miss_vmid[0];
+    end
+
+    always_ff @(posedge result_clk) begin
+      entry_ppn[entry]   <= walk_fill_data[FILL_PPN_LSB +: PPN_W];
+      entry_read[entry]  <= walk_fill_data[FILL_READ];
+      entry_write[entry] <= walk_fill_data[FILL_WRITE];
+      entry_dirty[entry] <= walk_fill_data[FILL_S1_DIRTY] && walk_fill_data[FILL_S2_DIRTY];
+      entry_fault[entry] <= fill_fault;
     end
   end
 

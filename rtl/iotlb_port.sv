@@ -66,11 +66,13 @@ module iotlb_port
 
   // RESETS AND LINK STATE
   logic port_reset;
+  logic port_peer_held;            // core reset pin low, seen in the port clock
   logic port_peer_reset;           // core reset seen in the port clock
   logic port_link_up;
   logic port_link_clear;
   logic port_open;
   logic core_reset;
+  logic core_peer_held;
   logic core_peer_reset;           // port reset seen in the core clock
   logic core_link_clear;
   logic core_open;
@@ -79,12 +81,14 @@ module iotlb_port
     .clk_a        (clk_port),
     .rst_a_n      (rst_port_n),
     .a_reset      (port_reset),
+    .a_peer_held  (port_peer_held),
     .a_peer_reset (port_peer_reset),
     .a_link_up    (port_link_up),
     .a_link_clear (port_link_clear),
     .clk_b        (clk_core),
     .rst_b_n      (rst_core_n),
     .b_reset      (core_reset),
+    .b_peer_held  (core_peer_held),
     .b_peer_reset (core_peer_reset),
     .b_link_up    (core_link_up),
     .b_link_clear (core_link_clear)
@@ -464,9 +468,10 @@ module iotlb_port
   // INVALIDATION, PORT SIDE
   // The fields come from core flops that stay still while the request is up.
   iotlb_sync u_sync_inv_request (
-    .clk (clk_port),
-    .d   (inv_request),
-    .q   (inv_request_at_port)
+    .clk   (clk_port),
+    .clear (port_reset),
+    .d     (inv_request),
+    .q     (inv_request_at_port)
   );
 
   assign inv_wanted = inv_request_at_port && !inv_ack_port && !invalidate_done && !inv_draining && port_open;
@@ -627,9 +632,10 @@ module iotlb_port
 
   // INVALIDATION, CORE SIDE
   iotlb_sync u_sync_inv_ack (
-    .clk (clk_core),
-    .d   (inv_ack_port),
-    .q   (inv_ack_at_core)
+    .clk   (clk_core),
+    .clear (core_reset),
+    .d     (inv_ack_port),
+    .q     (inv_ack_at_core)
   );
 
   always_ff @(posedge clk_core) begin
@@ -657,10 +663,11 @@ module iotlb_port
 
   // SCAN
   // The flow stitches the chains after placement. The generation bit of an
-  // answer needs no check because stale answers are dropped by slot state.
+  // answer needs no check because stale answers are dropped by slot state,
+  // and the reset pin of the other side acts through the link handshake alone.
   logic unused_signals;
 
-  assign unused_signals = ^{scan_in, scan_en, test_mode, core_rsp_slot[SLOT_ID_W-1], request_read_level};
+  assign unused_signals = ^{scan_in, scan_en, test_mode, core_rsp_slot[SLOT_ID_W-1], request_read_level, port_peer_held, core_peer_held};
   assign scan_out      = '0;
 
 endmodule

@@ -4,8 +4,9 @@ module iotlb_scoreboard
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
-  // WRITE HITS NEEDING THE DIRTY UPDATE (CYCLE 3)
+  // WRITE HITS NEEDING THE DIRTY UPDATE (CYCLE 4)
   input  logic [1:0]                    update_valid,
   output logic [1:0]                    update_taken,
   input  logic [1:0][VPN_W-1:0]         update_vpn,
@@ -188,11 +189,17 @@ module iotlb_scoreboard
   assign update_taken[1] = update_valid[1] && (join_entry[1] || allocate[1]);
 
   // COMPARE-AND-SWAP ISSUE
+  // An entry is picked a cycle ahead and sent in the next cycle if it still may send. Its
+  // addresses and compare value cannot change in between, since it has nothing out.
   logic [2:0]         cas_pointer;
   logic               cas_pick;
   logic [2:0]         cas_pick_entry;
+  logic               cas_candidate_valid;
+  logic [2:0]         cas_candidate;
+  logic               cas_candidate_ok;
   logic               cas_load;
   logic [ENTRIES-1:0] can_send;
+  logic               cas_clk;
 
   always_comb begin
     cas_pick       = 1'b0;
@@ -203,36 +210,54 @@ module iotlb_scoreboard
     for (int step = 0; step < ENTRIES; step++) begin
       logic [2:0] entry;
       entry = cas_pointer + 3'(step);
-      if (!cas_pick && can_send[entry]) begin
+      if (!cas_pick && can_send[entry] && !(cas_candidate_valid && cas_candidate == entry)) begin
         cas_pick       = 1'b1;
         cas_pick_entry = entry;
       end
     end
   end
 
-  assign cas_load = cas_pick && (!cas_req_valid || cas_req_ready);
+  assign cas_candidate_ok = cas_candidate_valid && can_send[cas_candidate];
+  assign cas_load         = cas_candidate_ok && (!cas_req_valid || cas_req_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cas_req_valid <= 1'b0;
-      cas_pointer   <= 3'd0;
+      cas_req_valid       <= 1'b0;
+      cas_pointer         <= 3'd0;
+      cas_candidate_valid <= 1'b0;
     end else begin
       if (cas_load) begin
         cas_req_valid <= 1'b1;
-        cas_pointer   <= cas_pick_entry + 3'd1;
       end else if (cas_req_ready) begin
         cas_req_valid <= 1'b0;
+      end
+      if (!cas_candidate_ok || cas_load) begin
+        cas_candidate_valid <= cas_pick;
+        if (cas_pick) begin
+          cas_pointer <= cas_pick_entry + 3'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cas_load) begin
-      cas_req_id      <= cas_pick_entry;
-      cas_req_addr    <= {on_stage1[cas_pick_entry] ? entry_s1_leaf[cas_pick_entry] : entry_s2_leaf[cas_pick_entry], 3'b000};
-      cas_req_compare <= swapping[cas_pick_entry] ? entry_compare[cas_pick_entry] : 64'd0;
-      cas_req_swap    <= swapping[cas_pick_entry] ? entry_compare[cas_pick_entry] | DIRTY_BITS : 64'd0;
+    if (!cas_candidate_ok || cas_load) begin
+      cas_candidate <= cas_pick_entry;
     end
+  end
+
+  iotlb_clock_gate u_cas_gate (
+    .clk         (clk),
+    .enable      (cas_load),
+    .test_enable (test_enable),
+    .gated_clk   (cas_clk)
+  );
+
+  always_ff @(posedge cas_clk) begin
+    cas_req_id      <= cas_candidate;
+    cas_req_addr    <= {on_stage1[cas_candidate] ? entry_s1_leaf[cas_candidate] : entry_s2_leaf[cas_candidate], 3'b000};
+    cas_req_compare <= swapping[cas_candidate] ? entry_compare[cas_candidate] : 64'd0;
+    cas_req_swap    <= swapping[cas_candidate] ? entry_compare[cas_candidate] | DIRTY_BITS : 64'd0;
   end
 
   // COMPARE-AND-SWAP RESPONSE
@@ -250,11 +275,18 @@ module iotlb_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cas_rsp_valid && cas_rsp_ready) begin
-      returned_id   <= cas_rsp_id;
-      returned_data <= cas_rsp_data;
-    end
+  logic returned_clk;
+
+  iotlb_clock_gate u_returned_gate (
+    .clk         (clk),
+    .enable      (cas_rsp_valid && cas_rsp_ready),
+    .test_enable (test_enable),
+    .gated_clk   (returned_clk)
+  );
+
+  always_ff @(posedge returned_clk) begin
+    returned_id   <= cas_rsp_id;
+    returned_data <= cas_rsp_data;
   end
 
   logic       response;
@@ -285,13 +317,13 @@ module iotlb_scoreboard
     end else begin
       cas_rsp_ready <= 1'b1;
       evt_cas       <= cas_req_valid && cas_req_ready;
-      evt_cas_retry <= response && !cancelled[response_entry] && descriptor_writable
-                    && swapping[response_entry] && !swap_matched;
+      evt_cas_retry <= response && descriptor_writable && swapping[response_entry] && !swap_matched;
     end
   end
 
   // WAY CLEAR PICK
-  // The clear for each bank is picked a cycle ahead, so the bank sees a registered request.
+  // The clear for each bank is picked a cycle ahead with its set and ways, so the bank
+  // sees a registered request.
   logic [1:0]      clear_pick;
   logic [1:0][2:0] clear_entry;
 
@@ -308,31 +340,32 @@ module iotlb_scoreboard
               && !(clear_valid[bank] && clear_ready[bank] && clear_entry[bank] == 3'(entry))) begin
             clear_pick[bank]  <= 1'b1;
             clear_entry[bank] <= 3'(entry);
+            clear_set[bank]   <= entry_vpn[entry][8:1];
+            clear_ways[bank]  <= entry_way[entry];
           end
         end
       end
     end
   end
 
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      clear_valid[bank] = clear_pick[bank] && !cancel[clear_entry[bank]];
-      clear_set[bank]   = entry_vpn[clear_entry[bank]][8:1];
-      clear_ways[bank]  = entry_way[clear_entry[bank]];
-    end
-  end
+  // An entry is picked only while it is not cancelled, and its cancel flag follows one cycle
+  // later, so the pick stands for the cycle after it.
+  assign clear_valid = clear_pick;
 
   // FAULT ANSWER PICK
-  // One failed entry at a time is answered, chosen a cycle before its first answer.
-  logic       fault_active;
-  logic [2:0] fault_entry;
-  logic       answer_pick;
-  logic [4:0] answer_index;
-  logic       answer_load;
-  logic [2:0] next_fault;
-  logic       any_fault;
+  // One failed entry at a time is answered, chosen a cycle before its first answer. Each
+  // waiting write is picked a cycle ahead as well. Answers are at least two cycles apart,
+  // so a pick always sees the removal of the answer before it.
+  logic        fault_active;
+  logic [2:0]  fault_entry;
+  logic        answer_pick;
+  logic [4:0]  answer_index;
+  logic        answer_load;
+  logic [2:0]  next_fault;
+  logic        any_fault;
   logic [31:0] answer_waiting;
   logic [31:0] answer_first;
+  logic [4:0]  first_index;
 
   always_comb begin
     next_fault = 3'd0;
@@ -345,32 +378,38 @@ module iotlb_scoreboard
     end
     answer_waiting = waiting[fault_entry];
     answer_first   = answer_waiting & (~answer_waiting + 32'd1);
-    answer_index   = 5'd0;
+    first_index    = 5'd0;
     for (int index = 0; index < 32; index++) begin
       if (answer_first[index]) begin
-        answer_index = answer_index | 5'(index);
+        first_index = first_index | 5'(index);
       end
     end
-    answer_pick = fault_active && waiting[fault_entry] != 32'd0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault_active <= 1'b0;
-    end else if (!fault_active) begin
-      fault_active <= any_fault;
-    end else if (state[fault_entry] != FAULT) begin
-      fault_active <= 1'b0;
+      answer_pick  <= 1'b0;
+    end else begin
+      answer_pick <= fault_active && answer_waiting != 32'd0;
+      if (!fault_active) begin
+        fault_active <= any_fault;
+      end else if (state[fault_entry] != FAULT) begin
+        fault_active <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    answer_index <= first_index;
     if (!fault_active) begin
       fault_entry <= next_fault;
     end
   end
 
-  assign answer_load = answer_pick && (!answer_valid || answer_taken);
+  // A new answer is loaded only once the last one has been taken, so the crossbar's
+  // decision never reaches the pick.
+  assign answer_load = answer_pick && !answer_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,7 +424,7 @@ module iotlb_scoreboard
   always_ff @(posedge clk) begin
     if (answer_load) begin
       answer_port <= answer_index[4:3];
-      answer_slot <= {|(answer_first & request_generation), answer_index[2:0]};
+      answer_slot <= {request_generation[answer_index], answer_index[2:0]};
       answer_vpn  <= entry_vpn[fault_entry];
     end
   end
@@ -450,7 +489,7 @@ module iotlb_scoreboard
           end
           ACTIVE: begin
             cancel[entry] <= cancelled[entry];
-            if (cas_load && cas_pick_entry == 3'(entry)) begin
+            if (cas_load && cas_candidate == 3'(entry)) begin
               sent[entry] <= 1'b1;
             end
             if (responded) begin
@@ -493,27 +532,54 @@ module iotlb_scoreboard
     end
 
     // SEQUENCE STATE
+    // The page fields are written only when the entry opens, and the compare value only
+    // on a response, so each group has a clock gate instead of a hold multiplexer. The
+    // compare value matters only while swapping, so every response may load it.
+    logic opening;
+    logic page_clk;
+    logic compare_clk;
+
+    assign opening = state[entry] == FREE && allocating && free_entry == 3'(entry);
+
+    iotlb_clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (opening),
+      .test_enable (test_enable),
+      .gated_clk   (page_clk)
+    );
+
+    iotlb_clock_gate u_compare_gate (
+      .clk         (clk),
+      .enable      (responded),
+      .test_enable (test_enable),
+      .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      entry_vpn[entry]     <= update_vpn[new_bank];
+      entry_pasid[entry]   <= update_pasid[new_bank];
+      entry_vmid[entry]    <= update_vmid[new_bank];
+      entry_way[entry]     <= update_way[new_bank];
+      entry_s1_leaf[entry] <= update_s1_leaf[new_bank];
+      entry_s2_leaf[entry] <= update_s2_leaf[new_bank];
+      stage1_needed[entry] <= !update_s1_dirty[new_bank];
+    end
+
+    always_ff @(posedge compare_clk) begin
+      entry_compare[entry] <= returned_data;
+    end
+
     always_ff @(posedge clk) begin
-      if (state[entry] == FREE) begin
-        if (allocating && free_entry == 3'(entry)) begin
-          entry_vpn[entry]     <= update_vpn[new_bank];
-          entry_pasid[entry]   <= update_pasid[new_bank];
-          entry_vmid[entry]    <= update_vmid[new_bank];
-          entry_way[entry]     <= update_way[new_bank];
-          entry_s1_leaf[entry] <= update_s1_leaf[new_bank];
-          entry_s2_leaf[entry] <= update_s2_leaf[new_bank];
-          stage1_needed[entry] <= !update_s1_dirty[new_bank];
-          on_stage1[entry]     <= update_s2_dirty[new_bank];
-          swapping[entry]      <= 1'b0;
-          retries[entry]       <= 8'd0;
-        end
+      if (opening) begin
+        on_stage1[entry] <= update_s2_dirty[new_bank];
+        swapping[entry]  <= 1'b0;
+        retries[entry]   <= 8'd0;
       end else if (responded && descriptor_writable) begin
         if (stage_done) begin
           swapping[entry]  <= 1'b0;
           on_stage1[entry] <= 1'b1;
         end else begin
-          entry_compare[entry] <= returned_data;
-          swapping[entry]      <= 1'b1;
+          swapping[entry] <= 1'b1;
         end
         if (swapping[entry] && !stage_done) begin
           retries[entry] <= retries[entry] + 8'd1;

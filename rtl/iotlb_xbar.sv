@@ -4,6 +4,7 @@ module iotlb_xbar
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
   // PARTITION REQUESTS
   input  logic [3:0]                    core_req_valid,
@@ -102,16 +103,24 @@ module iotlb_xbar
     end
   end
 
+  // A context is written once per request, so each one has its own clock gate.
   for (genvar port = 0; port < 4; port++) begin : g_context
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      always_ff @(posedge clk) begin
-        if (incoming[port] && core_req_slot[port][SLOT_W-1:0] == SLOT_W'(slot)) begin
-          context_vpn[port][slot]                 <= core_req_vpn[port];
-          context_pasid[port][slot]               <= core_req_pasid[port];
-          context_vmid[port][slot]                <= core_req_vmid[port];
-          request_write[port * SLOTS + slot]      <= core_req_write[port];
-          request_generation[port * SLOTS + slot] <= core_req_slot[port][SLOT_W];
-        end
+      logic context_clk;
+
+      iotlb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (incoming[port] && core_req_slot[port][SLOT_W-1:0] == SLOT_W'(slot)),
+        .test_enable (test_enable),
+        .gated_clk   (context_clk)
+      );
+
+      always_ff @(posedge context_clk) begin
+        context_vpn[port][slot]                 <= core_req_vpn[port];
+        context_pasid[port][slot]               <= core_req_pasid[port];
+        context_vmid[port][slot]                <= core_req_vmid[port];
+        request_write[port * SLOTS + slot]      <= core_req_write[port];
+        request_generation[port * SLOTS + slot] <= core_req_slot[port][SLOT_W];
       end
     end
   end
@@ -172,7 +181,7 @@ module iotlb_xbar
   logic [3:0][SLOT_ID_W-1:0]  candidate_slot;
 
   // The replay each port offers next is chosen a cycle ahead from the pending bits, so a
-  // replay set in this cycle is offered from the cycle after next.
+  // replay reported in this cycle is offered three cycles later.
   logic [3:0]              replay_ready;
   logic [3:0][SLOT_W-1:0]  replay_choice;
 
@@ -259,19 +268,45 @@ module iotlb_xbar
   end
 
   // PENDING REPLAYS
-  logic [31:0]            replay_set;
-  logic [31:0]            replay_clear;
-  logic [31:0]            pending_left;
-  logic [3:0][SLOT_W-1:0] pointer_next;
+  // Replays from the banks, the fill unit and the scoreboard are registered before they
+  // join the pending bits, so their decisions never reach the pick in one cycle.
+  logic [1:0]                  bank_replay_arrived;
+  logic [1:0][1:0]             bank_replay_port_arrived;
+  logic [1:0][SLOT_W-1:0]      bank_replay_slot_arrived;
+  logic [31:0]                 side_replay_arrived;
+  logic [31:0]                 replay_arrived;
+  logic [31:0]                 replay_clear;
+  logic [31:0]                 pending_left;
+  logic [3:0][SLOT_W-1:0]      pointer_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_replay_arrived <= 2'b00;
+      side_replay_arrived <= 32'd0;
+    end else begin
+      bank_replay_arrived <= bank_replay_valid;
+      side_replay_arrived <= fill_replay | update_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_replay_port_arrived[bank] <= bank_replay_port[bank];
+      bank_replay_slot_arrived[bank] <= bank_replay_slot[bank][SLOT_W-1:0];
+    end
+  end
 
   always_comb begin
-    replay_set   = fill_replay | update_replay;
-    replay_clear = 32'd0;
+    replay_arrived = side_replay_arrived;
     for (int bank = 0; bank < 2; bank++) begin
-      if (bank_replay_valid[bank]) begin
-        replay_set[{bank_replay_port[bank], bank_replay_slot[bank][SLOT_W-1:0]}] = 1'b1;
+      if (bank_replay_arrived[bank]) begin
+        replay_arrived[{bank_replay_port_arrived[bank], bank_replay_slot_arrived[bank]}] = 1'b1;
       end
     end
+  end
+
+  always_comb begin
+    replay_clear = 32'd0;
     for (int port = 0; port < 4; port++) begin
       pointer_next[port] = replay_pointer[port];
       if (issued[port] && candidate_replay[port]) begin
@@ -282,38 +317,71 @@ module iotlb_xbar
     pending_left = replay_pending & ~replay_clear;
   end
 
+  // The next choice is formed both for the offered replay issuing and for it staying, so
+  // the issue decision only selects between the two.
+  logic [3:0]             replay_issued;
+  logic [3:0][SLOT_W-1:0] choice_kept;
+  logic [3:0][SLOT_W-1:0] choice_after;
+  logic [3:0]             ready_kept;
+  logic [3:0]             ready_after;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      logic [SLOTS-1:0] pending;
+      logic [SLOTS-1:0] pending_after;
+
+      pending                            = replay_pending[port * SLOTS +: SLOTS];
+      pending_after                      = pending;
+      pending_after[replay_choice[port]] = 1'b0;
+      replay_issued[port]                = issued[port] && candidate_replay[port];
+      choice_kept[port]                  = replay_choice[port];
+      choice_after[port]                 = replay_choice[port];
+      for (int step = SLOTS - 1; step >= 0; step--) begin
+        logic [SLOT_W-1:0] kept_slot;
+        logic [SLOT_W-1:0] after_slot;
+
+        kept_slot  = replay_pointer[port] + SLOT_W'(step);
+        after_slot = replay_choice[port] + SLOT_W'(step + 1);
+        if (pending[kept_slot]) begin
+          choice_kept[port] = kept_slot;
+        end
+        if (pending_after[after_slot]) begin
+          choice_after[port] = after_slot;
+        end
+      end
+      ready_kept[port]  = pending != '0;
+      ready_after[port] = pending_after != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_pending <= 32'd0;
       replay_pointer <= '0;
       replay_ready   <= 4'b0000;
     end else begin
-      replay_pending <= pending_left | replay_set;
+      replay_pending <= pending_left | replay_arrived;
       replay_pointer <= pointer_next;
       for (int port = 0; port < 4; port++) begin
-        replay_ready[port] <= pending_left[port * SLOTS +: SLOTS] != '0;
+        replay_ready[port] <= replay_issued[port] ? ready_after[port] : ready_kept[port];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      for (int step = SLOTS - 1; step >= 0; step--) begin
-        logic [SLOT_W-1:0] slot;
-        slot = pointer_next[port] + SLOT_W'(step);
-        if (pending_left[port * SLOTS + 32'(slot)]) begin
-          replay_choice[port] <= slot;
-        end
-      end
+      replay_choice[port] <= replay_issued[port] ? choice_after[port] : choice_kept[port];
     end
   end
 
   // RETURN ROUTE
   // Lookup answers own their return cycle. A fill or scoreboard answer takes a port's
-  // free cycle, and at most one faulted answer per cycle goes to the fault record.
+  // free cycle, and at most one faulted answer per cycle goes to the fault record. The
+  // bank decides its answers from registers alone, so the route follows within the cycle.
   logic [3:0] lookup_here;
   logic [3:0] lookup_bank;
   logic       lookup_fault;
+  logic [3:0] fill_faulted;
   logic [3:0] fill_go;
   logic       update_go;
   logic       fault_token;
@@ -338,8 +406,9 @@ module iotlb_xbar
     fill_go     = 4'b0000;
     update_go   = 1'b0;
     for (int port = 0; port < 4; port++) begin
+      fill_faulted[port] = fill_answer_fault[port] != FAULT_NONE;
       if (fill_answer_valid[port] && !lookup_here[port]) begin
-        if (fill_answer_fault[port] == FAULT_NONE) begin
+        if (!fill_faulted[port]) begin
           fill_go[port] = 1'b1;
         end else if (fault_token) begin
           fill_go[port] = 1'b1;
@@ -364,10 +433,7 @@ module iotlb_xbar
         blocked[port] <= (fill_answer_valid[port] && !fill_go[port])
                       || (update_answer_valid && !update_go && update_answer_port == 2'(port));
       end
-      side_fault_claim <= (|(fill_answer_valid & ~fill_go & {fill_answer_fault[3] != FAULT_NONE,
-                                                              fill_answer_fault[2] != FAULT_NONE,
-                                                              fill_answer_fault[1] != FAULT_NONE,
-                                                              fill_answer_fault[0] != FAULT_NONE}))
+      side_fault_claim <= |(fill_answer_valid & ~fill_go & fill_faulted)
                        || (update_answer_valid && !update_go);
     end
   end
@@ -401,57 +467,54 @@ module iotlb_xbar
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      if (lookup_here[port]) begin
-        core_rsp_slot[port]  <= bank_answer_slot[lookup_bank[port]];
-        core_rsp_ppn[port]   <= bank_answer_ppn[lookup_bank[port]];
-        core_rsp_read[port]  <= bank_answer_read[lookup_bank[port]];
-        core_rsp_write[port] <= bank_answer_write[lookup_bank[port]];
-        core_rsp_dirty[port] <= bank_answer_dirty[lookup_bank[port]];
-        core_rsp_fault[port] <= bank_answer_fault[lookup_bank[port]];
-      end else if (fill_go[port]) begin
+      if (fill_go[port]) begin
         core_rsp_slot[port]  <= fill_answer_slot[port];
         core_rsp_ppn[port]   <= fill_answer_ppn[port];
         core_rsp_read[port]  <= fill_answer_read[port];
         core_rsp_write[port] <= fill_answer_write[port];
         core_rsp_dirty[port] <= fill_answer_dirty[port];
         core_rsp_fault[port] <= fill_answer_fault[port];
-      end else begin
+      end else if (update_go && update_answer_port == 2'(port)) begin
         core_rsp_slot[port]  <= update_answer_slot;
         core_rsp_ppn[port]   <= '0;
         core_rsp_read[port]  <= 1'b0;
         core_rsp_write[port] <= 1'b0;
         core_rsp_dirty[port] <= 1'b0;
         core_rsp_fault[port] <= FAULT_DIRTY;
+      end else begin
+        core_rsp_slot[port]  <= bank_answer_slot[lookup_bank[port]];
+        core_rsp_ppn[port]   <= bank_answer_ppn[lookup_bank[port]];
+        core_rsp_read[port]  <= bank_answer_read[lookup_bank[port]];
+        core_rsp_write[port] <= bank_answer_write[lookup_bank[port]];
+        core_rsp_dirty[port] <= bank_answer_dirty[lookup_bank[port]];
+        core_rsp_fault[port] <= bank_answer_fault[lookup_bank[port]];
       end
       core_rsp_noinstall[port] <= no_install;
     end
   end
 
   // FAULT RECORD
+  // The record is read only with fault_valid, so it is loaded in every cycle from the
+  // source that may fault.
+  logic fault_bank;
+
+  assign fault_bank = bank_fault_request[1] && bank_fault_allowed[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault_valid <= 1'b0;
     end else begin
-      fault_valid <= lookup_fault
-                  || |(fill_go & {fill_answer_fault[3] != FAULT_NONE,
-                                  fill_answer_fault[2] != FAULT_NONE,
-                                  fill_answer_fault[1] != FAULT_NONE,
-                                  fill_answer_fault[0] != FAULT_NONE})
-                  || update_go;
+      fault_valid <= lookup_fault || |(fill_go & fill_faulted) || update_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (bank_answer_valid[bank] && bank_answer_fault[bank] != FAULT_NONE) begin
-        fault_code  <= bank_answer_fault[bank];
-        fault_port  <= bank_answer_port[bank];
-        fault_write <= bank_answer_request_write[bank];
-        fault_vpn   <= bank_answer_vpn[bank];
-      end
-    end
+    fault_code  <= bank_answer_fault[fault_bank];
+    fault_port  <= bank_answer_port[fault_bank];
+    fault_write <= bank_answer_request_write[fault_bank];
+    fault_vpn   <= bank_answer_vpn[fault_bank];
     for (int port = 0; port < 4; port++) begin
-      if (fill_go[port] && fill_answer_fault[port] != FAULT_NONE) begin
+      if (fill_go[port] && fill_faulted[port]) begin
         fault_code  <= fill_answer_fault[port];
         fault_port  <= 2'(port);
         fault_write <= fill_answer_request_write[port];
