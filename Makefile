@@ -26,8 +26,10 @@ xcheck:
 
 # LANDING CHECK
 # Function, the partition to global placement and the top's synthesis run side by side.
+# The partition's views come from its placed database here, so that the top can be synthesized
+# without routing the partition.
 ci: lock
-	$(MAKE) -j 3 --output-sync=target ci-function ci-port ci-top
+	$(MAKE) -j 3 --output-sync=target PORT_VIEW_STAGE=3_place SIGNOFF_J=4 ci-function ci-port ci-top
 
 ci-function: bench mutants xcheck
 

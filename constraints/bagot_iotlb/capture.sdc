@@ -1,0 +1,35 @@
+# CLOCKS
+# The tester pulses one test clock into all six clock ports.
+set clock_ports [get_ports {clk_core clk_port0 clk_port1 clk_port2 clk_port3 clk_apb}]
+create_clock -name clk_test -period 10000 $clock_ports
+set_clock_uncertainty -setup 300 [get_clocks clk_test]
+set_clock_uncertainty -hold 10 [get_clocks clk_test]
+
+# TEST CONTROLS
+# Capture loads the functional inputs of the scan flops
+set_case_analysis 0 [get_ports scan_en]
+# Test mode holds every clock gate open
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+# Every cell and wire gets 5% of on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their delays get 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# TESTER INTERFACE
+# Resets and data ports alike follow the test clock in capture.
+set test [at_mean_arrival clk_test]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$test -max 5000 $inputs
+set_input_delay {*}$test -min 0 $inputs
+set_output_delay {*}$test -max 5000 [all_outputs]
+set_output_delay {*}$test -min 0 [all_outputs]

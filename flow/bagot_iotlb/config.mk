@@ -1,0 +1,27 @@
+export TOP_REPO := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_REPO)/flow/bagot_iotlb
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = bagot_iotlb
+export DESIGN_NICKNAME = bagot_iotlb
+export WORK_HOME      ?= $(TOP_REPO)/build/bagot_iotlb
+export NUM_CORES       = 6
+
+include $(TOP_FLOW)/synth.mk
+
+# FLOORPLAN
+# Core 2:1 at 52% with the partitions and SRAMs counted as macros
+export DIE_AREA  = 0 0 446.58 224.37
+export CORE_AREA = 1.08 1.08 445.50 223.29
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PLACE_DENSITY        = 0.55
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
