@@ -29,8 +29,10 @@ proc clock_source {iterm} {
   }
 }
 
-# The flop whose data pin the output of inst reaches through buffers and inverters.
+# The flop whose data pin the output of inst reaches through buffers, inverters and the
+# gates of inst's own module, such as a synchronizer's clear.
 proc next_flop {inst} {
+  set module [string range [$inst getName] 0 [string last / [$inst getName]]]
   set net [[$inst findITerm QN] getNet]
   while {$net ne "NULL"} {
     set next "NULL"
@@ -41,7 +43,10 @@ proc next_flop {inst} {
       if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* $master]} {
         return $load
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} { set next [[$load findITerm Y] getNet] }
+      set inside [expr {$module ne "" && [string first $module [$load getName]] == 0}]
+      if {[regexp {^(BUF|INV|HB)} $master] || ($inside && ![[$load getMaster] isSequential])} {
+        set next [[$load findITerm Y] getNet]
+      }
     }
     set net $next
   }
