@@ -38,6 +38,14 @@ ci-port: port-place port-checks port-early
 ci-top: top-synth
 	signoff run signoff/bagot_iotlb.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(BUILD)/signoff_ci/bagot_iotlb_early
 
+# FULL SIGN-OFF (outside CI)
+# Every level from a clean checkout to GDS, the command at each level, then the own scripts.
+signoff: port-route port-views top-route
+	signoff run signoff/iotlb_port.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/iotlb_port
+	signoff run signoff/bagot_iotlb.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/bagot_iotlb
+	scripts/own_check xcheck scripts/xcheck_sim.sh
+	scripts/own_check scan_flush scripts/scan_flush.sh
+
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -C model/protocol

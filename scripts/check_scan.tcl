@@ -53,17 +53,25 @@ proc clock_source {iterm} {
   }
 }
 
-# The flop whose data pin a flop's output reaches through buffers and inverters.
+# The flop whose data pin a flop's output reaches through buffers, inverters and at most one
+# gate, which is the synchronous clear of a synchronizer stage.
 proc data_successor {inst} {
-  set nets [list [[$inst findITerm QN] getNet]]
+  set nets [list [list [[$inst findITerm QN] getNet] 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net gates
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load [$iterm getInst]
       if {[is_flop $load] && [[$iterm getMTerm] getName] eq "D"} { return $load }
-      if {[is_repeater $load]} { lappend nets [[$load findITerm Y] getNet] }
+      set output [$load findITerm Y]
+      if {$output eq "NULL"} continue
+      if {[is_repeater $load]} {
+        lappend nets [list [$output getNet] $gates]
+      } elseif {$gates == 0 && ![is_flop $load]} {
+        lappend nets [list [$output getNet] 1]
+      }
     }
   }
   return ""

@@ -1,0 +1,84 @@
+Bagot-IOTLB
+===========
+
+Bagot-IOTLB is the translation cache of one of the chip's two IOMMUs, built in ASAP7 with
+OpenROAD-flow-scripts. Four engine clusters send 48-bit IOVA requests on their own clocks and get
+back 44-bit host addresses. A 12-entry micro-TLB in each of four hardened port partitions answers
+most requests in the cluster's clock. Misses cross to the 800 MHz core clock, where two
+set-interleaved banks of a shared 4-way cache (sixteen SRAMs) answer them or send a walk to the
+page-table walker outside. A first write to a clean page sets the dirty bit of both leaf
+descriptors by compare-and-swap before the write is answered. The block also carries the
+read-data network's 512-bit bus from west to east with a fixed latency of two core cycles.
+
+<img src="runs/bagot_iotlb_placed.png" width="480" alt="placed top">
+
+The picture is the placed top of run `bagot_iotlb_place_02`: partitions in pink at the north and
+south edges, the two banks' SRAMs in green between them, standard cells in the centre band and
+the east strip.
+
+**Status.** The design is not signed off. Both levels are placed at full size on their designed
+floorplans, the bench passes, and the partition is being taken through its clock tree and
+routing. The top misses its placed timing target and is re-placed from re-pipelined RTL. What is
+open stands in `signoff/pending` with its figure.
+
+Targets and results
+-------------------
+
+Measured figures name the run that gave them (see `runs/`). Placed figures are at the SS corner
+with 5% derate and the setup uncertainty, before the clock tree.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| micro-TLB hits per port clock | 1.0 | 1.0 | bench `test=workload` |
+| shared-cache lookups per bank per core cycle | 1.0 | 1.0 | bench `test=workload` |
+| shared-cache hit at the partition boundary | 6 core cycles | 5 | bench, lookup pipeline |
+| pass-through latency | 2 core cycles | 2 | bench `passthru_latency` |
+| partition cells | about 22,000 | 22,495 | `iotlb_port_place_03` |
+| top cells of its own | about 18,000 | about 49,000 (61,556 before re-pipelining) | `bagot_iotlb_synth_01` |
+| partition utilization | 58% | 57.5% | `iotlb_port_place_03` |
+| top utilization | 52% | 51.5% | `bagot_iotlb_place_02` |
+| partition placed WNS, clk_port / clk_core | -50 / -62 ps | +155 / +19 ps | `iotlb_port_place_03` |
+| top placed WNS, clk_core | -62 ps | -1,056 ps (RTL before re-pipelining) | `bagot_iotlb_place_02` |
+| scan chains | at most 300 flops | partition 183 to 261; top not stitched | `scan_flush` |
+| RTL line and branch coverage | 90% | passes | sign-off `coverage` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 19 of 30 / 14 of 20 | sign-off `mutants` |
+| hold buffers, partition / top | 8% / 10% of cell area | not measured yet | |
+| clk_core insertion and skew | 600 ps / 100 ps | not measured yet | |
+| port clock insertion and skew | 350 ps / 80 ps | not measured yet | |
+| SLVT share | at most 35% | 0% at placement | `iotlb_port_place_03` |
+| static IR drop | 2% per rail | not measured yet | |
+
+Building and testing
+--------------------
+
+The test command is `make ci`. It needs the machine's OpenROAD, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys with its slang front end, Verilator, Icarus Verilog and the `signoff`
+command, which is the project's sign-off and is required. It runs the locked-limits check, the
+bench at both levels, the mutants, the four-state simulation, the partition's flow through
+global placement with its floorplan, scan and constraint checks and early sign-off, and the
+top's synthesis with early sign-off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing check above |
+| `make bench` | `signoff` function checks of both levels on the RTL |
+| `make model` | the two Murphi protocol models (needs Debian's `rumur`, outside CI) |
+| `make port-place`, `make port-route`, `make port-views` | the partition to placement, to GDS, and its abstract views |
+| `make top-synth`, `make top-place`, `make top-route` | the top level |
+| `make port-check-failures` | every own floorplan and scan check on its bad case |
+| `scripts/xcheck_sim.sh`, `scripts/scan_flush.sh` | four-state simulation and scan flush, each with `--self-test` |
+
+`build/` holds every result and is not committed. Stages rerun when the content of their
+inputs changes. Own checks are held to `signoff/pending` by `scripts/own_check`, as the
+`signoff` command holds its own items.
+
+Documents
+---------
+
+- `doc/specification.rst`: the design, its units and pipeline, clocks, resets, floorplan and
+  budgets.
+- `doc/interface.rst`: ports, transfers, registers and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review table and the test or run that covers each case.
+- `doc/integration.rst`: what chip integration must provide.
+- `model/protocol/FINDINGS.md`: what the protocol models check and found.
+- `runs/`: the run table `runs.csv` and a record of each run that decided something.
