@@ -7,10 +7,10 @@ failing case, and the plan was fixed before the RTL. Rows R1 to R11 come from
 the first review. Rows S1 to S6 come from a second review of the fixed plan,
 and each of them held, so each has its own fix.
 
-Tests are runs of the top-level testbench, selected by name. Runs are flow or
-sign-off runs on the named database. None of them has been run yet, since the
-RTL and the testbench are written after this review. The last column is
-updated as each one runs.
+Tests are runs of the top-level testbench, selected by name, and the status
+is that of the bench on the current RTL under the sign-off command. Runs are
+flow or sign-off runs, named as in the run records. The last column is updated
+as each one runs.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ updated as each one runs.
        stages. Other writes replay as lookups after the bank write and go to
        the scoreboard.
      - ``first_write_uncached``
-     - not yet run
+     - passes
    * - R2
      - A pending update waits on page A in a way that a fill for page B of the
        same set then replaces. The update's whole-word write puts A's host
@@ -41,7 +41,7 @@ updated as each one runs.
        a fill whose ways are all held waits, and scoreboard writes go ahead of
        fills.
      - ``fill_held_way``
-     - not yet run
+     - passes
    * - R3
      - A second port merges into a walk after acknowledging an invalidation,
        and installs the old translation after the invalidation completes.
@@ -50,7 +50,7 @@ updated as each one runs.
        the port marks every outstanding slot, and the micro-TLBs are
        invalidated only after the sweep and the drain.
      - ``inv_walk_merge``
-     - not yet run
+     - passes
    * - R4
      - A port reset clears the port halves of the queues but not the core
        halves, so stale requests replay and a new slot takes an old answer.
@@ -59,7 +59,7 @@ updated as each one runs.
        and valid stay low until both are out of reset, and old answers are
        dropped.
      - ``reset_each_domain``
-     - not yet run
+     - passes
    * - R5
      - With one port held in reset, its acknowledge never comes and the
        invalidation never completes.
@@ -68,7 +68,7 @@ updated as each one runs.
        acknowledged. A cluster holds its port in reset before stopping its
        clock.
      - ``inv_port_in_reset``
-     - not yet run
+     - passes
    * - R6
      - After a core reset a late fill for an old walk id is installed under a
        new page's tag, and an invalidation taken before the reset never
@@ -77,7 +77,7 @@ updated as each one runs.
      - The walker, the compare-and-swap port and the invalidation source are
        reset with the core. A core reset also clears every micro-TLB.
      - ``core_reset_walks``
-     - not yet run
+     - passes
    * - R7
      - The cache does not hold the descriptors' software bits or the stage-1
        output address, so every first compare-and-swap miscompares, and a
@@ -86,7 +86,7 @@ updated as each one runs.
      - Each descriptor is first read by a compare-and-swap that cannot change
        memory and is not counted as a retry.
      - ``cas_software_bits``
-     - not yet run
+     - passes
    * - R8
      - Lookups past the SRAM read miss a fill that is being written, open a
        second walk, and the page ends up in two ways.
@@ -95,7 +95,7 @@ updated as each one runs.
        fill checks the set's tags first, and a miss entry stays open until
        its write is visible.
      - ``fill_lookup_race``
-     - not yet run
+     - passes
    * - R9
      - The partition outline was sized on the area before the scan swap and
        came out at 51.7%, and its hold budget used yet another area.
@@ -104,7 +104,7 @@ updated as each one runs.
        66 um) and the top is derived from it (387 by 193 um). Both are
        measured on the placed design.
      - floorplan check on first placed partition and top
-     - not yet run
+     - run: partition 57.5% in 79.6 x 71.0 um (``iotlb_port_place_03``), top 49.9% in 444.4 x 222.2 um, core re-derived to 435.2 x 217.6 um (``bagot_iotlb_place_03``)
    * - R10
      - A 45 ps SRAM tap leaves too little of the 100 ps core skew for the
        flops, and an undelayed APB tree sits 330 to 480 ps before the core
@@ -114,7 +114,7 @@ updated as each one runs.
        branches balanced, the APB root is delayed to about 450 ps and the
        port trees are built to 300 to 350 ps.
      - clock report after first clock tree
-     - not yet run
+     - partly run: partition trees at 326 ps (``clk_port``) and 255 ps (``clk_core``) at SS (``iotlb_port_cts_01``). The top tree is not built yet
    * - R11
      - Three figures were wrong. The derated SRAM read is 240 ps, an SRAM pin
        without the tap needs about one hold buffer and not five, and only M6
@@ -122,7 +122,7 @@ updated as each one runs.
      - medium
      - The figures are corrected in the specification.
      - first placed top timing and congestion
-     - not yet run
+     - run: SRAM read fits with 566 ps to spare, pass-through stages keep 445 ps or more, global-route overflow 159 (``bagot_iotlb_place_03``)
    * - S1
      - A walk in flight during an invalidation fills after ``inv_done`` and
        puts the old translation back.
@@ -130,7 +130,7 @@ updated as each one runs.
      - Matching miss entries are marked stale. A stale entry takes no
        joiners, its fill is discarded, and its requests are walked again.
      - ``inv_walk_merge``
-     - not yet run
+     - passes
    * - S2
      - The dirty update swaps a descriptor that software has remapped and
        answers the write with the old host page.
@@ -138,7 +138,7 @@ updated as each one runs.
      - After the swaps the entry invalidates its way instead of writing it,
        and the writes are answered from a new walk.
      - ``remap_during_dirty``
-     - not yet run
+     - passes
    * - S3
      - Two port resets flip the generation bit back, and a reused slot takes
        an answer from before the first reset.
@@ -146,7 +146,7 @@ updated as each one runs.
      - After a port reset the core half drops old answers and sends no new
        request until all of them have come back.
      - ``double_port_reset``
-     - not yet run
+     - passes
    * - S4
      - A replayed lookup comes back in the same cycle as the other bank's
        answer to the same port, and one answer is lost.
@@ -154,7 +154,7 @@ updated as each one runs.
      - A replay counts as its port's issue in the cycle it re-enters and
        holds back that port's new request.
      - ``replay_return_route``
-     - not yet run
+     - passes
    * - S5
      - A reset of a few cycles of a fast clock is missed by the synchronizer
        of a slower clock, so only one half of a crossing is reset.
@@ -163,7 +163,7 @@ updated as each one runs.
        request and acknowledge handshake that holds the link down until the
        other side has answered.
      - ``short_reset_slow_port``
-     - not yet run
+     - passes
    * - S6
      - The scan capture cycle was never timed, although one test clock drives
        every functional crossing across trees up to 300 ps apart.
@@ -171,4 +171,15 @@ updated as each one runs.
      - A third timing mode, ``capture``, with ``scan_en`` 0, ``test_mode`` 1
        and the test clock on all six clock ports.
      - sign-off timing in capture mode
-     - not yet run
+     - partly run: capture mode constrained at both levels and read by early sign-off. Hold is repaired in capture mode on the partition tree (``iotlb_port_cts_01``) and not timed at the top yet
+   * - X1
+     - Found by the four-state simulation. With every reset held for only
+       the minimum 4 cycles at power-up, the link handshake of each partition
+       and of the register block read the other side's synchronizers before
+       they were reset, and ready, valid and ``pready`` stayed unknown.
+     - high
+     - Every handshake synchronizer is cleared by its own domain's reset,
+       and each side watches the other side's reset pin and ignores its
+       handshake until that pin has risen.
+     - four-state simulation, resets of 4 and 32 cycles
+     - passes

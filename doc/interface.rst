@@ -394,12 +394,18 @@ Read-data network
      - out
      - 512
      - ``clk_core``
-     - ``rdn_in_data`` two cycles earlier, defined while ``rdn_out_valid`` is 1
+     - ``rdn_in_data`` two cycles earlier while ``rdn_out_valid`` is 1, else
+       held
    * - ``rdn_out_tag``
      - out
      - 8
      - ``clk_core``
-     - ``rdn_in_tag`` two cycles earlier, defined while ``rdn_out_valid`` is 1
+     - ``rdn_in_tag`` two cycles earlier, in every cycle
+
+The data registers load only with a valid beat and are not reset, so while
+``rdn_out_valid`` is 0, ``rdn_out_data`` holds the data of the last valid beat,
+also through a core reset. ``rdn_out_tag`` follows ``rdn_in_tag`` two cycles
+later whether the beat is valid or not, and is 0 during a core reset.
 
 Scan and test
 ~~~~~~~~~~~~~

@@ -586,12 +586,55 @@ package iotlb_ref_model;
     endfunction
   endclass
 
+  // MICRO-TLB CONTENTS, FOR RUNS IN WHICH NO PORT EVER HOLDS MORE PAGES THAN IT HAS ENTRIES
+  class utlb_model;
+    translation entry [page_key_t];
+
+    function void clear();
+      entry.delete();
+    endfunction
+
+    function int size();
+      return entry.num();
+    endfunction
+
+    function bit holds(page_key_t key);
+      return entry.exists(key);
+    endfunction
+
+    function bit hit(page_key_t key, bit write);
+      if (!entry.exists(key)) return 1'b0;
+      if (write) return entry[key].write && entry[key].dirty_both();
+      return entry[key].read;
+    endfunction
+
+    function void install(page_key_t key, translation version);
+      entry[key] = version;
+    endfunction
+
+    function void invalidate(logic [INV_KIND_W-1:0] kind, logic [VMID_W-1:0] vmid,
+                             logic [PASID_W-1:0] pasid, logic [VPN_W-1:0] vpn);
+      page_key_t dropped[$];
+      foreach (entry[key]) if (inv_matches(kind, vmid, pasid, vpn, key)) dropped.push_back(key);
+      foreach (dropped[i]) entry.delete(dropped[i]);
+    endfunction
+  endclass
+
   // READ-DATA NETWORK
   class passthru_model;
     logic                  valid[$];
     logic [RDN_DATA_W-1:0] data[$];
     logic [RDN_TAG_W-1:0]  tag[$];
+    bit                    held_known;
+    logic [RDN_DATA_W-1:0] held;       // last valid beat, kept while valid is 0
+    logic [RDN_DATA_W-1:0] maybe[$];   // beats near a core reset edge, which may reach the output without valid
 
+    function new();
+      held_known = 1'b0;
+      held = '0;
+    endfunction
+
+    // The data registers are not reset, so the held beat survives a clear.
     function void clear();
       valid.delete();
       data.delete();
@@ -610,13 +653,36 @@ package iotlb_ref_model;
       end
     endfunction
 
-    // Checked before the push of the same edge: the output must be the input PASSTHRU_CYCLES edges earlier.
+    function void uncertain(logic in_valid, logic [RDN_DATA_W-1:0] in_data);
+      if (in_valid === 1'b1) maybe.push_back(in_data);
+    endfunction
+
+    function void uncertain_pipe();
+      foreach (valid[i]) uncertain(valid[i], data[i]);
+    endfunction
+
+    function string check_hold(logic [RDN_DATA_W-1:0] out_data);
+      if (!held_known || out_data === held) return "";
+      foreach (maybe[i]) begin
+        if (out_data === maybe[i]) begin
+          held = maybe[i];
+          return "";
+        end
+      end
+      return "data changes while valid is 0";
+    endfunction
+
+    // Checked before the push of the same edge: the output must be the input PASSTHRU_CYCLES edges earlier,
+    // the tag in every cycle and the data with valid.
     function string check(logic out_valid, logic [RDN_DATA_W-1:0] out_data, logic [RDN_TAG_W-1:0] out_tag);
       if (valid.size() < PASSTHRU_CYCLES) return "";
       if (out_valid !== valid[0]) return $sformatf("valid %b, expected %b", out_valid, valid[0]);
-      if (!out_valid) return "";
-      if (out_tag !== tag[0]) return $sformatf("tag %h, expected %h", out_tag, tag[0]);
+      if (out_tag !== tag[0]) return $sformatf("tag %h, expected %h (valid %b)", out_tag, tag[0], out_valid);
+      if (!out_valid) return check_hold(out_data);
       if (out_data !== data[0]) return "data differs from the input two cycles earlier";
+      held = out_data;
+      held_known = 1'b1;
+      maybe.delete();
       return "";
     endfunction
   endclass

@@ -37,14 +37,28 @@ Fixes
    exceptions    ERROR       2 of 2
    verdict       FAIL        SIGNOFF PARTIAL
 
-The same constraints gave SIGNOFF PARTIAL on the placed top of ``bagot_iotlb_place_02``, with
-39,972 timed endpoints and 14 exceptions.
+The same constraints gave SIGNOFF PARTIAL on the placed top of ``bagot_iotlb_place_02`` (39,972
+timed endpoints, 14 exceptions), and again on the repaired placement of ``bagot_iotlb_place_03``
+with ``make top-early``'s command (41,127 timed endpoints, 14 exceptions, 398 endpoints under an
+exception):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          34 of 34 items passed
+   SIGNOFF PARTIAL bagot_iotlb (not signed off): 5 passed
 
 Unchecked
 ---------
 
 An early run judges no slack, no clock latency and no reference pin, and the scan chains are not
-stitched yet (9,678 scan inputs have no driver). The crossings are judged in a whole run only.
-A run of that check on the placed database listed the partition resets and the partition
-scan inputs as unlisted crossings, and found ``rst_core_n`` reaching the partitions' pins, which
-are no flip-flops at the top. Entries for both were added to ``signoff/bagot_iotlb.toml``.
+stitched yet (9,992 scan inputs have no driver). The crossings are judged in a whole run only.
+A run of that check alone on the placed database of place_02 passed the APB handshake and held
+data entries, listed the partition resets and the partition scan inputs as unlisted crossings,
+and found ``rst_core_n`` reaching the partitions' pins, which are no flip-flops at the top.
+Entries for both were added to ``signoff/bagot_iotlb.toml``. The run that was to confirm them
+was killed after 28 minutes (``openroad exited with -9``) while the machine was out of memory,
+so the revised entries are not checked yet.

@@ -13,7 +13,7 @@ none:
    ERROR: Module `iotlb_port' referenced in module `bagot_iotlb' in cell `u_port3' does not
    have a parameter named 'UTLB_ENTRIES'.
 
-Two versions of the RTL were synthesized during the session. Both compiled with all four
+Three versions of the RTL were synthesized during the session. All compiled with all four
 partitions and all sixteen SRAMs.
 
 .. code-block:: text
@@ -21,12 +21,13 @@ partitions and all sixteen SRAMs.
    run          cells   without buffers   flops   standard-cell area
    synth_01     65027             57788    8493         7594 um2
    synth_02     61556             55340    9678         7766 um2
+   synth_03     48693             44403    9992         6662 um2
 
 What this decided
 -----------------
 
-The plan sized the top from about 2,400 um2 of its own cells. The netlist has 7,766 um2 before
-the scan swap, so the core was derived again from it, together with the partition's own
+The plan sized the top from about 2,400 um2 of its own cells. The netlist of synth_02 has
+7,766 um2 before the scan swap, so the core was derived again from it, together with the partition's own
 outline of 80.676 by 73.170 um:
 
 .. code-block:: text
@@ -45,6 +46,7 @@ Open
 ----
 
 - The limit of the specification is 36,000 cells, and the synthesized netlist may hold 1.5
-  times that (54,000) without buffers and ties. synth_02 holds 55,340.
-- The top has 9,678 flops, against 24 top scan chains of at most 300 flops (7,200). The chain
-  count in the package must grow to at least 34 before the chains can be stitched.
+  times that (54,000) without buffers and ties. synth_02 held 55,340, synth_03 holds 44,403.
+- The top has 9,992 flops in synth_03, against 24 top scan chains of at most 300 flops (7,200).
+  The chain count in the package must grow to at least 35 (34 for clk_core and one for
+  clk_apb) before the chains can be stitched.

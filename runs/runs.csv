@@ -3,3 +3,10 @@ iotlb_port_synth_01,iotlb_port,synthesis,,,,,,2891.6,21407,first RTL; 3835 flops
 iotlb_port_place_01,iotlb_port,placement,0.0091,0.0,,,,3021,20247,RTL of 2774 um2; worst setup slack at SS with ideal clocks; utilization 53.0% in 80.028 x 71.55 um; supply pins of placement cells open; early sign-off FAIL
 iotlb_port_place_02,iotlb_port,placement,0.0208,0.0,,,,3278,22151,RTL of 3009 um2; utilization 63.1% in 76.356 x 68.04 um; early sign-off PARTIAL
 iotlb_port_place_03,iotlb_port,placement,0.0189,0.0,,,,3251,21878,RTL of 2973 um2 and 22495 cells; utilization 57.5% in 79.596 x 71.01 um; clk_port slack 0.1547; early sign-off PARTIAL
+bagot_iotlb_synth_01,bagot_iotlb,synthesis,,,,,,7594,65027,first compiling top RTL; 57788 cells without buffers; 8493 flops; partition as a placeholder Liberty view
+bagot_iotlb_place_01,bagot_iotlb,placement,-1.1186,-3895.82,0.0357,,,10886,93650,placeholder partition views; detailed placement failed on the pass-through fences (DPL-0033); figures after resizing
+bagot_iotlb_synth_02,bagot_iotlb,synthesis,,,,,,7766,61556,55340 cells without buffers; 9678 flops
+bagot_iotlb_place_02,bagot_iotlb,placement,-1.0558,-2051.30,0.0354,135,,10086,76150,partition views from its placed database; utilization 51.5% in 444.42 x 222.21 um; early sign-off PARTIAL
+bagot_iotlb_synth_03,bagot_iotlb,synthesis,,,,,,6662,48693,revised RTL; 44403 cells without buffers; 9992 flops
+bagot_iotlb_place_03,bagot_iotlb,placement,-0.3319,-162.53,0.0445,159,,8442,58042,utilization 49.9% in 444.42 x 222.21 um; core then derived again as 435.24 x 217.62 um
+bagot_iotlb_place_03_repair,bagot_iotlb,placement repair,-0.0173,-0.1837,0.0445,140,,8453,58062,repair_timing after placement; 44 endpoints fail; overflow on M2 over u_port3; early sign-off PARTIAL

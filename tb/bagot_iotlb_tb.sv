@@ -1347,6 +1347,20 @@ module bagot_iotlb_tb;
     end
     if (rdn_reset_cycles >= RESET_SETTLE && rdn_out_valid === 1'b1)
       fail("read-data network output valid while the core is in reset");
+
+    // Beats around a core reset edge may reach the data registers without valid showing.
+    if (rdn_reset_cycles == 1) passthru.uncertain_pipe();
+    if ((rdn_reset_cycles >= 1 && rdn_reset_cycles <= RESET_SETTLE)
+        || (rdn_running_cycles >= 1 && rdn_running_cycles <= PASSTHRU_CYCLES + 3))
+      passthru.uncertain(rdn_in_valid, rdn_in_data);
+
+    // DATA HELD THROUGH A CORE RESET
+    if (rdn_reset_cycles > RESET_SETTLE) begin
+      message = passthru.check_hold(rdn_out_data);
+      if (message != "") fail({"read-data network during a core reset: ", message});
+      if (rdn_out_tag !== '0) fail($sformatf("read-data network tag %h during a core reset, not 0", rdn_out_tag));
+    end
+
     if (rdn_running_cycles > PASSTHRU_CYCLES + 3) begin
       message = passthru.check(rdn_out_valid, rdn_out_data, rdn_out_tag);
       if (message != "") fail({"read-data network: ", message});
@@ -1806,6 +1820,14 @@ module bagot_iotlb_tb;
     bit windows_open;
     int unsigned taken [4];
     int unsigned quick [4];
+    int unsigned walks_start;
+    int unsigned cas_start;
+    int unsigned miscompare_start;
+    int unsigned cancelled_start;
+    int unsigned invalidations_start;
+    logic [APB_DATA_W-1:0] faults_start;
+    logic [APB_DATA_W-1:0] faults;
+    logic [APB_DATA_W-1:0] retries;
     page_key_t key;
     set_port_periods(1000, 1000, 1000, 1000);
     reset_all();
@@ -1883,6 +1905,15 @@ module bagot_iotlb_tb;
       for (int i = 0; i < 6; i++) mixed.keys.push_back(banked[p].keys[i]);
     end
     foreach (clean.keys[i]) mixed.keys.push_back(clean.keys[i]);
+    drain();
+    clear_counters();
+    walks_start = walker.walk_count;
+    cas_start = fabric.request_count;
+    miscompare_start = model.miscompare_count;
+    cancelled_start = fabric.cancelled_miscompares;
+    invalidations_start = invalidator.done_count;
+    apb_value(REG_FAULT_COUNT, faults_start);
+    for (int p = 0; p < 4; p++) faults_start -= cluster[p].fault_count;
     walker.abort_percent = 2;
     fabric.inject_percent = 10;
     for (int p = 0; p < 4; p++) start_traffic(p, mixed.keys, 35);
@@ -1894,6 +1925,21 @@ module bagot_iotlb_tb;
       void'(invalidate(round % 2 ? INV_PAGE : INV_PASID, key));
     end
     end_test();
+
+    // EVENT COUNTERS OVER THE MIXED TRAFFIC
+    apb.poll = 1'b0;
+    expect_counter(REG_WALKS, walker.walk_count - walks_start, "walks over the mixed traffic");
+    expect_counter(REG_CAS, fabric.request_count - cas_start, "compare-and-swaps over the mixed traffic");
+    expect_counter(REG_INVALIDATION, invalidator.done_count - invalidations_start, "invalidations over the mixed traffic");
+    faults = faults_start;
+    for (int p = 0; p < 4; p++) faults += cluster[p].fault_count;
+    expect_counter(REG_FAULT_COUNT, faults, "faulted answers against those the clusters saw");
+    // A miscompare that returns to an update cancelled by an invalidation may go uncounted.
+    apb_value(REG_CAS_RETRIES, retries);
+    if (retries > model.miscompare_count - miscompare_start
+        || retries < model.miscompare_count - miscompare_start - (fabric.cancelled_miscompares - cancelled_start))
+      fail($sformatf("EVT_CAS_RETRIES reads %0d over the mixed traffic, expected %0d less at most %0d cancelled", retries,
+                     model.miscompare_count - miscompare_start, fabric.cancelled_miscompares - cancelled_start));
     $display("FIGURE port_hits_per_cycle %0.4f", port_figure);
     $display("FIGURE bank_lookups_per_cycle %0.4f", bank_figure);
   endtask
@@ -1972,7 +2018,9 @@ module bagot_iotlb_tb;
     page_key_t bad1;
     page_key_t bad2;
     page_key_t aborting;
+    page_key_t crowd;
     port_request request;
+    port_request requests[$];
     int unsigned faults;
     set_port_periods(1300, 1000, 3700, 2100);
     reset_all();
@@ -2034,6 +2082,17 @@ module bagot_iotlb_tb;
       request = send(p, aborting, 1'b0);
       expect_ppn(request, aborting);
     end
+
+    // FILLS FOR NO WALK JUST AFTER A FILL WITH SIXTEEN REQUESTS WAITING
+    crowd = add_page(16'h21, 20'h9, bank_vpn(0, 44, 2), LEAF_WRITTEN, LEAF_WRITTEN);
+    walker.latency_for[crowd] = 150;
+    for (int i = 0; i < 16; i++) requests.push_back(send(i % 4, crowd, 1'b0));
+    while (!walker.filled_at.exists(crowd) && walker.walks(crowd) < 2) @(posedge clk_core);
+    walker.stray_fills = 3;
+    foreach (requests[i]) expect_ppn(requests[i], crowd);
+    wait_ns(100);
+    if (walker.stray_fills != 0) fail("stray fills were never taken");
+    if (walker.walks(crowd) != 1) fail($sformatf("a page with sixteen waiting requests was walked %0d times", walker.walks(crowd)));
 
     // RANDOM FAULTS FROM EVERY PORT
     for (int i = 0; i < 26; i++)
@@ -2128,7 +2187,9 @@ module bagot_iotlb_tb;
   // TEST: THE RETRY LIMIT
   task automatic test_retry_limit();
     page_key_t pages [7];
+    page_key_t many [4];
     port_request request;
+    port_request requests[$];
     set_port_periods(1000, 1000, 1400, 1000);
     reset_all();
     for (int i = 0; i < 7; i++) pages[i] = add_page(16'h35, 20'h3, bank_vpn(i % 2, 70 + i, 8), LEAF_CLEAN, LEAF_CLEAN);
@@ -2168,8 +2229,22 @@ module bagot_iotlb_tb;
     expect_fault(request, FAULT_DIRTY);
     request = send(1, pages[6], 1'b0);
     expect_ppn(request, pages[6]);
+
+    // MANY MISCOMPARES AT ONCE, SO THE COUNTERS CARRY INTO THEIR UPPER BITS
+    set_retry_limit(255);
+    fabric.latency_min = 2;
+    fabric.latency_max = 9;
+    for (int i = 0; i < 4; i++) begin
+      many[i] = add_page(16'h35, 20'h4 + i, bank_vpn(i % 2, 80 + i, 8), LEAF_CLEAN, LEAF_CLEAN);
+      fabric.inject_for[model.s2_address_of(many[i])] = 30 + 7 * i;
+      fabric.inject_for[model.s1_address_of(many[i])] = 25 + 5 * i;
+      requests.push_back(send(i, many[i], 1'b1));
+    end
+    foreach (requests[i]) expect_ppn(requests[i], many[i]);
     wait_ns(50);
     expect_counter(REG_CAS_RETRIES, model.miscompare_count, "real miscompares");
+    expect_counter(REG_CAS, fabric.request_count, "compare-and-swaps sent");
+    expect_counter(REG_WALKS, walker.walk_count, "walks sent");
     set_retry_limit(DEFAULT_RETRY_LIMIT);
     end_test();
   endtask
@@ -2229,6 +2304,14 @@ module bagot_iotlb_tb;
     wait_ns(50);
     rdn_valid_percent = 50;
     wait_ns(100);
+
+    // BEATS OFFERED DURING A CORE RESET NEVER REACH THE HELD DATA
+    rdn_valid_percent = 100;
+    pulse_core_reset(20);
+    rdn_valid_percent = 0;
+    wait_ns(60);
+    rdn_valid_percent = 30;
+    wait_ns(200);
     if (rdn_checked - checked_before < 500) fail($sformatf("only %0d read-data network transfers checked", rdn_checked - checked_before));
     end_test();
   endtask
@@ -2247,7 +2330,11 @@ module bagot_iotlb_tb;
     longint low;
     longint high;
     logic [APB_ADDR_W-1:0] unmapped [4] = '{12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [APB_ADDR_W-1:0] counters [9] = '{REG_FAULT_COUNT, REG_LOOKUPS0, REG_LOOKUPS1, REG_HITS, REG_WALKS, REG_CAS,
+                                           REG_CAS_RETRIES, REG_INVALIDATION, REG_CYCLES};
     set_port_periods(1000, 1000, 1000, 1000);
+    // A slower APB clock, 8.5 core cycles, so that accesses meet the core clock at both of its phases
+    apb_half_ps = 5313;
     reset_all();
 
     // RESET VALUES
@@ -2322,6 +2409,16 @@ module bagot_iotlb_tb;
     expect_counter(REG_WALKS, 2, "walks with counting off");
     apb_value(REG_CYCLES, again);
     if (again != data) fail($sformatf("EVT_CYCLES moves from %0d to %0d with counting off", data, again));
+
+    // EVERY COUNTER STANDS STILL, READ AT EITHER PHASE OF THE CORE CLOCK
+    foreach (counters[i]) begin
+      apb_value(counters[i], data);
+      for (int n = 0; n < 4; n++) begin
+        if (n % 2) @(posedge clk_apb);
+        apb_value(counters[i], again);
+        if (again != data) fail($sformatf("register %h reads %h, then %h, with counting off", counters[i], data, again));
+      end
+    end
     apb_write(REG_CTRL, 32'h1);
     request = send(1, page_c, 1'b0);
     expect_ppn(request, page_c);
@@ -2335,6 +2432,7 @@ module bagot_iotlb_tb;
     apb_value(REG_CYCLES, data);
     if (data > 200 || data == 0) fail($sformatf("EVT_CYCLES reads %0d soon after a clear", data));
     end_test();
+    apb_half_ps = 5000;
   endtask
 
   // TEST: EACH RESET ALONE IN MID-TRAFFIC
@@ -2661,6 +2759,9 @@ module bagot_iotlb_tb;
     page_key_t other;
     page_key_t spare [4];
     page_key_t extra;
+    page_key_t group [4];
+    page_key_t outsider;
+    int free;
     port_request writes[$];
     port_request request;
     port_request late;
@@ -2716,6 +2817,39 @@ module bagot_iotlb_tb;
       if (writes[i].done) fail("an update finished before the fill that had a free way");
     end
     foreach (writes[i]) expect_ppn(writes[i], spare[i]);
+
+    // THE UPDATES CLEAR ONLY THEIR OWN WAYS
+    request = send(1, extra, 1'b0);
+    expect_ppn(request, extra);
+    if (walker.walks(extra) != 1)
+      fail($sformatf("the page filled into the one unheld way was walked %0d times, so a held way took it",
+                     walker.walks(extra)));
+
+    // THE SAME WITH OTHER FREE WAYS, SETS AND LFSR STATES
+    for (int round = 0; round < 8; round++) begin
+      free = round % 2 ? 1 : 3;
+      for (int i = 0; i < 4; i++) begin
+        group[i] = add_page(16'hA2, 20'(round), bank_vpn(round % 2, 100 + round, 10 + i), LEAF_CLEAN, LEAF_CLEAN);
+        request = send(1, group[i], 1'b0);
+        expect_ppn(request, group[i]);
+      end
+      outsider = add_page(16'hA2, 20'(round), bank_vpn(round % 2, 100 + round, 20), LEAF_WRITTEN, LEAF_WRITTEN);
+      writes.delete();
+      for (int i = 0; i < 4; i++) begin
+        if (i == free) continue;
+        fabric.latency_for[model.s2_address_of(group[i])] = 250 + 7 * round;
+        writes.push_back(send(0, group[i], 1'b1));
+      end
+      wait_ns(100);
+      request = send(2, outsider, 1'b0);
+      expect_ppn(request, outsider);
+      await_all(writes);
+      request = send(3, outsider, 1'b0);
+      expect_ppn(request, outsider);
+      if (walker.walks(outsider) != 1)
+        fail($sformatf("round %0d: the page filled into the one unheld way was walked %0d times", round,
+                       walker.walks(outsider)));
+    end
 
     // EVERY WAY STILL TRANSLATES CORRECTLY
     for (int i = 0; i < 4; i++) begin
@@ -3139,6 +3273,541 @@ module bagot_iotlb_tb;
     end_test();
   endtask
 
+  // EXACT MICRO-TLB AND BANK CONTENTS
+  // Runs that use these keep every port at or below its twelve entries and every set at or below four pages,
+  // so no replacement happens and each request's way through the block is known in advance.
+  localparam int KIND_WRITTEN = 0;
+  localparam int KIND_READ_DIRTY = 1;   // no write permission, dirty in both stages
+  localparam int KIND_READ_ONLY = 2;
+  localparam int KIND_NO_READ = 3;
+  localparam int EXACT_PAGES = 12;
+  localparam int EXACT_KINDS [EXACT_PAGES] = '{KIND_WRITTEN, KIND_READ_DIRTY, KIND_WRITTEN, KIND_READ_ONLY,
+                                               KIND_NO_READ, KIND_READ_DIRTY, KIND_WRITTEN, KIND_WRITTEN,
+                                               KIND_READ_DIRTY, KIND_WRITTEN, KIND_NO_READ, KIND_READ_ONLY};
+
+  utlb_model   utlb [4];
+  bit          bank_holds [page_key_t];
+  page_key_t   exact_pages [4][EXACT_PAGES];
+  logic [VMID_W-1:0]  exact_vmid;
+  logic [PASID_W-1:0] exact_pasid;
+  logic [VPN_W-1:0]   exact_vpn [4];
+  int          exact_vmid_bit;
+  int          exact_pasid_bit;
+  int          exact_vpn_bit [4][3];         // the two VPN neighbours of each port, then a bit that no page flips
+  int unsigned exact_misses = 0;
+  int unsigned exact_walks = 0;
+
+  function automatic logic [63:0] kind_stage1(int kind);
+    case (kind)
+      KIND_WRITTEN:    return LEAF_WRITTEN;
+      KIND_READ_DIRTY: return LEAF_READ_ONLY | LEAF_DIRTY;
+      KIND_READ_ONLY:  return LEAF_READ_ONLY;
+      default:         return LEAF_NO_READ;
+    endcase
+  endfunction
+
+  task automatic read_lookups(output longint total);
+    logic [APB_DATA_W-1:0] bank0;
+    logic [APB_DATA_W-1:0] bank1;
+    apb_value(REG_LOOKUPS0, bank0);
+    apb_value(REG_LOOKUPS1, bank1);
+    total = longint'(bank0) + longint'(bank1);
+  endtask
+
+  // Copies are offered back to back, so they all meet the micro-TLB in the same state.
+  task automatic exact_request(int port, page_key_t key, bit write, int copies = 1);
+    port_request requests[$];
+    bit hit;
+    longint bound;
+    hit = utlb[port].hit(key, write);
+    if (!hit) begin
+      exact_misses += copies;
+      if (!bank_holds.exists(key)) exact_walks++;
+    end
+    for (int i = 0; i < copies; i++) requests.push_back(send(port, key, write));
+    bound = 3 * 2 * longint'(port_half_ps[port]);
+    foreach (requests[i]) begin
+      await(requests[i]);
+      if (!requests[i].done) continue;
+      if (hit && requests[i].answered_at - requests[i].accepted_at > bound)
+        fail($sformatf("%s should hit in the micro-TLB, but is answered %0d port cycles after it was taken",
+                       requests[i].text(), (requests[i].answered_at - requests[i].accepted_at) / (2 * port_half_ps[port])));
+      if (!hit && (requests[i].fault == FAULT_NONE || requests[i].fault == FAULT_PERMISSION)) bank_holds[key] = 1'b1;
+      if (!hit && requests[i].fault == FAULT_NONE) utlb[port].install(key, model.current(key));
+    end
+    if (utlb[port].size() > EXACT_PAGES) fail($sformatf("bench: port %0d would hold %0d pages", port, utlb[port].size()));
+    // The install lands a few cycles after the answer leaves.
+    wait_port_edges(port, 6);
+  endtask
+
+  // Mode 0 installs every page by two requests back to back. Mode 1 reads each page that grants read and writes each
+  // page that is dirty in both stages.
+  task automatic exact_port_pass(int port, int mode);
+    int kind;
+    for (int n = 0; n < EXACT_PAGES; n++) begin
+      kind = EXACT_KINDS[n];
+      if (mode == 0) begin
+        exact_request(port, exact_pages[port][n], kind == KIND_NO_READ, 2);
+      end else begin
+        if (kind != KIND_NO_READ) exact_request(port, exact_pages[port][n], 1'b0);
+        if (kind != KIND_READ_ONLY) exact_request(port, exact_pages[port][n], 1'b1);
+      end
+    end
+  endtask
+
+  // Every micro-TLB miss is one lookup in a bank, and only a page that no bank holds is walked.
+  task automatic exact_counts(longint lookups_before, int unsigned misses_before, int unsigned walks_before,
+                              int unsigned walker_before, string what);
+    longint lookups_after;
+    read_lookups(lookups_after);
+    if (lookups_after - lookups_before != longint'(exact_misses - misses_before))
+      fail($sformatf("%s: %0d bank lookups, but the micro-TLBs should have sent %0d misses", what,
+                     lookups_after - lookups_before, exact_misses - misses_before));
+    if (walker.walk_count - walker_before != exact_walks - walks_before)
+      fail($sformatf("%s: %0d walks, expected %0d", what, walker.walk_count - walker_before, exact_walks - walks_before));
+  endtask
+
+  task automatic exact_pass(int mode, string what);
+    longint lookups_before;
+    int unsigned misses_before;
+    int unsigned walks_before;
+    int unsigned walker_before;
+    read_lookups(lookups_before);
+    misses_before = exact_misses;
+    walks_before = exact_walks;
+    walker_before = walker.walk_count;
+    fork
+      exact_port_pass(0, mode);
+      exact_port_pass(1, mode);
+      exact_port_pass(2, mode);
+      exact_port_pass(3, mode);
+    join
+    exact_counts(lookups_before, misses_before, walks_before, walker_before, what);
+  endtask
+
+  // Answers held back, then handed over in consecutive port cycles, so their installs follow each other.
+  task automatic exact_burst(int port);
+    port_request requests[$];
+    bit write;
+    cluster[port].ready_percent = 0;
+    for (int n = 0; n < EXACT_PAGES; n++) begin
+      write = EXACT_KINDS[n] == KIND_NO_READ;
+      if (utlb[port].hit(exact_pages[port][n], write)) fail("bench: a page of the burst is still held");
+      exact_misses++;
+      if (!bank_holds.exists(exact_pages[port][n])) exact_walks++;
+      requests.push_back(send(port, exact_pages[port][n], write));
+    end
+    wait_ns(400);
+    cluster[port].ready_percent = 100;
+    foreach (requests[i]) begin
+      await(requests[i]);
+      if (requests[i].done && requests[i].fault == FAULT_NONE) utlb[port].install(requests[i].key, model.current(requests[i].key));
+    end
+    wait_port_edges(port, 6);
+  endtask
+
+  function automatic void exact_invalidated(inv_command command);
+    page_key_t dropped[$];
+    for (int p = 0; p < 4; p++) utlb[p].invalidate(command.kind, command.vmid, command.pasid, command.vpn);
+    foreach (bank_holds[key]) if (inv_matches(command.kind, command.vmid, command.pasid, command.vpn, key)) dropped.push_back(key);
+    foreach (dropped[i]) bank_holds.delete(dropped[i]);
+  endfunction
+
+  // Each step names its kind and, by 0 or 1, the VMID and PASID of the grid, and a VPN of the port:
+  // 0 to 2 are its three VPNs and 3 is one that no page has. Steps of kind INV_PAGE are sent to each port.
+  localparam int EXACT_STEPS = 11;
+  localparam int EXACT_STEP [EXACT_STEPS][4] = '{
+    '{INV_PAGE, 0, 0, 0}, '{INV_PAGE, 1, 1, 1}, '{INV_PASID, 0, 0, 3}, '{INV_PASID, 1, 1, 0},
+    '{INV_VMID, 1, 0, 0}, '{INV_VMID, 0, 1, 1}, '{INV_PAGE, 0, 0, 3}, '{INV_PAGE, 1, 0, 2},
+    '{INV_PAGE, 0, 1, 2}, '{INV_PASID, 0, 1, 2}, '{INV_PASID, 1, 0, 1}};
+
+  function automatic logic [VPN_W-1:0] exact_grid_vpn(int port, int choice);
+    if (choice == 0) return exact_vpn[port];
+    return exact_vpn[port] ^ (VPN_W'(1) << exact_vpn_bit[port][choice - 1]);
+  endfunction
+
+  function automatic inv_command exact_command(int port, int step);
+    inv_command command;
+    command = new;
+    command.kind = INV_KIND_W'(EXACT_STEP[step][0]);
+    command.vmid = EXACT_STEP[step][1] ? exact_vmid ^ (VMID_W'(1) << exact_vmid_bit) : exact_vmid;
+    command.pasid = EXACT_STEP[step][2] ? exact_pasid ^ (PASID_W'(1) << exact_pasid_bit) : exact_pasid;
+    command.vpn = exact_grid_vpn(port, EXACT_STEP[step][3]);
+    return command;
+  endfunction
+
+  // Every port holds the same grid of two VMIDs, two PASIDs and three VPNs, each pair of values one bit apart,
+  // so every entry has neighbours that differ from it in one field only. Page 2k+1 differs from page 2k in
+  // the PASID alone, and the pair goes into adjacent entries.
+  task automatic exact_make_pages(int round);
+    exact_vmid = round ? 16'h0200 : 16'hFDFF;
+    exact_pasid = round ? 20'h00040 : 20'hFFFBF;
+    exact_vmid_bit = round ? 4 : 13;
+    exact_pasid_bit = round ? 18 : 1;
+    for (int p = 0; p < 4; p++) begin
+      // Each port owns the sets in which vpn[8:5] has its own pattern, so no port's fill replays another's lookup.
+      // Every page of a round is in one bank, so two permission faults never come from both banks at once.
+      exact_vpn[p] = round ? VPN_W'(1) << (5 + p) : ~(VPN_W'(1) << (5 + p));
+      exact_vpn_bit[p][0] = 1 + (p + round) % 4;
+      exact_vpn_bit[p][1] = 1 + (p + round + 2) % 4;
+      exact_vpn_bit[p][2] = 9 + (11 * p + 13 * round) % 27;
+      for (int n = 0; n < EXACT_PAGES; n++)
+        exact_pages[p][n] = add_page((n / 2) % 2 ? exact_vmid ^ (VMID_W'(1) << exact_vmid_bit) : exact_vmid,
+                                     n % 2 ? exact_pasid ^ (PASID_W'(1) << exact_pasid_bit) : exact_pasid,
+                                     exact_grid_vpn(p, n / 4), kind_stage1(EXACT_KINDS[n]), LEAF_WRITTEN);
+    end
+  endtask
+
+  task automatic exact_invalidate(inv_command command);
+    for (int q = 0; q < 4; q++)
+      for (int n = 0; n < EXACT_PAGES; n++)
+        if (inv_matches(command.kind, command.vmid, command.pasid, command.vpn, exact_pages[q][n]))
+          remap_stage2(exact_pages[q][n]);
+    invalidator.queue.push_back(command);
+    await_invalidation(command);
+    exact_invalidated(command);
+  endtask
+
+  // TEST: WHICH PAGES THE MICRO-TLBS HOLD, DROP AND KEEP
+  task automatic test_utlb_exact();
+    inv_command command;
+    longint lookups_before;
+    int unsigned misses_before;
+    int unsigned walks_before;
+    int unsigned walker_before;
+    set_port_periods(1000, 1300, 1000, 2100);
+    reset_all();
+    walker.latency_min = 20;
+    walker.latency_max = 30;
+    for (int p = 0; p < 4; p++) utlb[p].clear();
+    bank_holds.delete();
+    for (int round = 0; round < 2; round++) begin
+      exact_make_pages(round);
+
+      // INSTALLED IN PAIRS, THEN EVERY PAGE ANSWERED BY ITS OWN ENTRY
+      exact_pass(0, $sformatf("round %0d, pages installed by two requests each", round));
+      exact_pass(1, $sformatf("round %0d, every page read and written", round));
+
+      // INVALIDATIONS OF EACH KIND, WITH THE DROPPED PAGES REMAPPED
+      for (int step = 0; step < EXACT_STEPS; step++) begin
+        if (round == 1 && step != 0 && step != 2 && step != 3 && step != 4 && step != 9 && step != 10) continue;
+        if (EXACT_STEP[step][0] == INV_PAGE) begin
+          for (int p = 0; p < 4; p++) exact_invalidate(exact_command(p, step));
+        end else begin
+          exact_invalidate(exact_command(0, step));
+        end
+        exact_pass(1, $sformatf("round %0d, after invalidation step %0d", round, step));
+      end
+
+      // INSTALLS IN CONSECUTIVE CYCLES AFTER EVERY MICRO-TLB IS EMPTIED
+      fork
+        pulse_port_reset(0, 6);
+        pulse_port_reset(1, 6);
+        pulse_port_reset(2, 6);
+        pulse_port_reset(3, 6);
+      join
+      for (int p = 0; p < 4; p++) utlb[p].clear();
+      wait_ns(200);
+      read_lookups(lookups_before);
+      misses_before = exact_misses;
+      walks_before = exact_walks;
+      walker_before = walker.walk_count;
+      fork
+        exact_burst(0);
+        exact_burst(1);
+        exact_burst(2);
+        exact_burst(3);
+      join
+      exact_counts(lookups_before, misses_before, walks_before, walker_before,
+                   $sformatf("round %0d, burst after port resets", round));
+      exact_pass(1, $sformatf("round %0d, after the burst", round));
+
+      command = invalidate(INV_ALL, exact_pages[0][0]);
+      await_invalidation(command);
+      exact_invalidated(command);
+    end
+    end_test();
+  endtask
+
+  // TEST: EVERY SET OF BOTH BANKS FULL, WITH NEIGHBOURS IN EACH SET THAT DIFFER IN ONE BIT
+  task automatic test_bank_sets();
+    page_key_t keys[$];
+    port_request requests[$];
+    logic [VMID_W-1:0]  vmid;
+    logic [PASID_W-1:0] pasid;
+    logic [26:0]        tag;
+    logic [VPN_W-1:0]   vpn;
+    bit ones;
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    walker.latency_min = 2;
+    walker.latency_max = 8;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int set = 0; set < 256; set++) begin
+        ones = (set + bank) % 2;
+        vmid = VMID_W'(set * 37 + bank * 11) ^ (ones ? '1 : '0);
+        pasid = PASID_W'(set * 1021 + bank * 7) ^ (ones ? '1 : '0);
+        tag = 27'(set * 40503 + bank * 3) ^ (ones ? '1 : '0);
+        vpn = {tag, 8'(set), 1'(bank)};
+        keys.push_back(add_page(vmid, pasid, vpn, LEAF_WRITTEN, LEAF_WRITTEN));
+        keys.push_back(add_page(vmid ^ (VMID_W'(1) << (set % VMID_W)), pasid, vpn, LEAF_WRITTEN, LEAF_WRITTEN));
+        keys.push_back(add_page(vmid, pasid ^ (PASID_W'(1) << (set % PASID_W)), vpn, LEAF_WRITTEN, LEAF_WRITTEN));
+        keys.push_back(add_page(vmid, pasid, {tag ^ (27'(1) << (set % 27)), 8'(set), 1'(bank)}, LEAF_WRITTEN,
+                                LEAF_WRITTEN));
+      end
+    end
+
+    // EACH PAGE WALKED ONCE
+    clear_counters();
+    foreach (keys[i]) requests.push_back(send(i % 4, keys[i], 1'b0));
+    foreach (requests[i]) expect_ppn(requests[i], keys[i]);
+    wait_ns(50);
+    expect_counter(REG_WALKS, keys.size(), "walks for every way of every set");
+
+    // EACH PAGE FOUND AGAIN FROM ANOTHER PORT
+    clear_counters();
+    requests.delete();
+    foreach (keys[i]) requests.push_back(send((i + 1) % 4, keys[i], i % 3 == 0));
+    foreach (requests[i]) expect_ppn(requests[i], keys[i]);
+    wait_ns(50);
+    expect_counter(REG_LOOKUPS0, keys.size() / 2, "bank 0 lookups, one for each page");
+    expect_counter(REG_LOOKUPS1, keys.size() / 2, "bank 1 lookups, one for each page");
+    expect_counter(REG_HITS, keys.size(), "hits, one for each page");
+    expect_counter(REG_WALKS, 0, "walks for pages that every set holds");
+    foreach (keys[i])
+      if (walker.walks(keys[i]) != 1) fail($sformatf("%s walked %0d times while its set held it", key_text(keys[i]),
+                                                    walker.walks(keys[i])));
+    end_test();
+  endtask
+
+  // TEST: INVALIDATIONS THAT MISS PENDING WALKS, A PENDING UPDATE AND CACHED PAGES BY ONE FIELD
+  task automatic test_inv_scope();
+    page_key_t pages [8];
+    page_key_t pending;
+    port_request requests[$];
+    port_request request;
+    port_request write;
+    inv_command commands[$];
+    inv_command command;
+    logic [VMID_W-1:0]  vmid;
+    logic [PASID_W-1:0] pasid;
+    longint start;
+    string order_text;
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    vmid = 16'hC35A;
+    pasid = 20'h3A5C6;
+    for (int k = 0; k < 8; k++) begin
+      pages[k] = add_page(vmid, pasid, bank_vpn(k % 2, 60 + 8 * k, 300 + k), LEAF_WRITTEN, LEAF_WRITTEN);
+      walker.latency_for[pages[k]] = 3200;
+    end
+    pending = add_page(vmid, pasid, bank_vpn(1, 250, 301), LEAF_CLEAN, LEAF_CLEAN);
+
+    // A DIRTY UPDATE WAITING ON ITS FIRST COMPARE-AND-SWAP, AND EIGHT WALKS IN FLIGHT
+    request = send(3, pending, 1'b0);
+    expect_ppn(request, pending);
+    fabric.latency_for[model.s2_address_of(pending)] = 1600;
+    start = $time;
+    write = send(3, pending, 1'b1);
+    for (int k = 0; k < 8; k++) requests.push_back(send(k % 4, pages[k], 1'b0));
+    for (int k = 0; k < 8; k++) wait_walk(pages[k], 1);
+
+    // EACH INVALIDATION DIFFERS FROM SOME PENDING WORK IN EXACTLY ONE FIELD
+    for (int i = 0; i < 27; i++) begin
+      command = new;
+      command.vmid = vmid;
+      command.pasid = pasid;
+      command.vpn = key_vpn(pages[i % 8]);
+      if (i < 3) begin
+        command.kind = i == 0 ? INV_VMID : INV_PASID;
+        if (i != 1) command.vmid = vmid ^ (VMID_W'(1) << (i == 0 ? 10 : 3));
+        if (i == 1) command.pasid = pasid ^ (PASID_W'(1) << 17);
+      end else begin
+        command.kind = INV_PAGE;
+        case ((i - 3) / 8)
+          0: command.pasid = pasid ^ (PASID_W'(1) << (2 * (i % 8) + 1));
+          1: command.vmid = vmid ^ (VMID_W'(1) << (i % 8 + 5));
+          default: command.vpn = command.vpn ^ (VPN_W'(1) << (9 + 3 * (i % 8)));
+        endcase
+      end
+      commands.push_back(command);
+      invalidator.queue.push_back(command);
+    end
+    foreach (commands[i]) await_invalidation(commands[i], 5000);
+    foreach (requests[i]) expect_ppn(requests[i], pages[i]);
+    expect_ppn(write, pending);
+    for (int k = 0; k < 8; k++)
+      if (walker.walks(pages[k]) != 1)
+        fail($sformatf("%s walked %0d times, though no invalidation matched it", key_text(pages[k]), walker.walks(pages[k])));
+    order_text = cas_sequence(pending, start);
+    if (order_text != " s2-read s2-update s1-read s1-update")
+      fail($sformatf("a dirty update that no invalidation matched sends%s", order_text));
+    if (walker.walks(pending) != 2) fail($sformatf("the updated page was walked %0d times, expected 2", walker.walks(pending)));
+
+    // THE SWEEP KEEPS CACHED PAGES THAT DIFFER IN ONE FIELD
+    commands.delete();
+    for (int i = 0; i < 3; i++) begin
+      command = new;
+      command.kind = INV_KIND_W'(i + 1);
+      command.vmid = i == 0 ? vmid ^ (VMID_W'(1) << 15) : vmid;
+      command.pasid = i == 1 ? pasid ^ (PASID_W'(1) << 0) : pasid;
+      command.vpn = i == 2 ? key_vpn(pages[5]) ^ (VPN_W'(1) << 8) : key_vpn(pages[5]);
+      commands.push_back(command);
+      invalidator.queue.push_back(command);
+    end
+    foreach (commands[i]) await_invalidation(commands[i]);
+    for (int k = 0; k < 8; k++) begin
+      request = send((k + 1) % 4, pages[k], 1'b0);
+      expect_ppn(request, pages[k]);
+      if (walker.walks(pages[k]) != 1)
+        fail($sformatf("%s walked again after invalidations that did not match it", key_text(pages[k])));
+    end
+    request = send(0, pending, 1'b1);
+    expect_ppn(request, pending);
+    if (walker.walks(pending) != 2) fail("the updated page walked again after invalidations that did not match it");
+    end_test();
+  endtask
+
+  // TEST: A FIRST WRITE IN ANOTHER SET WHILE A FILL IS WRITTEN
+  task automatic test_fill_write_race();
+    page_key_t written;
+    page_key_t filled;
+    port_request read;
+    port_request write;
+    port_request request;
+    longint lookups_before;
+    longint lookups_after;
+    longint reference;
+    int bank;
+    int flip;
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    fabric.latency_min = 4;
+    fabric.latency_max = 8;
+    reference = -1;
+    for (int trial = 0; trial < 36; trial++) begin
+      bank = trial % 2;
+      flip = (trial / 2) % 9;
+      written = add_page(16'h2A7, 20'h5C + trial, bank_vpn(bank, (8 * trial + 3) % 256, 400 + trial), LEAF_CLEAN, LEAF_CLEAN);
+      filled = add_page(16'h2A7, 20'h5C + trial, key_vpn(written) ^ (VPN_W'(1) << flip), LEAF_WRITTEN, LEAF_WRITTEN);
+      walker.latency_for[filled] = 2;
+      request = send(3, written, 1'b0);
+      expect_ppn(request, written);
+      wait_ns(20);
+      read_lookups(lookups_before);
+
+      // The write reaches its bank later in each pair of trials, sweeping across the fill's write slot.
+      fork
+        read = send(0, filled, 1'b0);
+        begin
+          #(longint'(trial / 2) * 1250);
+          write = send(1, written, 1'b1);
+        end
+      join
+      expect_ppn(read, filled);
+      expect_ppn(write, written);
+      wait_ns(20);
+      read_lookups(lookups_after);
+      if (reference < 0) reference = lookups_after - lookups_before;
+      else if (lookups_after - lookups_before != reference)
+        fail($sformatf("a write to %s offered %0d ps after a miss in another set takes %0d lookups, not %0d",
+                       key_text(written), longint'(trial / 2) * 1250, lookups_after - lookups_before, reference));
+    end
+    end_test();
+  endtask
+
+  // TEST: EVERY PENDING UPDATE FAILS WITH WRITES FROM EVERY PORT AND SLOT WAITING ON IT
+  task automatic test_dirty_fault_slots();
+    page_key_t pages [8];
+    port_request reads[$];
+    port_request writes[$];
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    set_retry_limit(0);
+    fabric.latency_min = 20;
+    fabric.latency_max = 30;
+    for (int round = 0; round < 8; round++) begin
+      reads.delete();
+      writes.delete();
+      for (int j = 0; j < 8; j++) begin
+        pages[j] = add_page(16'h3F1, 20'h70 + round, bank_vpn(j % 2, 32 * round + 4 * j, 9), LEAF_CLEAN, LEAF_CLEAN);
+        fabric.inject_for[model.s2_address_of(pages[j])] = 1;
+        reads.push_back(send(j % 4, pages[j], 1'b0));
+      end
+      foreach (reads[i]) expect_ppn(reads[i], pages[i]);
+
+      // Each port takes its slots in a different order of pages in each round.
+      for (int k = 0; k < 8; k++)
+        for (int p = 0; p < 4; p++) writes.push_back(send(p, pages[(k + 3 * p + round) % 8], 1'b1));
+      await_all(writes);
+      foreach (writes[i])
+        if (writes[i].done && writes[i].fault != FAULT_DIRTY && writes[i].fault != FAULT_NONE)
+          fail($sformatf("%s answered with fault %0d during a failing update", writes[i].text(), writes[i].fault));
+      wait_ns(100);
+      apb_expect(REG_STATUS, 32'h0000_FF00, 32'h0, $sformatf("scoreboard after round %0d of failed updates", round));
+    end
+    set_retry_limit(DEFAULT_RETRY_LIMIT);
+    end_test();
+  endtask
+
+  // TEST: PERMISSION FAULTS FROM BOTH BANKS IN ONE CYCLE
+  // Each is a shared-cache hit with neither bank busy with writes, so each is answered without a replay.
+  task automatic test_fault_pair();
+    page_key_t even;
+    page_key_t odd;
+    port_request first;
+    port_request second;
+    port_request request;
+    longint lookups_before;
+    longint lookups_after;
+    longint offset;
+    int even_port;
+    int odd_port;
+    int replayed;
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    replayed = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      even_port = 2 * ((trial / 2) % 2);
+      odd_port = 1 + 2 * ((trial / 4) % 2);
+      offset = longint'(trial % 8) * 250 - 750;
+      even = add_page(16'h3E1, 20'h90 + trial, bank_vpn(0, 20 + 4 * trial, 31), LEAF_READ_ONLY, LEAF_WRITTEN);
+      odd = add_page(16'h3E1, 20'h90 + trial, bank_vpn(1, 20 + 4 * trial, 31), LEAF_READ_ONLY, LEAF_WRITTEN);
+      request = send(odd_port ^ 1, even, 1'b0);
+      expect_ppn(request, even);
+      request = send(even_port ^ 1, odd, 1'b0);
+      expect_ppn(request, odd);
+      read_lookups(lookups_before);
+
+      // The two writes are offered from -750 to 1000 ps apart, from different pairs of ports.
+      #(longint'(trial % 5) * 211);
+      fork
+        begin
+          if (offset < 0) #(-offset);
+          first = send(even_port, even, 1'b1);
+        end
+        begin
+          if (offset > 0) #(offset);
+          second = send(odd_port, odd, 1'b1);
+        end
+      join
+      expect_fault(first, FAULT_PERMISSION);
+      expect_fault(second, FAULT_PERMISSION);
+      wait_ns(20);
+      read_lookups(lookups_after);
+      if (lookups_after - lookups_before != 2) begin
+        if (replayed == 0)
+          note($sformatf("first case: ports %0d and %0d, writes %0d ps apart, %0d lookups", even_port, odd_port, offset,
+                         lookups_after - lookups_before));
+        replayed++;
+      end
+    end
+    if (replayed > 0)
+      fail($sformatf("in %0d of 32 cases two writes without permission, one to each bank, take more than 2 lookups",
+                     replayed));
+    end_test();
+  endtask
+
   // Each test runs in its own process, which keeps every test a separate function for the compiler.
   event test_start;
   bit   test_claimed = 1'b0;
@@ -3168,6 +3837,12 @@ module bagot_iotlb_tb;
   initial forever begin @(test_start); if (current_test == "tables_full") begin test_claimed = 1'b1; test_tables_full(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "sweep_held_way") begin test_claimed = 1'b1; test_sweep_held_way(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "inv_queued_answer") begin test_claimed = 1'b1; test_inv_queued_answer(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "utlb_exact") begin test_claimed = 1'b1; test_utlb_exact(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "bank_sets") begin test_claimed = 1'b1; test_bank_sets(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "inv_scope") begin test_claimed = 1'b1; test_inv_scope(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "fill_write_race") begin test_claimed = 1'b1; test_fill_write_race(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "dirty_fault_slots") begin test_claimed = 1'b1; test_dirty_fault_slots(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "fault_pair") begin test_claimed = 1'b1; test_fault_pair(); test_done = 1'b1; end end
 
   task automatic run_test(string name);
     begin_test(name);
@@ -3189,7 +3864,10 @@ module bagot_iotlb_tb;
     string word;
     real period_ns;
     int seed;
-    for (int p = 0; p < 4; p++) cluster[p] = new(p);
+    for (int p = 0; p < 4; p++) begin
+      cluster[p] = new(p);
+      utlb[p] = new;
+    end
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($value$plusargs("period_ns=%f", period_ns)) core_half_ps = int'(period_ns * 500.0);
     if (!$value$plusargs("test=%s", tests)) tests = "workload";

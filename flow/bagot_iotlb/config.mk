@@ -11,8 +11,8 @@ include $(TOP_FLOW)/synth.mk
 
 # FLOORPLAN
 # Core 2:1 at 52% with the partitions and SRAMs counted as macros
-export DIE_AREA  = 0 0 446.58 224.37
-export CORE_AREA = 1.08 1.08 445.50 223.29
+export DIE_AREA  = 0 0 437.40 219.78
+export CORE_AREA = 1.08 1.08 436.32 218.70
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2

@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_left [expr {[$die xMin] / double($dbu)}]
 set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
