@@ -40,42 +40,79 @@ hardened once and placed four times.
      - module
      - instances
      - planned cells
+     - measured cells
      - routing layers
      - supply pins
    * - partition
      - ``iotlb_port``
      - ``u_port0`` to ``u_port3``
      - about 22,000 each
+     - 22,495 each (run ``iotlb_port_place_03``)
      - M1 to M5
      - M5
    * - top
      - ``bagot_iotlb``
      -
      - about 18,000 of its own
+     - 48,693 of its own (run ``bagot_iotlb_synth_03``)
      - M1 to M7
      - M8 and M9 mesh
 
-Cell counts above are first estimates. Measured counts are to be entered
-here at first synthesis.
+The partition lands on the plan with ``UTLB_ENTRIES = 12``. The top does
+not. Its own cells were planned at about 18,000 and measure 48,693 at
+synthesis, or 44,403 without buffers (run ``bagot_iotlb_synth_03``), after
+the fill unit and the crossbar were re-pipelined. Before that they measured
+61,556 (run ``bagot_iotlb_synth_02``). The plan left out most of the top's
+state. The crossbar keeps a request context (VMID, PASID and VPN) for every
+port and slot, 32 in all, the miss table keeps 8 entries with their page
+and result fields, and the scoreboard keeps 8 entries with their page fields,
+128-bit data word, compare value and waiting writes. The top holds 9,992
+flops (run ``bagot_iotlb_synth_03``), against 3,937 in each partition (run
+``iotlb_port_place_03``).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells at first synthesis
+     - run
+     - cells at synthesis
      - flops
      - cell area before scan swap
      - cell area after scan swap
-   * - partition
-     - to be measured at first synthesis
-     - to be measured at first synthesis
-     - to be measured at first synthesis
-     - to be measured at first synthesis
+   * - partition, first RTL
+     - ``iotlb_port_synth_01``
+     - 21,407
+     - 3,835
+     - 2,891.6 um2
+     - 3,172 um2, with 0.0729 um2 added to each flop
+   * - partition, RTL in use
+     - ``iotlb_port_place_03``
+     - 22,495
+     - 3,937
+     - 2,973 um2
+     - 3,251 um2 placed, taps, port buffers and repair included
+   * - top, own cells, first RTL
+     - ``bagot_iotlb_synth_01``
+     - 65,027
+     - 8,493
+     - 7,594 um2
+     - 10,886 um2 placed and resized on placeholder partition views (run
+       ``bagot_iotlb_place_01``)
    * - top, own cells
-     - to be measured at first synthesis
-     - to be measured at first synthesis
-     - to be measured at first synthesis
-     - to be measured at first synthesis
+     - ``bagot_iotlb_synth_02``
+     - 61,556
+     - 9,678
+     - 7,766 um2
+     - 10,086 um2 placed (run ``bagot_iotlb_place_02``)
+   * - top, own cells, re-pipelined RTL
+     - ``bagot_iotlb_synth_03``
+     - 48,693
+     - 9,992
+     - 6,662 um2
+     - 8,442 um2 placed (run ``bagot_iotlb_place_03``)
+
+The top's area after the scan swap alone, before placement, is not measured
+yet.
 
 The RTL units are the following modules, one module to a file.
 
@@ -906,9 +943,9 @@ Floorplan
 ---------
 
 We measure utilization as sign-off reports it, as cells, taps and macros over
-the core area, on the placed design with the scan flops swapped in. Every
-size below is a first estimate. We re-derive each one from the first
-synthesis and enter the measured figure in the last column.
+the core area, on the placed design with the scan flops swapped in. The
+estimate column gives the plan, and the last column the figure measured
+since, with the run that gave it.
 
 Partition
 ~~~~~~~~~
@@ -926,31 +963,43 @@ it on the area after the scan swap.
    * - cell area before the scan swap
      - first estimate
      - 2,600 um2
-     - to be measured at first synthesis
+     - 2,891.6 um2 at first synthesis (run ``iotlb_port_synth_01``), 2,973 um2
+       for the RTL in use (run ``iotlb_port_place_03``)
    * - scan swap
      - about 3,300 flops, each 0.073 um2 larger as ``SDFHx1`` than as
        ``DFFHQNx1``
      - +240 um2
-     - to be measured at first synthesis
+     - 3,937 flops (run ``iotlb_port_place_03``), 3,937 x 0.0729 = +287 um2
    * - cell area after the swap
      - 2,600 + 240
      - 2,840 um2
-     - to be measured at first synthesis
+     - 3,251 um2 placed, with taps, port buffers and repair, less the
+       synthesis buffers that placement removed (run ``iotlb_port_place_03``)
    * - core area
      - 2,840 / 0.58
      - 4,900 um2
-     - to be measured at first synthesis
+     - 5,652 um2 (run ``iotlb_port_place_03``)
    * - core outline
      - 74 by 66 um is 4,884 um2, 58.1%. The height leaves 18 um of the 84 um
        band beside it.
      - 74 by 66 um
-     - to be measured at first synthesis
+     - 79.596 by 71.01 um, 57.5% (run ``iotlb_port_place_03``). The die of
+       80.676 by 73.17 um leaves 10.83 um of the band.
+
+The plan's outline rested on 2,600 um2 of cells, and the first netlist had
+2,891.6 um2. The outline was sized from each RTL version as it came. The
+first netlist's outline of 80.028 by 71.55 um placed a smaller RTL at 53.0%
+(run ``iotlb_port_place_01``), because placement removes the synthesis
+buffers. The next outline of 76.356 by 68.04 um placed at 63.1% (run
+``iotlb_port_place_02``), and the outline in use, 1,474 sites by 263 rows,
+places the RTL in use at 57.5%. The die adds 0.54 um at the sides and 1.08 um
+at the north and south edges, and the top places the partition by its die.
 
 The port pins are on the partition's outer edge with ``clk_port`` and the
 core pins on its inner edge with ``clk_core``, facing the crossbar. The inner
 edge carries 202 pins and the outer edge 184 with the scan pins. Both edges
-are horizontal in the north orientation, so the pins use M3 and M5, and a
-74 um edge offers about 1,540 M5 tracks, seven or more tracks for each pin.
+are horizontal in the north orientation, so the pins use M3 and M5, and the
+79.596 um edge offers about 1,650 M5 tracks, eight or more for each pin.
 
 Top
 ~~~
@@ -968,7 +1017,8 @@ top is a 2:1 rectangle with its long edges north and south.
    * - partitions
      - 4 x 4,900 um2
      - 19,600 um2
-     - to be measured at first synthesis
+     - 4 x 80.676 x 73.17 um = 23,612 um2, by the partition's die (run
+       ``bagot_iotlb_synth_01``)
    * - SRAMs
      - 8 x 16.72 x 42 um (256x64) plus 8 x 16.72 x 84 um (256x128)
      - 16,854 um2
@@ -976,15 +1026,22 @@ top is a 2:1 rectangle with its long edges north and south.
    * - top's own cells
      - about 18,000 cells
      - 2,400 um2
-     - to be measured at first synthesis
+     - 48,693 cells and 6,662 um2 at synthesis (run ``bagot_iotlb_synth_03``),
+       8,442 um2 placed (run ``bagot_iotlb_place_03``)
    * - core area
      - (19,600 + 16,854 + 2,400) / 0.52
      - 74,720 um2
-     - to be measured at first synthesis
+     - 98,754.6 um2, at 51.5% with the netlist of run
+       ``bagot_iotlb_synth_02`` (run ``bagot_iotlb_place_02``) and at 49.9%
+       with the re-pipelined one (run ``bagot_iotlb_place_03``). Derived
+       again as (40,466 + 8,442 + 355) / 0.52 = 94,737 um2 from the macros,
+       cells and taps of run ``bagot_iotlb_place_03``.
    * - core outline
      - 2:1, the square root of 74,720 / 2 is 193.3
      - 387 by 193 um
-     - to be measured at first synthesis
+     - 444.42 by 222.21 um (runs ``bagot_iotlb_place_02`` and
+       ``bagot_iotlb_place_03``). Derived again as 435.24 by 217.62 um, not
+       placed yet.
    * - north and south bands
      - height of a 256x128 SRAM, or of two stacked 256x64 SRAMs
      - 84 um each
@@ -992,10 +1049,13 @@ top is a 2:1 rectangle with its long edges north and south.
    * - centre band
      - 193 - 2 x 84
      - 25 um
-     - follows the outline
+     - 47.8 um in the 444.42 um core and 43.4 um in a floorplan of the
+       435.24 um core (run ``bagot_iotlb_place_03``)
 
-The top's standard cells fill only about 6% of the area left between the
-macros, so the top is limited by pins and wires rather than by cells.
+The plan had the top's standard cells fill about 6% of the area left between
+the macros. They fill 14.5% of it (8,442 of 58,289 um2, run
+``bagot_iotlb_place_03``), so the top is still limited by pins and wires
+rather than by cells.
 
 ::
 
@@ -1025,39 +1085,50 @@ registers.
    * - across the die, west to east
      - width
      - reason
+     - placed in the 444.42 um core (run ``bagot_iotlb_place_03``)
    * - west strip
      - 16 um
      - ``rdn_in`` registers and their repeaters
+     - 25.704 um
    * - partition 0 or 2
      - 74 um
      - partition outline
+     - 80.676 um, the partition's die
    * - gap
      - 8 um
      - read-data network repeaters, partition halo
+     - 11.772 um
    * - SRAM band
      - 144.3 um
      - 6 x 16.72 um of SRAM, three pin channels of 12 um, two back-to-back
        gaps of 4 um
+     - 130.32 um, with pin channels of 10 um and the backs of the pairs
+       abutting
    * - gap
      - 8 um
      - as above
+     - 11.808 um
    * - partition 1 or 3
      - 74 um
      - partition outline
+     - 80.676 um
    * - east strip
      - 62.7 um
      - the rest of 387 um
+     - 103.464 um, the rest of 444.42 um
 
 Every channel and gap between neighbouring macros is at most 12 um. A pin
 channel must carry its pair's signals down to the centre band. For a pair of
 data SRAMs that is 256 read bits, one 128-bit write bus shared by the pair
 and about 20 address and enable bits, about 404 wires. A 12 um channel offers
-about 770 vertical tracks on M3, M5 and M7, so it is about half used.
+about 770 vertical tracks on M3, M5 and M7, so it is about half used. The
+10 um channels of the floorplan offer about 640, about two thirds used.
 
 The east edge carries about 1,250 pins (walker, fill, compare-and-swap,
 invalidation, APB, ``rdn_out_*``, the top's scan chains, clocks and resets),
-about 6.5 per um of its 193 um, on M4 and M6. The west edge carries the 521
-``rdn_in_*`` pins.
+on M4 and M6. That is about 6.5 per um of the planned 193 um, and about
+5.7 per um of the 217.62 um of the core derived again. The west edge
+carries the 521 ``rdn_in_*`` pins.
 
 Pass-through route
 ~~~~~~~~~~~~~~~~~~
@@ -1069,7 +1140,7 @@ runs over the north and south bands, about 261 signals over each. A band of
 there. The partitions route only M1 to M5 and the SRAMs block only M1 to M4,
 so M6 and M7 over them belong to the top. Repeaters stand in the gaps beside
 the partitions and in the two strips, and no unbuffered run is longer than
-the 144 um SRAM band.
+the SRAM band (130.32 um in the floorplan).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1093,7 +1164,7 @@ SRAM power for the analysis is 3 mW for each 256x64 and 5 mW for each
 3.6 W/mm2 and a tag SRAM about 4.3 W/mm2 of its own area, several times the
 density of the logic, so the mesh is denser over the two SRAM bands than over
 the centre band. The power of the logic is taken from the sustained workload
-run. It is to be measured at first placement.
+run. It is not measured yet.
 
 Clocking
 --------
@@ -1144,8 +1215,9 @@ Hold-buffer budget
 Hold buffers may take at most 8% of each partition's cell area and 10% of the
 top's. We count them at FF, in the small hold buffer of the kit
 (``HB1xp67``, 0.058 um2, about 12 to 15 ps at FF), against a flop clock to
-output of about 35 ps at FF. The estimates rest on the first cell areas and
-are to be replaced by the measured counts after the first clock tree.
+output of about 35 ps at FF. The estimates rest on the planned cell areas.
+The last row of each table gives the counts measured after the first clock
+tree. The top's clock tree has not been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -1167,10 +1239,11 @@ are to be replaced by the measured counts after the first clock tree.
      -
      -
      - 134 um2 left
-   * - measured
-     -
-     - to be measured after the first clock tree
-     - to be measured after the first clock tree
+   * - measured after the clock tree (run ``iotlb_port_cts_01``)
+     - 1,852 with functional hold violations
+     - 1,746 in the functional repair. The count that the test-mode repair
+       adds is not measured yet.
+     - 4.68% of the cell area, against the budget of 8%
 
 .. list-table::
    :header-rows: 1
@@ -1204,10 +1277,10 @@ are to be replaced by the measured counts after the first clock tree.
      -
      -
      - 153 um2 left
-   * - measured
-     -
-     - to be measured after the first clock tree
-     - to be measured after the first clock tree
+   * - measured after the clock tree
+     - not measured yet
+     - not measured yet
+     - not measured yet
 
 Core to port paths in the test modes have the opposite sign and need no
 buffers, and so do core to APB paths. The crossing endpoints are the same in
@@ -1240,15 +1313,20 @@ after global placement. The RTL declares every scan port and ties
      - 16
      - ``scan_in[16N+15:16N]``, ``scan_out[16N+15:16N]``
      - 4,800
-     - to be measured at first synthesis
+     - 3,937 in all (run ``iotlb_port_place_03``), stitched as 13 chains in
+       ``clk_port`` and 3 in ``clk_core``. The flops of each domain are not
+       measured yet.
    * - top
      - 24
      - ``scan_in[87:64]``, ``scan_out[87:64]``
      - 7,200
-     - to be measured at first synthesis
+     - 9,992 in all (run ``bagot_iotlb_synth_03``). The flops of each domain
+       are not measured yet.
 
 Each domain rounds up to whole chains, so a partition's two domains together
 may use 16 chains and the top's ``clk_core`` flops at most 23, since the APB
-domain needs at least one. The partition's estimate of about 3,300 flops fits
-in 11 to 13 chains. ``test_mode`` and ``scan_en`` together open every clock
-gate in the test modes.
+domain needs at least one. The partition's 3,937 flops fit in its 16 chains.
+The top's 9,992 flops do not fit in 24 chains, so the top needs at least 35
+(34 for ``clk_core`` and one for ``clk_apb``) before its chains can be
+stitched. They are not stitched yet. ``test_mode`` and ``scan_en`` together
+open every clock gate in the test modes.

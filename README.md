@@ -12,14 +12,15 @@ read-data network's 512-bit bus from west to east with a fixed latency of two co
 
 <img src="runs/bagot_iotlb_placed.png" width="480" alt="placed top">
 
-The picture is the placed top of run `bagot_iotlb_place_02`: partitions in pink at the north and
+The picture is the placed top of run `bagot_iotlb_place_03`: partitions in pink at the north and
 south edges, the two banks' SRAMs in green between them, standard cells in the centre band and
 the east strip.
 
 **Status.** The design is not signed off. Both levels are placed at full size on their designed
-floorplans, the bench passes, and the partition is being taken through its clock tree and
-routing. The top misses its placed timing target and is re-placed from re-pipelined RTL. What is
-open stands in `signoff/pending` with its figure.
+floorplans and meet the placed timing target at SS, the bench passes at both levels with both
+throughput figures at 1.0, and the partition is being taken through its clock tree and routing.
+Clock trees, routing, GDS and the full sign-off of the top are not done yet. What is open stands
+in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -34,17 +35,17 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | shared-cache hit at the partition boundary | 6 core cycles | 5 | bench, lookup pipeline |
 | pass-through latency | 2 core cycles | 2 | bench `passthru_latency` |
 | partition cells | about 22,000 | 22,495 | `iotlb_port_place_03` |
-| top cells of its own | about 18,000 | about 49,000 (61,556 before re-pipelining) | `bagot_iotlb_synth_01` |
+| top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers (61,556 before re-pipelining) | `bagot_iotlb_synth_03` |
 | partition utilization | 58% | 57.5% | `iotlb_port_place_03` |
-| top utilization | 52% | 51.5% | `bagot_iotlb_place_02` |
+| top utilization | 52% | 49.9% in 444.4 x 222.2 um; core re-derived as 435.2 x 217.6 um, not placed yet | `bagot_iotlb_place_03` |
 | partition placed WNS, clk_port / clk_core | -50 / -62 ps | +155 / +19 ps | `iotlb_port_place_03` |
-| top placed WNS, clk_core | -62 ps | -1,056 ps (RTL before re-pipelining) | `bagot_iotlb_place_02` |
+| top placed WNS / TNS, clk_core | -62 ps | -17.3 ps / -0.18 ns after placement repair (-1,056 ps before re-pipelining) | `bagot_iotlb_place_03_repair` |
 | scan chains | at most 300 flops | partition 183 to 261; top not stitched | `scan_flush` |
 | RTL line and branch coverage | 90% | passes | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 19 of 30 / 14 of 20 | sign-off `mutants` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | MUTANTS_FIGURE | sign-off `mutants` |
 | hold buffers, partition / top | 8% / 10% of cell area | not measured yet | |
 | clk_core insertion and skew | 600 ps / 100 ps | not measured yet | |
-| port clock insertion and skew | 350 ps / 80 ps | not measured yet | |
+| port clock insertion and skew | 350 ps / 80 ps | partition tree 326 ps at SS; skew not measured yet | `iotlb_port_cts_01` |
 | SLVT share | at most 35% | 0% at placement | `iotlb_port_place_03` |
 | static IR drop | 2% per rail | not measured yet | |
 
