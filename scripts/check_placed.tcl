@@ -38,21 +38,33 @@ foreach sdc [dict get $mode_sdc $mode] { read_sdc $sdc }
 foreach query $unmatched { fail "$mode: SDC query matches nothing: $query" }
 
 # UNCONSTRAINED ENDPOINTS
-# A first synchronizer stage that only an asynchronous input reaches, through buffers, has
-# no arrival to time, and its bound is that input's set_max_delay.
+# A first synchronizer stage that only an asynchronous input reaches, through buffers and the
+# AND gate of the stage's synchronous clear, has no arrival to time, and its bound is that
+# input's set_max_delay.
+proc driving_ports {iterm depth} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $depth > 4} { return {} }
+  set net [$iterm getNet]
+  set ports {}
+  foreach term [$net getBTerms] { lappend ports [$term getName] }
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set driver [$other getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend ports {*}[driving_ports [$driver findITerm A] [expr {$depth + 1}]]
+    } elseif {[regexp {^AND2} $master]} {
+      foreach pin {A B} { lappend ports {*}[driving_ports [$driver findITerm $pin] [expr {$depth + 1}]] }
+    }
+  }
+  return $ports
+}
+
 proc driving_port {block name} {
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} { return "" }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    set net [$iterm getNet]
-    foreach term [$net getBTerms] { return [$term getName] }
-    set iterm "NULL"
-    foreach other [$net getITerms] {
-      set driver [$other getInst]
-      if {[$other isOutputSignal] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { set iterm [$driver findITerm A] }
-    }
+  foreach port [driving_ports [$inst findITerm [string range $name [expr {$slash + 1}] end]] 0] {
+    if {$port in $::asynchronous_inputs} { return $port }
   }
   return ""
 }
