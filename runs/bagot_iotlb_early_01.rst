@@ -58,7 +58,17 @@ An early run judges no slack, no clock latency and no reference pin, and the sca
 stitched yet (9,992 scan inputs have no driver). The crossings are judged in a whole run only.
 A run of that check alone on the placed database of place_02 passed the APB handshake and held
 data entries, listed the partition resets and the partition scan inputs as unlisted crossings,
-and found ``rst_core_n`` reaching the partitions' pins, which are no flip-flops at the top.
-Entries for both were added to ``signoff/bagot_iotlb.toml``. The run that was to confirm them
-was killed after 28 minutes (``openroad exited with -9``) while the machine was out of memory,
-so the revised entries are not checked yet.
+and found ``rst_core_n`` reaching the partitions' pins, which are no flip-flops at the top. The
+partitions' pins now have entries of their own (taken on their reason, since the synchronizers
+sit inside the partition), ``rst_core_n`` is a synchroniser entry at the top and
+``apb_presetn`` the only reset entry. On the repaired placement of place_03 the check passed:
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 136 s
+         note: listed with a reason, and not verified: other/port*_rst_n, static/scan_in
+
+The structure check on the same database passed latches, loops and drivers. With the constant
+CAS address bits and the unread APB and fill bits listed under ``[[allow]]``, it still fails on
+the unstitched top chains: ``scan_in[87:64]`` unread, ``scan_out[87:64]`` constant and 9,992
+undriven scan inputs. Those stay as misses until the top chains are stitched.
