@@ -35,7 +35,7 @@ ci-function: bench mutants xcheck
 
 ci-port: port-place port-checks port-early
 
-ci-top: top-synth
+ci-top: top-synth port-views
 	signoff run signoff/bagot_iotlb.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(BUILD)/signoff_ci/bagot_iotlb_early
 
 # FULL SIGN-OFF (outside CI)
