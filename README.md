@@ -42,7 +42,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | top placed WNS / TNS, clk_core | -62 ps | -17.3 ps / -0.18 ns after placement repair (-1,056 ps before re-pipelining) | `bagot_iotlb_place_03_repair` |
 | scan chains | at most 300 flops | partition 183 to 261; top not stitched | `scan_flush` |
 | RTL line and branch coverage | 90% | passes | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | MUTANTS_FIGURE | sign-off `mutants` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off `mutants` |
 | hold buffers, partition / top | 8% / 10% of cell area | not measured yet | |
 | clk_core insertion and skew | 600 ps / 100 ps | not measured yet | |
 | port clock insertion and skew | 350 ps / 80 ps | partition tree 326 ps at SS; skew not measured yet | `iotlb_port_cts_01` |
