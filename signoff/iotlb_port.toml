@@ -91,7 +91,9 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 scheme = "synchroniser"
 from = ["u_request_fifo.write_gray", "u_request_fifo.write_binary[3]", "u_request_fifo.read_gray", "u_request_fifo.read_binary[3]",
         "u_response_fifo.write_gray", "u_response_fifo.write_binary[3]", "u_response_fifo.read_gray", "u_response_fifo.read_binary[3]"]
-reason = "Gray-coded FIFO pointers, one iotlb_sync for each bit. Synthesis merges the top Gray bit with the equal top bit of the binary count, so that register is named too."
+gated_by = ["u_link_reset.a_request", "u_link_reset.u_sync_request_b.q", "u_link_reset.u_sync_acknowledge_b.q", "u_link_reset.u_sync_pin_b.q",
+            "u_link_reset.b_request", "u_link_reset.u_sync_request_a.q", "u_link_reset.u_sync_acknowledge_a.q", "u_link_reset.u_sync_pin_a.q"]
+reason = "Gray-coded FIFO pointers, one iotlb_sync for each bit. Synthesis merges the top Gray bit with the equal top bit of the binary count, so that register is named too. Each synchronizer is cleared by the link clear of its own clock, which the link reset's registers of that clock decode."
 
 [[crossing]]
 scheme = "synchroniser"

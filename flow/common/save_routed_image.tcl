@@ -9,5 +9,5 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution 0.05 $::env(IMAGE)
+  save_image -resolution 0.1 $::env(IMAGE)
 } false
