@@ -394,8 +394,6 @@ module bagot_iotlb
   logic [1:0]                    miss_taken;
   logic [1:0]                    update_valid;
   logic [1:0]                    update_taken;
-  logic [1:0]                    fault_request;
-  logic [1:0]                    fault_allowed;
   logic [1:0]                    replay_valid;
   logic [1:0][VPN_W-1:0]         look_vpn;
   logic [1:0][PASID_W-1:0]       look_pasid;
@@ -462,7 +460,7 @@ module bagot_iotlb
   logic                          evt_cas_retry;
 
   // REGISTER BLOCK SIGNALS
-  logic                          fault_valid;
+  logic [3:0]                    fault_sent;
   logic [FAULT_W-1:0]            fault_code;
   logic [1:0]                    fault_port;
   logic                          fault_write;
@@ -516,8 +514,6 @@ module bagot_iotlb
     .bank_answer_fault         (answer_fault),
     .bank_answer_vpn           (answer_vpn),
     .bank_answer_request_write (answer_request_write),
-    .bank_fault_request        (fault_request),
-    .bank_fault_allowed        (fault_allowed),
     .fill_answer_valid         (fill_answer_valid),
     .fill_answer_taken         (fill_answer_taken),
     .fill_answer_slot          (fill_answer_slot),
@@ -533,7 +529,7 @@ module bagot_iotlb
     .update_answer_port        (update_answer_port),
     .update_answer_slot        (update_answer_slot),
     .update_answer_vpn         (update_answer_vpn),
-    .fault_valid               (fault_valid),
+    .fault_sent                (fault_sent),
     .fault_code                (fault_code),
     .fault_port                (fault_port),
     .fault_write               (fault_write),
@@ -582,8 +578,6 @@ module bagot_iotlb
       .miss_taken           (miss_taken[bank]),
       .update_valid         (update_valid[bank]),
       .update_taken         (update_taken[bank]),
-      .fault_request        (fault_request[bank]),
-      .fault_allowed        (fault_allowed[bank]),
       .replay_valid         (replay_valid[bank]),
       .look_vpn             (look_vpn[bank]),
       .look_pasid           (look_pasid[bank]),
@@ -783,7 +777,7 @@ module bagot_iotlb
     .status_sweep_busy (sweep_busy),
     .status_link_up    (core_link_up),
     .status_sb_busy    (update_busy),
-    .fault_valid       (fault_valid),
+    .fault_sent        (fault_sent),
     .fault_code        (fault_code),
     .fault_port        (fault_port),
     .fault_write       (fault_write),

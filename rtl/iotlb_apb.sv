@@ -33,7 +33,7 @@ module iotlb_apb
   input  logic [7:0]            status_sb_busy,
 
   // FAULT RECORD (clk_core)
-  input  logic                  fault_valid,
+  input  logic [3:0]            fault_sent,         // faulted answers, by port
   input  logic [FAULT_W-1:0]    fault_code,
   input  logic [1:0]            fault_port,
   input  logic                  fault_write,
@@ -232,6 +232,14 @@ module iotlb_apb
 
   // FAULT RECORD
   // A fault arriving with a clearing write is kept, as it is the newer event.
+  logic        fault_valid;
+  logic [2:0]  fault_number;
+  logic [32:0] fault_sum;
+
+  assign fault_valid  = fault_sent != 4'b0000;
+  assign fault_number = 3'(fault_sent[0]) + 3'(fault_sent[1]) + 3'(fault_sent[2]) + 3'(fault_sent[3]);
+  assign fault_sum    = {1'b0, fault_count} + 33'(fault_number);
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       fault_info_valid <= 1'b0;
@@ -250,11 +258,14 @@ module iotlb_apb
     end
   end
 
+  // Several faults in one cycle can pass the limit, so the sum is one bit wider and clamped.
   always_ff @(posedge clk_core) begin
     if (core_reset || counters_clear) begin
       fault_count <= '0;
-    end else if (fault_valid && fault_count != '1) begin
-      fault_count <= fault_count + 32'd1;
+    end else if (fault_sum[32]) begin
+      fault_count <= '1;
+    end else begin
+      fault_count <= fault_sum[31:0];
     end
   end
 

@@ -49,8 +49,6 @@ module iotlb_bank
   input  logic                   miss_taken,
   output logic                   update_valid,
   input  logic                   update_taken,
-  output logic                   fault_request,
-  input  logic                   fault_allowed,
   output logic                   replay_valid,
   output logic [VPN_W-1:0]       look_vpn,
   output logic [PASID_W-1:0]     look_pasid,
@@ -410,14 +408,12 @@ module iotlb_bank
   assign permission_fault = stage4_write ? !stage4_write_allowed : !stage4_read_allowed;
   assign needs_update     = stage4_write && stage4_write_allowed && !(stage4_s1_dirty && stage4_s2_dirty);
 
-  assign miss_valid    = live && !hit;
-  assign update_valid  = live && hit && needs_update;
-  assign fault_request = live && hit && permission_fault;
-  assign answer_now    = live && hit && !needs_update && (!permission_fault || fault_allowed);
-  assign replay_valid  = stage4_valid && (killed
-                                          || (miss_valid && !miss_taken)
-                                          || (update_valid && !update_taken)
-                                          || (fault_request && !fault_allowed));
+  assign miss_valid   = live && !hit;
+  assign update_valid = live && hit && needs_update;
+  assign answer_now   = live && hit && !needs_update;
+  assign replay_valid = stage4_valid && (killed
+                                         || (miss_valid && !miss_taken)
+                                         || (update_valid && !update_taken));
 
   assign look_vpn      = stage4_vpn;
   assign look_pasid    = stage4_pasid;

@@ -58,8 +58,6 @@ module iotlb_xbar
   input  logic [1:0][FAULT_W-1:0]       bank_answer_fault,
   input  logic [1:0][VPN_W-1:0]         bank_answer_vpn,
   input  logic [1:0]                    bank_answer_request_write,
-  input  logic [1:0]                    bank_fault_request,
-  output logic [1:0]                    bank_fault_allowed,
 
   // ANSWERS FROM THE FILL UNIT
   input  logic [3:0]                    fill_answer_valid,
@@ -81,7 +79,7 @@ module iotlb_xbar
   input  logic [VPN_W-1:0]              update_answer_vpn,
 
   // FAULT RECORD
-  output logic                          fault_valid,
+  output logic [3:0]                    fault_sent,          // by port
   output logic [FAULT_W-1:0]            fault_code,
   output logic [1:0]                    fault_port,
   output logic                          fault_write,
@@ -170,7 +168,6 @@ module iotlb_xbar
   logic [31:0]                replay_pending;
   logic [3:0][SLOT_W-1:0]     replay_pointer;
   logic [3:0]                 blocked;           // an answer waits for this port's return cycle
-  logic                       side_fault_claim;  // a faulted answer waits for the fault record
   logic [3:0]                 candidate_valid;
   logic [3:0]                 candidate_replay;
   logic [3:0][SLOT_W-1:0]     candidate_index;
@@ -376,81 +373,38 @@ module iotlb_xbar
 
   // RETURN ROUTE
   // Lookup answers own their return cycle. A fill or scoreboard answer takes a port's
-  // free cycle, and at most one faulted answer per cycle goes to the fault record. The
-  // bank decides its answers from registers alone, so the route follows within the cycle.
+  // free cycle. The bank decides its answers from registers alone, so the route follows
+  // within the cycle.
   logic [3:0] lookup_here;
   logic [3:0] lookup_bank;
-  logic       lookup_fault;
-  logic [3:0] fill_faulted;
   logic [3:0] fill_go;
   logic       update_go;
-  logic       fault_token;
 
   always_comb begin
-    lookup_here  = 4'b0000;
-    lookup_bank  = 4'b0000;
-    lookup_fault = 1'b0;
+    lookup_here = 4'b0000;
+    lookup_bank = 4'b0000;
     for (int bank = 0; bank < 2; bank++) begin
       if (bank_answer_valid[bank]) begin
         lookup_here[bank_answer_port[bank]] = 1'b1;
         lookup_bank[bank_answer_port[bank]] = 1'(bank);
-        if (bank_answer_fault[bank] != FAULT_NONE) begin
-          lookup_fault = 1'b1;
-        end
       end
     end
   end
 
-  always_comb begin
-    fault_token = !lookup_fault;
-    fill_go     = 4'b0000;
-    update_go   = 1'b0;
-    for (int port = 0; port < 4; port++) begin
-      fill_faulted[port] = fill_answer_fault[port] != FAULT_NONE;
-      if (fill_answer_valid[port] && !lookup_here[port]) begin
-        if (!fill_faulted[port]) begin
-          fill_go[port] = 1'b1;
-        end else if (fault_token) begin
-          fill_go[port] = 1'b1;
-          fault_token   = 1'b0;
-        end
-      end
-    end
-    if (update_answer_valid && !lookup_here[update_answer_port] && !fill_go[update_answer_port] && fault_token) begin
-      update_go = 1'b1;
-    end
-  end
+  assign fill_go   = fill_answer_valid & ~lookup_here;
+  assign update_go = update_answer_valid && !lookup_here[update_answer_port] && !fill_go[update_answer_port];
 
   assign fill_answer_taken   = fill_go;
   assign update_answer_taken = update_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blocked          <= 4'b0000;
-      side_fault_claim <= 1'b0;
+      blocked <= 4'b0000;
     end else begin
       for (int port = 0; port < 4; port++) begin
         blocked[port] <= (fill_answer_valid[port] && !fill_go[port])
                       || (update_answer_valid && !update_go && update_answer_port == 2'(port));
       end
-      side_fault_claim <= |(fill_answer_valid & ~fill_go & fill_faulted)
-                       || (update_answer_valid && !update_go);
-    end
-  end
-
-  // FAULTED LOOKUPS
-  // Both banks may not fault in one cycle, and none may while a side fault waits. A
-  // lookup turned away here is replayed.
-  logic fault_turn;
-
-  assign bank_fault_allowed[0] = !side_fault_claim && !(bank_fault_request[1] && fault_turn);
-  assign bank_fault_allowed[1] = !side_fault_claim && !(bank_fault_request[0] && !fault_turn);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fault_turn <= 1'b0;
-    end else if (bank_fault_request[0] && bank_fault_request[1] && !side_fault_claim) begin
-      fault_turn <= !fault_turn;
     end
   end
 
@@ -494,38 +448,43 @@ module iotlb_xbar
   end
 
   // FAULT RECORD
-  // The record is read only with fault_valid, so it is loaded in every cycle from the
-  // source that may fault.
-  logic fault_bank;
+  // Faulted answers are counted from the return registers, up to four in a cycle. The
+  // record keeps the first of them in the order bank 0, bank 1, fills from port 0 up and
+  // the scoreboard, so the loads below run in reverse. It is read only with a fault sent,
+  // so it is loaded in every cycle.
+  logic [1:0] bank_fault_go;
+  logic [3:0] fill_fault_go;
 
-  assign fault_bank = bank_fault_request[1] && bank_fault_allowed[1];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fault_valid <= 1'b0;
-    end else begin
-      fault_valid <= lookup_fault || |(fill_go & fill_faulted) || update_go;
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_fault_go[bank] = bank_answer_valid[bank] && bank_answer_fault[bank] != FAULT_NONE;
+    end
+    for (int port = 0; port < 4; port++) begin
+      fill_fault_go[port] = fill_go[port] && fill_answer_fault[port] != FAULT_NONE;
+      fault_sent[port]    = core_rsp_valid[port] && core_rsp_fault[port] != FAULT_NONE;
     end
   end
 
   always_ff @(posedge clk) begin
-    fault_code  <= bank_answer_fault[fault_bank];
-    fault_port  <= bank_answer_port[fault_bank];
-    fault_write <= bank_answer_request_write[fault_bank];
-    fault_vpn   <= bank_answer_vpn[fault_bank];
-    for (int port = 0; port < 4; port++) begin
-      if (fill_go[port] && fill_faulted[port]) begin
+    fault_code  <= FAULT_DIRTY;
+    fault_port  <= update_answer_port;
+    fault_write <= 1'b1;
+    fault_vpn   <= update_answer_vpn;
+    for (int port = 3; port >= 0; port--) begin
+      if (fill_fault_go[port]) begin
         fault_code  <= fill_answer_fault[port];
         fault_port  <= 2'(port);
         fault_write <= fill_answer_request_write[port];
         fault_vpn   <= fill_answer_vpn[port];
       end
     end
-    if (update_go) begin
-      fault_code  <= FAULT_DIRTY;
-      fault_port  <= update_answer_port;
-      fault_write <= 1'b1;
-      fault_vpn   <= update_answer_vpn;
+    for (int bank = 1; bank >= 0; bank--) begin
+      if (bank_fault_go[bank]) begin
+        fault_code  <= bank_answer_fault[bank];
+        fault_port  <= bank_answer_port[bank];
+        fault_write <= bank_answer_request_write[bank];
+        fault_vpn   <= bank_answer_vpn[bank];
+      end
     end
   end
 
