@@ -1466,6 +1466,30 @@ module bagot_iotlb_tb;
     port_half_ps[3] = p3 / 2;
   endtask
 
+  // Each port's rising edges move to the given time within its period, through one longer low phase.
+  task automatic set_port_phases(int p0, int p1, int p2, int p3);
+    int phase [4];
+    longint period;
+    longint shift;
+    phase = '{p0, p1, p2, p3};
+    for (int p = 0; p < 4; p++) begin
+      period = 2 * port_half_ps[p];
+      @(posedge clk_port[p]);
+      shift = ((longint'(phase[p]) - longint'($time) % period) % period + period) % period;
+      if (shift != 0) begin
+        port_half_ps[p] += int'(shift);
+        @(negedge clk_port[p]);
+        port_half_ps[p] -= int'(shift);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      @(posedge clk_port[p]);
+      if ($time % (2 * port_half_ps[p]) != phase[p])
+        fail($sformatf("port %0d clock rises at %0d ps within its period, not at %0d", p,
+                       $time % (2 * port_half_ps[p]), phase[p]));
+    end
+  endtask
+
   // APB ACCESS
   function automatic apb_op apb_start(bit write, logic [APB_ADDR_W-1:0] addr, logic [APB_DATA_W-1:0] data);
     apb_op op;
@@ -1760,6 +1784,29 @@ module bagot_iotlb_tb;
   task automatic expect_counter(logic [APB_ADDR_W-1:0] addr, int unsigned value, string what);
     apb_expect(addr, 32'hFFFF_FFFF, 32'(value), what);
   endtask
+
+  // FAULT RECORD
+  task automatic read_fault_record(output logic [APB_DATA_W-1:0] info, output logic [2*APB_DATA_W-1:0] vpn);
+    logic [APB_DATA_W-1:0] low;
+    logic [APB_DATA_W-1:0] high;
+    apb_value(REG_FAULT_INFO, info);
+    apb_value(REG_FAULT_VPN_LO, low);
+    apb_value(REG_FAULT_VPN_HI, high);
+    vpn = {high, low};
+  endtask
+
+  function automatic logic [APB_DATA_W-1:0] fault_info_of(port_request request);
+    return {1'b1, 22'h0, request.write, 2'b00, 2'(request.port), 1'b0, request.fault};
+  endfunction
+
+  function automatic bit record_holds(logic [APB_DATA_W-1:0] info, logic [2*APB_DATA_W-1:0] vpn,
+                                      port_request request);
+    return info == fault_info_of(request) && vpn == 64'(key_vpn(request.key));
+  endfunction
+
+  function automatic string record_text(logic [APB_DATA_W-1:0] info, logic [2*APB_DATA_W-1:0] vpn);
+    return $sformatf("FAULT_INFO %h vpn %h", info, vpn);
+  endfunction
 
   // TESTS
   class page_list;
@@ -3755,44 +3802,85 @@ module bagot_iotlb_tb;
   task automatic test_fault_pair();
     page_key_t even;
     page_key_t odd;
-    port_request first;
-    port_request second;
+    port_request even_write;
+    port_request odd_write;
     port_request request;
+    logic [APB_DATA_W-1:0] faults_before;
+    logic [APB_DATA_W-1:0] info;
+    logic [2*APB_DATA_W-1:0] vpn;
     longint lookups_before;
     longint lookups_after;
     longint offset;
+    longint gap;
+    longint port_period;
+    longint core_period;
     int even_port;
     int odd_port;
+    int pairs;
     int replayed;
+    int met;
+    int apart;
+    int open_records;
+    bit may_meet;
+    bit even_may_be_later;
+    bit odd_may_be_later;
+    bit even_kept;
+    bit odd_kept;
     set_port_periods(1000, 1000, 1000, 1000);
+
+    // Odd ports' edges follow the even ports' by 50 to 142 ps, and no port edge meets a core edge.
+    set_port_phases(637, 711, 661, 779);
     reset_all();
+    port_period = 2 * port_half_ps[0];
+    core_period = 2 * core_half_ps;
+    pairs = 40;
     replayed = 0;
-    for (int trial = 0; trial < 32; trial++) begin
+    met = 0;
+    apart = 0;
+    open_records = 0;
+    for (int trial = 0; trial < pairs; trial++) begin
       even_port = 2 * ((trial / 2) % 2);
       odd_port = 1 + 2 * ((trial / 4) % 2);
       offset = longint'(trial % 8) * 250 - 750;
-      even = add_page(16'h3E1, 20'h90 + trial, bank_vpn(0, 20 + 4 * trial, 31), LEAF_READ_ONLY, LEAF_WRITTEN);
-      odd = add_page(16'h3E1, 20'h90 + trial, bank_vpn(1, 20 + 4 * trial, 31), LEAF_READ_ONLY, LEAF_WRITTEN);
+      even = add_page(16'h3E1, 20'h90 + trial, bank_vpn(0, 20 + 4 * trial, 31 + (trial % 16) * (1 << 23)),
+                      LEAF_READ_ONLY, LEAF_WRITTEN);
+      odd = add_page(16'h3E1, 20'h90 + trial, bank_vpn(1, 20 + 4 * trial, 31 + (trial % 16) * (1 << 23)),
+                     LEAF_READ_ONLY, LEAF_WRITTEN);
       request = send(odd_port ^ 1, even, 1'b0);
       expect_ppn(request, even);
       request = send(even_port ^ 1, odd, 1'b0);
       expect_ppn(request, odd);
+
+      // Every fourth pair finds the record's valid bit cleared
+      if (trial % 4 == 3) apb_write(REG_FAULT_INFO, 32'h8000_0000);
+      apb_value(REG_FAULT_COUNT, faults_before);
       read_lookups(lookups_before);
 
-      // The two writes are offered from -750 to 1000 ps apart, from different pairs of ports.
+      // The first 32 pairs are offered from -750 to 1000 ps apart, from different pairs of ports. In the others
+      // one write is offered only after the other is answered, bank 0 first in every other pair.
       #(longint'(trial % 5) * 211);
-      fork
-        begin
-          if (offset < 0) #(-offset);
-          first = send(even_port, even, 1'b1);
-        end
-        begin
-          if (offset > 0) #(offset);
-          second = send(odd_port, odd, 1'b1);
-        end
-      join
-      expect_fault(first, FAULT_PERMISSION);
-      expect_fault(second, FAULT_PERMISSION);
+      if (trial < 32) begin
+        fork
+          begin
+            if (offset < 0) #(-offset);
+            even_write = send(even_port, even, 1'b1);
+          end
+          begin
+            if (offset > 0) #(offset);
+            odd_write = send(odd_port, odd, 1'b1);
+          end
+        join
+      end else if (trial % 2 == 0) begin
+        even_write = send(even_port, even, 1'b1);
+        await(even_write);
+        odd_write = send(odd_port, odd, 1'b1);
+      end else begin
+        odd_write = send(odd_port, odd, 1'b1);
+        await(odd_write);
+        even_write = send(even_port, even, 1'b1);
+      end
+      expect_fault(even_write, FAULT_PERMISSION);
+      expect_fault(odd_write, FAULT_PERMISSION);
       wait_ns(20);
       read_lookups(lookups_after);
       if (lookups_after - lookups_before != 2) begin
@@ -3801,10 +3889,49 @@ module bagot_iotlb_tb;
                          lookups_after - lookups_before));
         replayed++;
       end
+      expect_counter(REG_FAULT_COUNT, faults_before + 2,
+                     $sformatf("FAULT_COUNT after two permission faults from ports %0d and %0d, taken at %0d and %0d ps",
+                               even_port, odd_port, even_write.answered_at, odd_write.answered_at));
+
+      // WHICH ANSWER THE RECORD KEEPS
+      // Both partitions are one design on equal port clocks with ready high, so an answer sent in core cycle T
+      // is taken by its cluster a fixed number of port edges after the first edge that follows one core edge.
+      // Two answers of one cycle are therefore taken at most a port period apart, and an answer sent a cycle
+      // later is taken at least a core period less a port period after the other.
+      gap = odd_write.answered_at - even_write.answered_at;
+      may_meet = gap <= port_period && gap >= -port_period;
+      odd_may_be_later = gap >= core_period - port_period;
+      even_may_be_later = gap <= port_period - core_period;
+      if (!odd_may_be_later && !even_may_be_later) met++;
+      if (!may_meet) apart++;
+      if (odd_may_be_later && (may_meet || even_may_be_later)) open_records++;
+      read_fault_record(info, vpn);
+      even_kept = record_holds(info, vpn, even_write);
+      odd_kept = record_holds(info, vpn, odd_write);
+      if (!even_kept && !odd_kept)
+        fail($sformatf("record holds %s after permission faults from ports %0d and %0d, expected %s or %s",
+                       record_text(info, vpn), even_port, odd_port,
+                       record_text(fault_info_of(even_write), 64'(key_vpn(even))),
+                       record_text(fault_info_of(odd_write), 64'(key_vpn(odd)))));
+      else if (odd_kept && !odd_may_be_later)
+        fail($sformatf("record holds bank 1's fault from port %0d (taken at %0d ps), though bank 0's from port %0d (taken at %0d ps) was sent in the same%s core cycle, expected %s",
+                       odd_port, odd_write.answered_at, even_port, even_write.answered_at,
+                       even_may_be_later ? string'(" or a later") : string'(""),
+                       record_text(fault_info_of(even_write), 64'(key_vpn(even)))));
+      else if (even_kept && !may_meet && !even_may_be_later)
+        fail($sformatf("record holds bank 0's fault from port %0d (taken at %0d ps), though bank 1's from port %0d (taken at %0d ps) was sent in a later core cycle, expected %s",
+                       even_port, even_write.answered_at, odd_port, odd_write.answered_at,
+                       record_text(fault_info_of(odd_write), 64'(key_vpn(odd)))));
     end
     if (replayed > 0)
-      fail($sformatf("in %0d of 32 cases two writes without permission, one to each bank, take more than 2 lookups",
-                     replayed));
+      fail($sformatf("in %0d of %0d cases two writes without permission, one to each bank, take more than 2 lookups",
+                     replayed, pairs));
+    note($sformatf("fault pairs sent in one core cycle %0d, in different cycles %0d, undecided %0d, record open %0d",
+                   met, apart, pairs - met - apart, open_records));
+
+    // A pair that never met, or never parted, leaves one rule of the record unchecked.
+    if (met == 0) fail("no pair of permission faults was sent in one core cycle");
+    if (apart == 0) fail("no pair of permission faults was sent in different core cycles");
     end_test();
   endtask
 
