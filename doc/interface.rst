@@ -420,13 +420,13 @@ Scan and test
      - meaning
    * - ``scan_in``
      - in
-     - 88
+     - 104
      - ``clk_test``
-     - chain inputs. Bits [16N+15:16N] belong to partition N, bits [87:64] to
+     - chain inputs. Bits [16N+15:16N] belong to partition N, bits [103:64] to
        the top.
    * - ``scan_out``
      - out
-     - 88
+     - 104
      - ``clk_test``
      - chain outputs, numbered as ``scan_in``. Low in the RTL, where the
        chains are not yet stitched.
@@ -996,11 +996,26 @@ is ignored without an error. Bits not listed read 0.
 * ``FAULT_COUNT`` counts whatever ``CTRL[0]`` is. Writing 1 to ``CTRL[1]``
   clears it and every ``EVT_`` counter. An event in the cycle of the clear
   is not counted.
-* Every faulted answer from the shared cache (codes 1 to 5) increments
-  ``FAULT_COUNT`` and overwrites ``FAULT_INFO``, ``FAULT_VPN_LO`` and
-  ``FAULT_VPN_HI``, whether or not ``FAULT_INFO[31]`` was set. A fault in the
-  cycle of a write 1 to ``FAULT_INFO[31]`` leaves it set. Fault 6 is made in
-  the partition and is not recorded.
+* Every faulted answer from the shared cache (codes 1 to 5) adds 1 to
+  ``FAULT_COUNT``. A core cycle in which one or more faulted answers are sent
+  on ``core_rsp_`` overwrites ``FAULT_INFO``, ``FAULT_VPN_LO`` and
+  ``FAULT_VPN_HI`` once, whether or not ``FAULT_INFO[31]`` was set. A fault in
+  the cycle of a write 1 to ``FAULT_INFO[31]`` leaves it set. Fault 6 is made
+  in the partition and is not recorded.
+* A faulted answer is never held back or replayed for the record, so up to
+  four are sent in one cycle, at most one to each partition. ``FAULT_COUNT``
+  then adds all of them in that cycle and stops at 0xFFFF_FFFF. The record
+  takes the first of them in this order:
+
+  #. the answer of a lookup in bank 0 (VPN[0] = 0)
+  #. the answer of a lookup in bank 1
+  #. answers from fills, port 0 first
+  #. the fault 4 answer of a dirty update
+
+  Two permission faults from the two banks in one cycle therefore cost
+  exactly two lookups, add 2 to ``FAULT_COUNT`` and leave bank 0's answer in
+  the record. A lookup's answer comes before a fill answer here, as it does
+  on its port's return path.
 * When one fill answers several requests with a fault, each answer counts
   and the record holds one of them.
 * Every register lives in the core domain and is reset by ``rst_core_n``. An

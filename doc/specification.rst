@@ -601,6 +601,13 @@ handshake resets in the same way as a partition's link, so either side may
 be reset alone. The register map is in *Bagot-IOTLB interface*, section
 Registers.
 
+Faulted answers take their return cycles like any other answer. The crossbar
+reports them from its return registers as one bit per port, with one record
+chosen among them, and ``FAULT_COUNT`` adds the bits of each cycle. A fault
+therefore never replays a lookup or holds back another answer, and the two
+banks can both answer with a fault in one cycle. The order in which the
+record is chosen is given with the registers in *Bagot-IOTLB interface*.
+
 Pass-through
 ~~~~~~~~~~~~
 
@@ -1317,16 +1324,20 @@ after global placement. The RTL declares every scan port and ties
        ``clk_port`` and 3 in ``clk_core``. The flops of each domain are not
        measured yet.
    * - top
-     - 24
-     - ``scan_in[87:64]``, ``scan_out[87:64]``
-     - 7,200
-     - 9,992 in all (run ``bagot_iotlb_synth_03``). The flops of each domain
-       are not measured yet.
+     - 40
+     - ``scan_in[103:64]``, ``scan_out[103:64]``
+     - 12,000
+     - 10,005 in all, 9,936 in ``clk_core`` and 69 in ``clk_apb`` (run
+       ``bagot_iotlb_place_04``), stitched as 39 chains of 254 or 255 in
+       ``clk_core`` and one of 69 in ``clk_apb``.
 
 Each domain rounds up to whole chains, so a partition's two domains together
-may use 16 chains and the top's ``clk_core`` flops at most 23, since the APB
+may use 16 chains and the top's ``clk_core`` flops at most 39, since the APB
 domain needs at least one. The partition's 3,937 flops fit in its 16 chains.
-The top's 9,992 flops do not fit in 24 chains, so the top needs at least 35
-(34 for ``clk_core`` and one for ``clk_apb``) before its chains can be
-stitched. They are not stitched yet. ``test_mode`` and ``scan_en`` together
-open every clock gate in the test modes.
+The top's ``clk_core`` flops need 34 chains and its ``clk_apb`` flops one. We
+give the top 40, so each ``clk_core`` chain keeps about 45 flops of room for
+later RTL. The top's chains are cut into upright bands and start and end in
+the centre band, because their ports are on the east edge and a sideways link
+over a partition or an SRAM band would take an M6 track that the read-data
+network needs. ``test_mode`` and ``scan_en`` together open every clock gate in
+the test modes.

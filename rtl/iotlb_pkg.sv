@@ -34,7 +34,7 @@ package iotlb_pkg;
 
   // SCAN CHAINS
   localparam int PORT_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS  = 24;
+  localparam int TOP_SCAN_CHAINS  = 40;
   localparam int ALL_SCAN_CHAINS  = 4 * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // FAULT CODES

@@ -10,3 +10,6 @@ bagot_iotlb_place_02,bagot_iotlb,placement,-1.0558,-2051.30,0.0354,135,,10086,76
 bagot_iotlb_synth_03,bagot_iotlb,synthesis,,,,,,6662,48693,revised RTL; 44403 cells without buffers; 9992 flops
 bagot_iotlb_place_03,bagot_iotlb,placement,-0.3319,-162.53,0.0445,159,,8442,58042,utilization 49.9% in 444.42 x 222.21 um; core then derived again as 435.24 x 217.62 um
 bagot_iotlb_place_03_repair,bagot_iotlb,placement repair,-0.0173,-0.1837,0.0445,140,,8453,58062,repair_timing after placement; 44 endpoints fail; overflow on M2 over u_port3; early sign-off PARTIAL
+bagot_iotlb_place_04_row_chains,bagot_iotlb,placement repair,-0.0055,-0.0746,0.0434,282,,8811,62033,core 435.24 x 217.62 um at 52.4%; 40 top scan chains in horizontal bands; 140 of the overflow on one APB net across u_port1
+bagot_iotlb_place_04,bagot_iotlb,placement repair,-0.0058,-0.0178,0.0433,169,,8788,61168,core 435.24 x 217.62 um at 52.4%; 40 top scan chains in upright bands; all 104 chains flush; early sign-off PARTIAL
+iotlb_port_route_01,iotlb_port,route,0.0128,0.0,0.0067,0,0,3587,25242,GDS; full sign-off FAIL on mutants (23/30) and record only; utilization 63.9%; IR 0.43%; hold buffers 4.84%

@@ -19,6 +19,10 @@ proc level {name} {
 }
 set top_level [level $max_routing_layer]
 
+# Supply straps may go above the signal layers where the level carries its own mesh.
+if {![info exists max_supply_layer]} { set max_supply_layer $max_routing_layer }
+set supply_level [level $max_supply_layer]
+
 # UTILIZATION
 # Cells, taps and macros over the core, fill and decap aside.
 set cell_area 0.0
@@ -80,10 +84,11 @@ if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> configured
   fail "$config_file does not set MAX_ROUTING_LAYER = $max_routing_layer"
 }
 foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
         fail "[$net getName] has a wire on [$layer getName]"
         break
       }
@@ -117,7 +122,9 @@ foreach inst [$block getInsts] {
   lappend macros $inst
   set allowed ""
   foreach {pattern orientations} $macro_orientations {
-    if {$allowed eq "" && [string match $pattern [[$inst getMaster] getName]]} { set allowed $orientations }
+    if {$allowed eq "" && ([string match $pattern [[$inst getMaster] getName]] || [string match $pattern [$inst getName]])} {
+      set allowed $orientations
+    }
   }
   if {[$inst getOrient] ni $allowed} {
     fail "macro [$inst getName] stands in [$inst getOrient], allowed: $allowed"

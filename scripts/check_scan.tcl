@@ -13,7 +13,8 @@ proc fail {message} {
 proc is_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
 
-# Scan inputs and clock ports reached from a net through buffers and inverters.
+# Scan inputs, scan outputs and partition scan inputs reached from a net through buffers and
+# inverters.
 proc loads {net} {
   set found {}
   set nets [list $net]
@@ -27,6 +28,8 @@ proc loads {net} {
       set inst [$iterm getInst]
       if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
+      } elseif {[[$inst getMaster] isBlock] && [string match "${::scan_in_port}\\\[*" [[$iterm getMTerm] getName]]} {
+        lappend found $iterm
       } elseif {[is_repeater $inst]} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend nets $next }
@@ -34,6 +37,19 @@ proc loads {net} {
     }
   }
   return $found
+}
+
+# The instance that drives a net, behind buffers and inverters.
+proc driver_behind_repeaters {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 proc clock_source {iterm} {
@@ -85,6 +101,7 @@ if {![dict size $scan_flops]} { fail "no scan flops in the database" }
 
 # CHAINS
 set chains 0
+set partition_chains {}
 foreach term [$block getBTerms] {
   if {![regexp "^${scan_in_port}\\\[(\[0-9\]+)\\\]$" [$term getName] -> index]} continue
   incr chains
@@ -101,6 +118,19 @@ foreach term [$block getBTerms] {
       break
     }
     set next [lindex $next 0]
+
+    # A chain that starts on a partition's pin is the partition's own, checked at its level.
+    # It must come back out of the same partition.
+    if {[string match *dbITerm* $next]} {
+      set partition [$next getInst]
+      if {$last ne ""} {
+        fail "chain $index enters partition [$partition getName] after [$last getName]"
+      } elseif {[driver_behind_repeaters [[$block findBTerm $expected_end] getNet]] ne $partition} {
+        fail "chain $index enters partition [$partition getName] and leaves it elsewhere"
+      }
+      dict set partition_chains $index [$partition getName]
+      break
+    }
     if {[string match *dbBTerm* $next]} {
       if {[$next getName] ne $expected_end} { fail "chain $index ends on [$next getName], not $expected_end" }
       break
@@ -115,6 +145,10 @@ foreach term [$block getBTerms] {
     set last $next
     incr length
     set net [[$next findITerm QN] getNet]
+  }
+  if {[dict exists $partition_chains $index]} {
+    puts "chain $index: partition [dict get $partition_chains $index]"
+    continue
   }
   set domains [lsort -unique $domains]
   puts "chain $index: $length flops, clock $domains"

@@ -570,6 +570,8 @@ def prepare(arguments):
             problems.append(f"chain scan_in[{chain['scan_in']}] holds {chain['length']} flops, more than {MAX_CHAIN}")
         if chain["length"] == 0:
             problems.append(f"chain scan_in[{chain['scan_in']}] holds no flop")
+        if len(chain["clocks"]) > 1:
+            problems.append(f"chain scan_in[{chain['scan_in']}] is clocked by {' and '.join(chain['clocks'])}")
     on_chains = sum(chain["length"] for chain in chains)
     report.append(f"{len(chains)} chains of {width} {'taken' if arguments.chains_from else 'traced'}, "
                   f"{on_chains} of {all_flops} scan flops on them, "
@@ -590,9 +592,13 @@ def prepare(arguments):
 
 
 def cut_link(arguments):
-    """Copy of a netlist with the scan input of one flop in the middle of the first chain opened."""
+    """Copy of a netlist with the scan input of one flop in the middle of the first chain of the
+    netlist's own module opened. Chains of a child module, such as a partition's, are left alone."""
     setup = json.loads(Path(arguments.chains).read_text())
-    chain = min(setup["chains"], key=lambda chain: chain["scan_in"])
+    own = [chain for chain in setup["chains"] if chain["first"] and "|" not in chain["first"]]
+    if not own:
+        raise NetlistError(f"no chain of {arguments.top} starts on one of its own flops")
+    chain = min(own, key=lambda chain: chain["scan_in"])
     modules = read_netlists([arguments.netlist])
     kit = read_kit_models(arguments.kit)
     flat = Flat(modules, arguments.top)

@@ -5,13 +5,22 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/own_checks/scan
 levels="iotlb_port bagot_iotlb"
 self_test=0
+declare -A databases=()
 
-case "${1:-}" in
-  "") ;;
-  --self-test) self_test=1 ;;
-  --level) levels=${2:?--level needs iotlb_port or bagot_iotlb} ;;
-  *) echo "usage: $0 [--self-test | --level iotlb_port|bagot_iotlb]" >&2; exit 2 ;;
-esac
+usage() {
+  echo "usage: $0 [--self-test] [--level iotlb_port|bagot_iotlb] [--odb LEVEL=DATABASE]... [--out FOLDER]" >&2
+  exit 2
+}
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --self-test) self_test=1; shift ;;
+    --level) levels=${2:-}; [ "$levels" = iotlb_port ] || [ "$levels" = bagot_iotlb ] || usage; shift 2 ;;
+    --odb) [[ ${2:-} == *=* ]] || usage; databases[${2%%=*}]=${2#*=}; shift 2 ;;
+    --out) build=${2:-}; [ -n "$build" ] || usage; shift 2 ;;
+    *) usage ;;
+  esac
+done
 
 passed=0
 failed=0
@@ -43,11 +52,16 @@ for file in "${kit_files[@]}"; do kit_arguments+=(--kit "$file"); done
 for file in "${models[@]}"; do kit_arguments+=(--model "$file"); done
 
 # STITCHED NETLISTS
-# The newer of 6_final and 3_place is written out as Verilog. Chains are stitched after global
-# placement, so earlier stages have none.
+# The database named by --odb, or else the newer of 6_final and 3_place, is written out as
+# Verilog. Chains are stitched after global placement, so earlier stages have none.
 netlist_of() {
   local level=$1 results=$root/build/$1/results/asap7/$1/base odb="" stage
+  if [ -n "${databases[$level]:-}" ]; then
+    odb=${databases[$level]}
+    [ -f "$odb" ] || return 1
+  fi
   for stage in 6_final 3_place; do
+    [ -z "${databases[$level]:-}" ] || break
     if [ -f "$results/$stage.odb" ] && { [ -z "$odb" ] || [ "$results/$stage.odb" -nt "$odb" ]; }; then
       odb=$results/$stage.odb
     fi
@@ -100,33 +114,49 @@ flush() {
 }
 
 # SELF-TEST
-# A copy of the partition netlist with one chain link opened must fail twice: its own trace stops
-# at the open link, and a flush that expects the intact chains sees a wrong scan_out.
+# A copy of a level's netlist with one link of one of its own chains opened must fail twice: its
+# own trace stops at the open link, and a flush that expects the intact chains sees a wrong
+# scan_out. The top is cut in one of its own chains, with the partition's netlist beside it.
 if [ $self_test -eq 1 ]; then
-  intact=$(netlist_of iotlb_port) || { fail "no stitched iotlb_port netlist to cut"; finish; }
-  test_build=$build/self_test
-  flush intact iotlb_port "$test_build/intact" --netlist "$intact"
-  intact_failed=$failed
-  cut=$test_build/cut_link.v
-  python3 "$root/scripts/scan_chains.py" cut --top iotlb_port --netlist "$intact" "${kit_arguments[@]}" \
-    --chains "$test_build/intact/chains.json" --output "$cut" 2>&1 | sed 's/^/  /'
-  [ -s "$cut" ] || { fail "the link could not be cut"; finish; }
+  results=()
+  for level in $levels; do
+    intact=$(netlist_of "$level") || { fail "no stitched $level netlist to cut"; finish; }
+    others=()
+    if [ "$level" = bagot_iotlb ]; then
+      partition=$(netlist_of iotlb_port) || { fail "no iotlb_port netlist beside the top"; finish; }
+      others=(--netlist "$partition")
+    fi
+    test_build=$build/self_test/$level
+    failed=0
+    passed=0
+    flush "$level intact" "$level" "$test_build/intact" --netlist "$intact" "${others[@]}"
+    intact_failed=$failed
+    cut=$test_build/cut_link.v
+    rm -f "$cut"
+    python3 "$root/scripts/scan_chains.py" cut --top "$level" --netlist "$intact" "${kit_arguments[@]}" \
+      --chains "$test_build/intact/chains.json" --output "$cut" 2>&1 | sed 's/^/  /'
+    [ -s "$cut" ] || { fail "the link could not be cut in $level"; finish; }
 
-  failed=0
-  passed=0
-  flush "cut, own trace" iotlb_port "$test_build/cut" --netlist "$cut"
-  trace_failed=$failed
-  failed=0
-  passed=0
-  flush "cut, intact chains" iotlb_port "$test_build/cut_flush" --netlist "$cut" \
-    --chains-from "$test_build/intact/chains.json"
-  flush_failed=$failed
+    failed=0
+    passed=0
+    flush "$level cut, own trace" "$level" "$test_build/cut" --netlist "$cut" "${others[@]}"
+    trace_failed=$failed
+    failed=0
+    passed=0
+    flush "$level cut, intact chains" "$level" "$test_build/cut_flush" --netlist "$cut" "${others[@]}" \
+      --chains-from "$test_build/intact/chains.json"
+    flush_failed=$failed
+    results+=("$level $intact_failed $trace_failed $flush_failed")
+  done
 
   passed=0
   failed=0
-  if [ "$intact_failed" -eq 0 ]; then passed=$((passed + 1)); else fail "the intact netlist did not pass"; fi
-  if [ "$trace_failed" -gt 0 ]; then passed=$((passed + 1)); else fail "the trace did not see the open link"; fi
-  if [ "$flush_failed" -gt 0 ]; then passed=$((passed + 1)); else fail "the flush did not see the open link"; fi
+  for result in "${results[@]}"; do
+    set -- $result
+    if [ "$2" -eq 0 ]; then passed=$((passed + 1)); else fail "$1: the intact netlist did not pass"; fi
+    if [ "$3" -gt 0 ]; then passed=$((passed + 1)); else fail "$1: the trace did not see the open link"; fi
+    if [ "$4" -gt 0 ]; then passed=$((passed + 1)); else fail "$1: the flush did not see the open link"; fi
+  done
   echo "self-test: $passed passed, $failed failed"
   [ $failed -eq 0 ]
   exit

@@ -48,9 +48,8 @@ reason = "raw resets into the partitions, which synchronize each of them in both
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
-to = ["u_port*.scan_in"]
 modes = ["func"]
-reason = "scan inputs hold still in functional mode, and inside a partition they reach only chain heads that scan_en = 0 deselects"
+reason = "scan inputs hold still in functional mode, and in the partitions and at the top they reach only chain heads that scan_en = 0 deselects"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,9 +107,9 @@ reason = "reserved bits of the walker fill word, which the block ignores"
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after synthesis, and the RTL ties scan_out low"
+reason = "the flow swaps in scan flops after the floorplan and stitches the top's 40 chains on scan_in[103:64] and scan_out[103:64] after global placement, while the RTL leaves those inputs unread and ties those outputs low"
 
 # MACROS
 [[macro]]

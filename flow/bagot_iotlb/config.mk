@@ -25,3 +25,11 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PLACE_DENSITY        = 0.55
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+
+# SCAN CHAINS
+# The top's own flops are stitched by location after global placement, before the pins are
+# placed. The pattern takes the first stages of the iotlb_sync instances and none of the
+# stage1_* pipeline registers of the banks and the scoreboard.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_MAX_LENGTH               = 300
+export SCAN_SYNC_FIRST_STAGE         = *sync*.stage1*

@@ -41,8 +41,9 @@ set_io_pin_constraint -region left:* -pin_names [get_ports rdn_in_*]
 # along the centre band.
 place_pin -pin_name clk_core -layer M4 -location [list $die_right [expr {($die_bottom + $die_top) / 2.0}]] \
   -pin_size {0.4 0.024} -force_to_die_boundary
+# The top's own chains follow the partitions' 64 on the scan ports.
 set top_chains {}
-for {set chain 64} {$chain < 88} {incr chain} {
+for {set chain 64} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set east [get_ports {walk_* cas_* inv_* apb_* rdn_out_* clk_apb rst_core_n scan_en test_mode}]

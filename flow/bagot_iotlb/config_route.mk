@@ -1,0 +1,42 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CORNERS
+# Repair after placement sees both corners. The SRAMs have one view, which serves both.
+RAM_LIBS = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_port_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_REPO)/flow/common/set_rc.tcl
+
+# Hold inside the top keeps the same margin as the partition.
+export HOLD_SLACK_MARGIN = 15
+
+# CLOCK TREE
+# The tree is built for the registers and the partitions' pins. The SRAM clock pins come off
+# before the build and are tapped from the register tree afterwards, and timing repair runs
+# once the constraints have been sourced again with propagated clocks.
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(TOP_FLOW)/flow.sdc
+
+# Mean clk_core insertion inside a partition at SS, from the routed partition's view (245 to 264 ps), in ps
+export PORT_CORE_INSERTION = 255
+
+# Mean clk_apb insertion that its root delay brings the tree to at SS, in ps
+export TOP_APB_INSERTION = 450
+
+# GLOBAL ROUTE
+# Worst setup slack, in ps, below which detailed routing does not start
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
+export TOP_GRT_SETUP_FLOOR   = -20
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the final report's grid analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+export SKIP_REPORT_METRICS  = 1
+
+# GDS
+# The partition's layout is merged in. The SRAM models come with an abstract and no layout.
+export ADDITIONAL_GDS  = $(PORT_GDS)
+export GDS_ALLOW_EMPTY = fakeram_.*
