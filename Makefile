@@ -5,7 +5,7 @@ SHELL       := /bin/bash
 BUILD       := build
 SIGNOFF_J   ?= 8
 
-.PHONY: all lock bench mutants ci ci-function ci-port ci-top xcheck model signoff
+.PHONY: all lock bench coverage mutants ci ci-function ci-port ci-top xcheck model signoff
 
 all: ci
 
@@ -17,6 +17,10 @@ lock:
 bench:
 	signoff run signoff/bagot_iotlb.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/bagot_iotlb_bench
 	signoff run signoff/iotlb_port.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/iotlb_port_bench
+
+coverage:
+	signoff run signoff/bagot_iotlb.toml --only coverage -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/bagot_iotlb_coverage
+	signoff run signoff/iotlb_port.toml --only coverage -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/iotlb_port_coverage
 
 mutants:
 	signoff run signoff/bagot_iotlb.toml --only mutants -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/bagot_iotlb_mutants
@@ -31,7 +35,7 @@ xcheck:
 ci: lock
 	$(MAKE) -j 3 --output-sync=target PORT_VIEW_STAGE=3_place SIGNOFF_J=4 ci-function ci-port ci-top
 
-ci-function: bench mutants xcheck
+ci-function: bench coverage mutants xcheck
 
 ci-port: port-place port-checks port-early
 
@@ -45,6 +49,8 @@ signoff: port-route port-views top-route
 	signoff run signoff/bagot_iotlb.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/bagot_iotlb
 	scripts/own_check xcheck scripts/xcheck_sim.sh
 	scripts/own_check scan_flush scripts/scan_flush.sh
+	scripts/own_check flat_timing scripts/flat_timing.sh
+	scripts/own_check clock_report scripts/clock_report.sh
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -53,3 +59,18 @@ model:
 # PHYSICAL DESIGN
 -include flow/iotlb_port/Makefile.inc
 -include flow/bagot_iotlb/Makefile.inc
+
+# FLAT TIMING AND CLOCK TREES ACROSS THE PARTITIONS
+.PHONY: flat-timing clock-report flat-check-failures
+FLAT_INPUTS = $(TOP_RESULTS)/6_final.gds $(PORT_RESULTS)/6_final.gds
+
+flat-timing: $(FLAT_INPUTS)
+	scripts/own_check flat_timing scripts/flat_timing.sh
+
+clock-report: $(FLAT_INPUTS)
+	scripts/own_check clock_report scripts/clock_report.sh
+
+# Each script must fail on its bad inputs in tests/cases/checks.
+flat-check-failures: $(FLAT_INPUTS)
+	scripts/flat_timing.sh --self-test
+	scripts/clock_report.sh --self-test
