@@ -104,7 +104,7 @@ as each one runs.
        66 um) and the top is derived from it (387 by 193 um). Both are
        measured on the placed design.
      - floorplan check on first placed partition and top
-     - run: partition 57.5% in 79.6 x 71.0 um (``iotlb_port_place_03``), top 49.9% in 444.4 x 222.2 um, core re-derived to 435.2 x 217.6 um (``bagot_iotlb_place_03``)
+     - run: partition 57.5% in 79.6 x 71.0 um (``iotlb_port_place_03``), top 52.4% in the re-derived 435.2 x 217.6 um core with the floorplan check passing (``bagot_iotlb_place_04``). Routed, the partition reaches 63.9% (``iotlb_port_route_01``)
    * - R10
      - A 45 ps SRAM tap leaves too little of the 100 ps core skew for the
        flops, and an undelayed APB tree sits 330 to 480 ps before the core

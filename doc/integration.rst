@@ -70,9 +70,9 @@ Scan and test
      - 1 in shift, 0 in capture and in functional mode
    * - ``test_mode``
      - 1 in shift and capture, 0 in functional mode
-   * - ``scan_in[87:0]``, ``scan_out[87:0]``
-     - 88 chains. Bits [16N+15:16N] are partition N's and sit on its edge of
-       the block, bits [87:64] are the top's and sit on the east edge.
+   * - ``scan_in[103:0]``, ``scan_out[103:0]``
+     - 104 chains. Bits [16N+15:16N] are partition N's and sit on its edge of
+       the block, bits [103:64] are the top's and sit on the east edge.
    * - all six clock pins
      - the tester drives one 100 MHz test clock into every clock pin in
        shift and capture
