@@ -716,27 +716,31 @@ Protocol model findings
 The shared cache, the fill and invalidation unit and the scoreboard form a
 small protocol in which lookups, walks, fills, compare-and-swaps and
 invalidations meet on one page, one way or one scoreboard entry. We
-model-check it with two Murphi models, run by rumur, before the RTL of these
-units is written.
+model-check it with two Murphi models, run by rumur. They were written before
+the RTL of these units, and were brought to the RTL's timing and rules after
+the bank was re-pipelined.
 
 * The message model treats a lookup as one atomic step, and a bank write as
   another. Walks, fills, compare-and-swaps, micro-TLB invalidations and their
   acknowledgements are separate steps, and the walker reads memory at a step
   of its own. Software changes to the leaf descriptors, invalidation requests
   and one core reset can happen at any step. Each port has one miss slot, one
-  micro-TLB entry and a one-entry response queue.
-* The pipeline model follows one bank cycle by cycle. It holds lookup cycles
-  0 to 3, the bank write slots of fills, scoreboard retirements and the
-  sweep, the replay of lookups behind a bank write, the fill's tag read and
-  way choice, the scoreboard match of all entries, and the invalidation steps
-  that touch the bank. The compare-and-swap sequence is one step there,
+  micro-TLB entry and a one-entry response queue, and each descriptor carries
+  its accessed and dirty bits.
+* The pipeline model follows one bank cycle by cycle with the RTL's timing. A
+  slot is granted in cycle 0, the tags are read at the end of cycle 1 and a
+  lookup decides in cycle 4. Bank writes land at the end of their cycle 1 and
+  replay the lookups in cycles 1 to 3. The model holds the sweep's read and
+  clear, the fill's tag read, way choice and registered write request, the
+  miss table and the scoreboard as the RTL has them, and the crossbar's replay
+  path of three cycles. The compare-and-swap sequence is one step there,
   because the message model checks it.
 
-``make model`` runs the message model once and the pipeline model at two
-sizes outside CI. It fails if a run finds an error, runs past five minutes or
-cannot start. ``make counterexamples`` switches off each rule that the
-checker added, one at a time, and requires its counterexample to be found
-again.
+``make model`` runs the message model at two sizes and the pipeline model at
+three, outside CI, with two threads. It fails if a run finds an error, runs
+past five minutes or cannot start. ``make counterexamples`` switches off each
+rule that the checker added, one at a time, and requires its counterexample to
+be found again.
 
 .. list-table::
    :header-rows: 1
@@ -769,7 +773,9 @@ again.
      - a write is never answered before both descriptors are dirty in memory
      - pipeline
    * - data
-     - no way holds a translation walked before a completed invalidation
+     - no way holds a translation walked before an invalidation once its
+       sweep is over, and no answer carries one once the invalidation has
+       left its cancellation step
      - pipeline
    * - order
      - a request waits in exactly one place (lookup, miss entry, scoreboard
@@ -800,9 +806,9 @@ message that arrives in a state that does not expect it, such as an answer
 for a slot that is not outstanding or a second answer for one slot, is also
 an error.
 
-The models found four faults in the architecture. Each is fixed above, can
-be switched off in the models to replay it, and becomes a test of the
-testbench.
+The first models found four faults in the architecture. Each is fixed above,
+can be switched off in the models to replay it, and has a directed test in
+*Directed tests from the protocol model counterexamples*.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +823,7 @@ testbench.
        for page 1 of the same set takes the now invalid way 0 while the entry
        still holds it.
      - a way held by a pending entry is never a fill victim, valid or not
-     - ``fill_held_invalid_way``
+     - ``sweep_held_way``
    * - C2
      - A port takes ``core_inv`` while the answer for page 1 is still in its
        response queue, acknowledges, and hands the old translation to the
@@ -831,83 +837,105 @@ testbench.
        page opens entry 1, entry 0 walks again when its old fill returns, and
        the two fills read the set's tags in consecutive cycles and write the
        page into two ways.
-     - when a stale entry's fill returns, its waiting requests join the open
-       entry for the page if there is one, and the stale entry walks again
-       only when there is none
-     - ``stale_waiters_join``
+     - the waiters of a stale entry replay at once, and a stale entry never
+       walks again
+     - not in the bench yet
    * - C4
      - A fill's tag read is granted while no scoreboard entry matches its
        page. A replayed write then opens an entry on the page's way, and the
        fill writes that way under the pending entry.
      - the fill compares with the scoreboard again when it chooses its way
-       and, on a match, waits and reads the tags again after the entry
-       retires
-     - ``fill_scoreboard_recheck``
+       and waits on a match
+     - not in the bench yet
 
-Three rules were confirmed by removing them. Without the replay of lookups
-in cycles 1 to 3 behind a bank write, a write hit opens a scoreboard entry on
-a way that a fill then gives to another page. Without the LFSR choice
-skipping held ways, a fill writes a held way. Without stale miss entries, a
-fill with the old translation answers after ``inv_done``.
+We re-ran both models on the timing and rules of the re-pipelined RTL. Every
+run of ``make model`` passes, so the checks of ownership, data, order and
+progress find no counterexample in the RTL at these sizes. The fixes of C1 to
+C3 are still found necessary when they are switched off. The case of C4 can
+no longer arise, because it needs a fill for a page that is already cached,
+and under the RTL's stale rule no such fill exists.
 
-Two rules were not shown necessary at these sizes. Scoreboard writes ahead
-of fills never mattered, because with two miss entries a waiting fill never
-holds every slot. The port's no-install mark on its outstanding slots was not
-shown necessary once the port acknowledges only after delivering its queued
-answers, but that run stopped at its time limit, so it proves nothing. We
-keep both rules.
+Four rules were confirmed by removing them. Without the replay of lookups in
+cycles 1 to 3 behind a bank write, a fill write lands on a way that a write
+hit has just taken. Without the LFSR choice skipping held ways, a fill
+chooses a held way. Without stale miss entries, a way older than the
+invalidation is left after its sweep. Without the hold on new scoreboard
+entries in the set during a fill's write step, a write hit decided in the
+cycle of the fill's choice opens an entry on the chosen way.
 
-Several rules were open until the models fixed them. The RTL follows the
-models on each.
+Several rules were not shown necessary at these sizes. Scoreboard clears
+ahead of fill operations never mattered. Neither did the fill's compare with
+the scoreboard, for the reason given for C4. The drain of four cycles after
+the sweep never held back an answer, because with one set every lookup that
+read the set before the sweep clear decides within three cycles. The port's
+no-install mark on its outstanding slots was not shown necessary by the first
+models either, but that run stopped at its time limit, so it proves nothing.
+We keep all of these rules.
+
+Some rules were open until the models fixed them, and the RTL decided four of
+them otherwise than the first models. The models now follow the RTL on
+each.
 
 * A miss while no miss entry is free, or a write that needs a scoreboard
   entry while none is free, is replayed as a lookup. It is never dropped and
   never holds the pipeline.
-* A read that returns a descriptor already dirty skips the swap for that
-  stage. A miscompare that returns a dirty descriptor ends the stage without
-  counting a retry.
+* A stale miss entry replays its waiters in the cycle after it is marked and
+  is freed when its old walk returns. It never walks again. The first models
+  kept the waiters and walked again.
+* Every answer sent while any invalidation is open carries the no-install
+  bit, not only those for the pages it covers.
+* A returned descriptor counts as already dirty only with both bit 6 and bit
+  7 set. The first models looked at bit 7 alone.
 * Every returned descriptor is checked for valid and write, and either one
   clear invalidates the cached way and replays the waiting writes.
 * Retries are counted per entry over both stages, fault 4 is given at the
   miscompare that takes the count past ``RETRY_LIMIT``, and the cached way is
   then left as it is.
 * An entry that has set every dirty bit it needed invalidates its way in a
-  bank write slot of its own. A cancelled entry writes nothing into the bank and replays its writes
-  when its compare-and-swap in flight returns. An entry waiting for its bank
-  slot when the sweep lands is cancelled at once.
-* A bank write sets up its address in cycle 1 of its slot. A fill's miss
-  entry closes when its write slot is granted, and the fill answers in that
-  cycle.
-* A fill reads the set's tags in a slot of its own and chooses its way in
-  the cycle after the result, and only bank writes come between that slot
-  and its write slot.
-* Bank slots go to the sweep, a scoreboard write, a fill write, a fill's tag
-  read and a lookup, in that order.
-* The sweep step ends when the last sweep write has been performed, and the
-  scoreboard cancellations are marked then.
-* Every answer for a page that an open invalidation covers carries the
-  no-install bit.
+  bank slot of its own. Matching entries are cancelled from the cycle after
+  the invalidation is taken to the end of the sweep. A cancelled entry writes
+  nothing into the bank and replays its writes once no compare-and-swap of
+  its own is out.
+* A fill's miss entry closes when its write slot is granted. Its writes that
+  need the dirty update replay a cycle later, and its other waiters are
+  answered one per cycle from the third cycle.
+* A fill chooses its way in the cycle after its tag read result and again in
+  every cycle until its write is granted. While a pending entry has its page,
+  it waits in its write step and does not read the tags again.
+* Bank slots go to the sweep's clear, a scoreboard clear, a fill write, a
+  fill's tag read, the sweep's read and a lookup, in that order. The first
+  models put the whole sweep first.
+
+The sections on the banks, the fill and invalidation unit and the scoreboard
+above, and *Bagot-IOTLB interface* in its section Dirty update and its row on
+an invalidation while a walk is in flight, still give the first models' rule
+for the slot order, the stale entry, the dirty test and the fill that matches
+a pending entry.
 
 The models leave out the following.
 
 * More than one set of one bank. The second bank, the crossbar's skid
-  buffers and the rule that a replay counts as its port's issue are not
-  modelled, because with one bank and one request per port no two answers
-  can meet on a port's return path.
+  buffers, the rule that a replay counts as its port's issue and conflicts on
+  a port's return path are not modelled, because each port has one request
+  outstanding.
 * The sweep of 256 sets. With one set the drain never holds back an answer,
-  so the rule that the drain waits for every lookup issued until the last
-  sweep write is argued, not checked.
+  so the drain is argued, not checked.
 * Port resets, the link reset and the slot generation bit. One core reset is
-  modelled in each run.
+  modelled, in the message run with one software change.
 * VMID and PASID. There is one address space, so ``INV_ALL`` stands for
   ``INV_VMID`` and ``INV_PASID``.
-* In the message model, more than one page, one way and one scoreboard entry
-  (two pages ran past five minutes), and more than two software changes in a
-  run. Stage-2 leaves never become invalid and are never remapped, and the
-  accessed bits are not modelled. A compare-and-swap and its response are one
+* In the message model, more than one page, one way and one scoreboard entry,
+  and more than two software changes in a run. Stage-2 leaves never become
+  invalid and are never remapped. A compare-and-swap and its response are one
   step.
-* In the pipeline model, the micro-TLBs, software changes to the descriptors
-  and the compare-and-swap detail. Answers leave in cycle 3.
+* In the pipeline model, the micro-TLBs, software changes to the descriptors,
+  permissions and faults. The ports' acknowledgements and ``inv_done`` take
+  no cycles.
+* In the pipeline run with one way and two miss entries, ``INV_ALL`` and a
+  walker that takes a walk late. Both are checked in the other two pipeline
+  runs.
+* Three pages in two ways, where a fill chooses between two valid ways. At
+  two pages the LFSR choice is reached in one way only.
 
 .. list-table::
    :header-rows: 1
@@ -917,34 +945,48 @@ The models leave out the following.
      - states
      - rules fired
      - time
-   * - messages
+   * - ``messages``
      - 2 ports, 1 page, 2 intermediate pages, 1 way, 1 scoreboard entry, 1
-       miss entry, retry limit 1, 2 table changes
-     - 7,924,081
-     - 32,146,464
-     - 193 s
-   * - pipeline, two ways
-     - 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 2 miss entries
-     - 1,589,724
-     - 4,175,680
-     - 31 s
-   * - pipeline, one way
-     - 2 ports, 2 pages, 1 way, 2 scoreboard entries, 2 miss entries
-     - 688,834
-     - 1,796,092
-     - 11 s
+       miss entry, retry limit 1, 2 table changes, no reset
+     - 3,922,656
+     - 14,819,893
+     - 132 s
+   * - ``messages_reset``
+     - as above with 1 table change and one core reset
+     - 903,873
+     - 3,474,896
+     - 24 s
+   * - ``pipeline_two_ways``
+     - 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 1 miss entry
+     - 723,598
+     - 1,351,946
+     - 35 s
+   * - ``pipeline_one_way``
+     - 2 ports, 2 pages, 1 way, 1 scoreboard entry, 2 miss entries,
+       ``INV_PAGE`` only, walks taken at once
+     - 3,070,687
+     - 7,601,948
+     - 155 s
+   * - ``pipeline_one_page``
+     - 2 ports, 1 page, 2 ways, 1 scoreboard entry, 2 miss entries
+     - 253,756
+     - 587,610
+     - 10 s
 
-Times are wall-clock with 4 threads on a loaded machine, liveness included.
-The message run spends 46 s exploring and the rest on the liveness proof.
-With 2 pages and 2 scoreboard entries the message model had explored more
-than 30 million states in 200 s, with one table change, no reset and no
-error, when it was stopped, so that size is not part of ``make model``.
+Times are wall-clock with two threads on a loaded machine, liveness
+included. The message model takes 156 s in all and the pipeline model 200 s.
+Three larger runs passed once outside ``make model``: the message model with
+two table changes and a core reset (8,670,540 states, 312 s), the one-way
+pipeline run without its two cuts (5,442,327 states, 322 s), and the pipeline
+model at three pages and two ways (3,283,650 states, 197 s). They run past
+five minutes, or too close to it, to be part of ``make model``.
 
-``make counterexamples`` finds every case above in under 2 minutes in all.
-The liveness check was seen to fail once, on a copy of the pipeline model in
-which compare-and-swaps never complete. The two removals that have no switch
-in the models (stale miss entries and the port's no-install mark) were
-one-off edits of the message model at 2 pages.
+``make counterexamples`` finds the cases of C1 to C3, and those of the replay
+behind a bank write, the LFSR choice and the hold during a fill's write step,
+in about two minutes. The other removals were one-off edits of the pipeline
+model. Without stale entries, or with a sweep that clears nothing, a way older
+than the invalidation is left after its sweep, and with compare-and-swaps that
+never complete the liveness check fails.
 
 Floorplan
 ---------

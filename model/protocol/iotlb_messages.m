@@ -8,6 +8,7 @@ const
   MISS_ENTRIES: 1;
   RETRY_LIMIT: 1;
   TABLE_CHANGES: 2;           -- software changes to the tables in one run
+  CORE_RESET: true;           -- one core reset may come at any step
 
 -- RULES FOUND BY THE CHECKER
 -- Each can be set to false to replay the counterexample that made it necessary.
@@ -29,6 +30,7 @@ type
   descriptor_t: record
     valid: boolean;
     write: boolean;
+    accessed: boolean;
     dirty: boolean;
     output: ipa_t;            -- stage 1 only
   end;
@@ -144,9 +146,10 @@ var
   changes_left: 0..TABLE_CHANGES;
 
 -- HELPERS
-function covers(page: page_t): boolean;
+-- both bits 6 and 7, so a dirty descriptor that lost its accessed bit is still swapped
+function already_dirty(d: descriptor_t): boolean;
 begin
-  return inv.phase != INV_IDLE & (inv.all | inv.page = page);
+  return d.accessed & d.dirty;
 end;
 
 function held(w: way_t): boolean;
@@ -232,7 +235,7 @@ begin
   assert port[p].busy "answer for a slot that is not outstanding";
   answer[p].valid := true;
   answer[p].fault := fault;
-  answer[p].noinstall := covers(port[p].page);
+  answer[p].noinstall := inv.phase != INV_IDLE;
   if fault = F_NONE then
     answer[p].ipa := w.ipa;
     answer[p].write := w.write;
@@ -348,18 +351,43 @@ begin
   return !held(w);
 end;
 
+function places(p: port_t): 0..2 + MISS_ENTRIES + SB_ENTRIES;
+var count: 0..2 + MISS_ENTRIES + SB_ENTRIES;
+begin
+  count := 0;
+  if queued[p] then
+    count := count + 1;
+  end;
+  if answer[p].valid then
+    count := count + 1;
+  end;
+  for m: miss_t do
+    if miss[m].busy & miss[m].waiters[p] then
+      count := count + 1;
+    end;
+  end;
+  for e: sb_t do
+    if sb[e].busy & sb[e].waiters[p] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 -- START
 startstate
 begin
   for p: page_t do
     s1_leaf[p].valid := true;
     s1_leaf[p].write := true;
+    s1_leaf[p].accessed := false;
     s1_leaf[p].dirty := false;
     s1_leaf[p].output := p % IPAS;
   end;
   for i: ipa_t do
     s2_leaf[i].valid := true;
     s2_leaf[i].write := true;
+    s2_leaf[i].accessed := false;
     s2_leaf[i].dirty := false;
     s2_leaf[i].output := i;
   end;
@@ -392,7 +420,7 @@ begin
     start_history(seen[p], p);
     undefine fresh[p];
   end;
-  reset_left := true;
+  reset_left := CORE_RESET;
   changes_left := TABLE_CHANGES;
 end;
 
@@ -585,13 +613,7 @@ ruleset m: miss_t do
     miss[m].busy & miss[m].walk = WALK_FILLED & miss[m].stale
   ==>
   begin
-    if exists p: port_t do miss[m].waiters[p] end then
-      miss[m].stale := false;
-      miss[m].walk := WALK_WAIT;
-      undefine miss[m].fill;
-    else
-      free_miss(m);
-    end;
+    free_miss(m);
   end;
 
   rule "faulted fill"
@@ -633,6 +655,7 @@ ruleset e: sb_t do
     end;
     r := d;
     if sb[e].step = CAS_SWAP & d = sb[e].compare then
+      d.accessed := true;
       d.dirty := true;
       if sb[e].stage = STAGE2 then
         s2_leaf[sb[e].ipa] := d;
@@ -649,7 +672,7 @@ ruleset e: sb_t do
       -- descriptor lost its mapping or write permission
       retire_sb(e);
     elsif sb[e].step = CAS_READ then
-      if r.dirty then
+      if already_dirty(r) then
         next_stage(e);
       else
         send_cas(e, CAS_SWAP);
@@ -657,7 +680,7 @@ ruleset e: sb_t do
       end;
     elsif r = sb[e].compare then
       next_stage(e);
-    elsif r.dirty then
+    elsif already_dirty(r) then
       next_stage(e);
     elsif sb[e].retries = RETRY_LIMIT then
       for p: port_t do
@@ -689,8 +712,14 @@ ruleset all: boolean; g: page_t do
       end;
     end;
     for m: miss_t do
-      if miss[m].busy & (all | miss[m].page = g) then
+      if miss[m].busy & miss[m].walk != WALK_WAIT & (all | miss[m].page = g) then
         miss[m].stale := true;
+        for p: port_t do
+          if miss[m].waiters[p] then
+            replay(p);
+            miss[m].waiters[p] := false;
+          end;
+        end;
       end;
     end;
   end;
@@ -785,6 +814,15 @@ ruleset g: page_t do
     changes_left := changes_left - 1;
     memory_changed();
   end;
+
+  rule "clear stage-1 accessed"
+    changes_left > 0 & s1_leaf[g].accessed
+  ==>
+  begin
+    s1_leaf[g].accessed := false;
+    changes_left := changes_left - 1;
+    memory_changed();
+  end;
 end;
 
 -- only the stage-2 leaf that the page maps to at reset is changed
@@ -803,6 +841,15 @@ ruleset i: 0..0 do
   ==>
   begin
     s2_leaf[i].dirty := false;
+    changes_left := changes_left - 1;
+    memory_changed();
+  end;
+
+  rule "clear stage-2 accessed"
+    changes_left > 0 & s2_leaf[i].accessed
+  ==>
+  begin
+    s2_leaf[i].accessed := false;
     changes_left := changes_left - 1;
     memory_changed();
   end;
@@ -876,10 +923,7 @@ invariant "one scoreboard entry per page"
 -- ORDER
 invariant "a request waits in exactly one place"
   forall p: port_t do
-    port[p].busy ->
-      ((queued[p] ? 1 : 0) + (answer[p].valid ? 1 : 0)
-       + (exists m: miss_t do miss[m].busy & miss[m].waiters[p] end ? 1 : 0)
-       + (exists e: sb_t do sb[e].busy & sb[e].waiters[p] end ? 1 : 0)) = 1
+    port[p].busy -> places(p) = 1
   end;
 
 invariant "invalidation waits for its scoreboard cancellations"

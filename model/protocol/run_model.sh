@@ -25,7 +25,7 @@ for setting in "$@"; do
 done
 
 # VERIFIER
-rumur --threads 4 --deadlock-detection off --counterexample-trace diff \
+rumur --threads 2 --deadlock-detection off --counterexample-trace diff \
   --output "$out/$name.c" "$out/$name.m"
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 

@@ -2,24 +2,41 @@
 
 The shared cache, the fill and invalidation unit and the scoreboard form a small protocol in which
 lookups, walks, fills, compare-and-swaps and invalidations meet on one page, one way or one
-scoreboard entry. We check it with two Murphi models, run by rumur, before the RTL of these units
-is written.
+scoreboard entry. We check it with two Murphi models, run by rumur. They were written before the
+RTL of these units, and were brought to the RTL's timing and rules after the bank was re-pipelined.
 
 - `iotlb_messages.m` holds the messages. A lookup is one atomic step, and so is a bank write.
   Walks, fills, compare-and-swaps, micro-TLB invalidations and their acknowledgements are separate
   steps, and the walker reads memory at a step of its own. Software changes to the leaf
   descriptors, invalidation requests and one core reset can happen at any step. Each port has one
-  miss slot, one micro-TLB entry and a one-entry response queue.
-- `iotlb_pipeline.m` holds one bank cycle by cycle: lookup cycles 0 to 3, the SRAM access in
-  cycle 1, bank write slots for fills, scoreboard retirements and the invalidation sweep, the
-  replay of lookups in cycles 1 to 3 behind a bank write, fill tag reads and way choice in cycle 3,
-  the scoreboard match of all entries, and the invalidation steps that touch the bank. The
-  compare-and-swap sequence is one step of its own here, because the message model checks it.
+  miss slot, one micro-TLB entry and a one-entry response queue. Each descriptor carries its
+  valid, write, accessed and dirty bits.
+- `iotlb_pipeline.m` holds one bank cycle by cycle, with the timing of the RTL.
+  - A bank slot is granted in cycle 0, the tags are read at the end of cycle 1 and a lookup
+    decides in cycle 4.
+  - A bank write (fill write, scoreboard way clear or sweep clear) lands at the end of its
+    cycle 1. It marks the lookups in cycles 1 to 3, and they replay when they reach cycle 4.
+  - The sweep reads the set in a slot of its own and clears the matching ways in the cycle its
+    result comes back (cycle 3 of the read), ahead of every other slot.
+  - A fill reads the set's tags in a slot of its own, takes the result in cycle 3 and chooses
+    its way in the next cycle, and again in every later cycle until its write is granted. The
+    write is requested from a register.
+  - The miss table marks matching entries stale in the cycle after the invalidation is taken and
+    replays their waiters in the next cycle. After a fill's write, the writes that need the dirty
+    update replay one cycle later, and the other waiters are answered one per cycle from the
+    third cycle.
+  - The scoreboard cancels matching entries from the cycle after the invalidation is taken to the
+    end of the sweep, and picks its way clear a cycle ahead.
+  - A replay reported in one cycle is offered three cycles later. The invalidation leaves its
+    cancellation step no earlier than four cycles after the sweep.
 
-`make model` in this directory runs the message model once and the pipeline
-model at two sizes, and fails if any run finds an error, runs past 300 s or cannot start.
-`make counterexamples` switches off each rule that the checker added, in turn, and requires the
-run to find its counterexample. The verifier is compiled with `-O2 -mcx16` and run with 4 threads.
+  The compare-and-swap sequence is one request and one response here, because the message model
+  checks it.
+
+`make model` in this directory runs the message model at two sizes and the pipeline model at three,
+and fails if any run finds an error, runs past 300 s or cannot start. `make counterexamples`
+switches off each rule that the checker added, in turn, and requires the run to find its
+counterexample. The verifier is compiled with `-O2 -mcx16` and run with 2 threads.
 
 ## Properties
 
@@ -27,20 +44,22 @@ run to find its counterexample. The verifier is compiled with `-O2 -mcx16` and r
 |---|---|---|
 | ownership | a way held by a pending scoreboard entry holds no other page | both |
 | ownership | a page is never held in two ways of a set | both |
-| ownership | a fill never writes a way that a scoreboard entry holds | pipeline |
-| ownership | at most one open miss entry and at most one scoreboard entry per page | both |
+| ownership | a fill's way is free of holds when it is chosen, when its write is granted and when it lands | pipeline |
+| ownership | at most one open miss entry and at most one pending scoreboard entry per page | both |
 | data | every answer uses a translation that memory held after the last completed invalidation of its page | messages |
 | data | a write is answered only with a translation that, at some time after that invalidation, had write permission in both stages and both dirty bits set | messages |
 | data | a write is never answered before both descriptors are dirty in memory | pipeline |
-| data | no way holds a translation walked before a completed invalidation | pipeline |
-| order | a request waits in exactly one place (lookup, miss entry, scoreboard entry or response queue) | both |
+| data | no way holds a translation walked before an invalidation once its sweep is over | pipeline |
+| data | no answer carries such a translation once the invalidation has left its cancellation step | pipeline |
+| order | a request waits in exactly one place (lookup, replay, miss entry, scoreboard entry or response queue) | both |
 | order | an invalidation reaches the ports only after its scoreboard cancellations | messages |
 | progress | every request is answered and every invalidation completes | both |
 
 Progress is checked with one rumur liveness property: from every reachable state, a state must be
 reachable in which no request is outstanding and no invalidation is open. Ports may stop issuing,
-so this covers every request and every invalidation. Because a core reset answers every request,
-only one reset is allowed per run, so every state after it is checked without that escape.
+so this covers every request and every invalidation, and it is the deadlock check. Because a core
+reset answers every request, only one reset is allowed per run, so every state after it is checked
+without that escape.
 
 The data property is how we state that no answer after inv_done returns a translation older than
 the invalidation, and that a write is never answered with a page other than the one memory maps.
@@ -51,47 +70,71 @@ page for which memory never had both dirty bits set is an error at any time. Thi
 remapped stage-1 leaf: the stage-2 leaf address in the cached word then belongs to the old
 intermediate page, and only a new walk gives the right host page.
 
+In the pipeline model, a word or a miss entry is old when its walk was sent before an invalidation
+of its page was taken. Old answers are allowed until the invalidation leaves its cancellation step,
+because core_inv goes to the ports only then.
+
 A message that arrives in a state that does not expect it (an answer for a slot that is not
 outstanding, a second answer for one slot, a fill read for an entry that is not reading) is an
 error.
 
 ## Decisions
 
-These rules were not fixed by the architecture. The models use them, and the RTL must do the same
-or the models must be changed first.
+These rules were not fixed by the architecture. Where the RTL decided otherwise than the first
+models, the models now follow the RTL, and the entry says what changed.
 
-- A lookup that misses while no miss entry is free, or a write hit on a clean page while no
-  scoreboard entry is free, is replayed as a lookup. It is never dropped and never holds the
+- A lookup that misses while no miss entry is free is replayed. So is a write hit that needs a new
+  scoreboard entry while none is free, while the fill unit is in its write step in that set, or
+  while the entry that holds its way is cancelled. A lookup is never dropped and never holds the
   pipeline.
-- When the walk of a stale miss entry returns, its waiters join the open miss entry of the page if
-  there is one, and otherwise the same entry (same walk id) walks again.
-- When the compare-and-swap that reads a descriptor returns it with the dirty bit already set, the
-  real compare-and-swap of that stage is skipped. A miscompare that returns a descriptor with the
-  dirty bit set also ends that stage and does not count as a retry.
+- A stale miss entry replays its waiters in the cycle after it is marked, takes no joiners, and is
+  freed when its walk returns, with the fill discarded. It never walks again, and the replayed
+  requests open or join another entry. The first models kept the waiters and walked again with the
+  same entry.
+- Every answer sent while any invalidation is open carries core_rsp_noinstall, not only those for
+  pages that the invalidation covers. With one page in the message model the two rules are the
+  same.
+- A descriptor returned by a read or by a miscompare counts as already dirty only with both bit 6
+  (accessed) and bit 7 (dirty) set. The first models looked at bit 7 alone. Which stages an entry
+  starts with is still taken from the dirty bits of the cached word.
 - Every returned descriptor, from a read or from a miscompare, is checked for valid and write. If
   either is clear, the cached way is invalidated and the waiting writes replay.
 - Retries are counted per scoreboard entry over both stages. The entry answers fault 4 at the
   miscompare that would take the count past RETRY_LIMIT, and the cached way is left as it is.
-- A scoreboard entry that has set every dirty bit it needed invalidates its way in a bank write slot
-  of its own. A cancelled entry writes nothing into the bank and replays its writes when its
-  compare-and-swap in flight returns. An entry that has finished its compare-and-swaps and waits
-  for its bank slot when the sweep lands is cancelled at once.
-- A bank write is performed in cycle 1 of its slot, the same cycle in which a lookup sets up its
-  SRAM address, so lookups granted after the write's slot see it. The miss entry of a fill closes
-  in the cycle its write slot is granted, and the fill answers its waiters in that cycle.
-- A fill reads the set's tags in a bank slot of its own and chooses its way in cycle 3 with the
-  scoreboard holds of that cycle. Its write slot follows, and only bank writes (which replay every
-  lookup behind them) can be granted in between.
-- Bank slot priority: sweep, then scoreboard write, then fill write, then fill tag read, then
-  lookup.
-- The invalidation leaves its sweep step when the last sweep write has been performed, not when its
-  slot is granted. Scoreboard cancellations are marked then.
-- core_rsp_noinstall is set on every answer sent while an invalidation that covers the page is
-  open (from its acceptance to inv_done).
+- A scoreboard entry that has set every dirty bit it needed invalidates its way in a bank slot of
+  its own, picked a cycle ahead. A cancelled entry writes nothing into the bank and replays its
+  writes as soon as no compare-and-swap of its own is out. Matching entries are cancelled from the
+  cycle after the invalidation is taken to the end of the sweep, entries opened in that time
+  included. The first models marked them when the sweep landed.
+- A bank write lands at the end of its cycle 1, and the lookups behind it replay from cycle 4. The
+  miss entry of a fill closes in the cycle its write slot is granted. Its writes that need the
+  dirty update replay one cycle later, and its other waiters are answered one per cycle from the
+  third cycle. The first models answered in the grant cycle.
+- A fill chooses its way in the cycle after its tag read result, against the holds of that cycle,
+  and chooses again in every cycle until its write is granted. While a pending entry has the
+  fill's page, the fill waits in its write step and does not read the tags again, as the first
+  models did. No scoreboard entry opens in the set while the fill is in its write step.
+- Bank slot priority: sweep clear, scoreboard way clear, fill write, fill tag read, sweep read,
+  lookup. The first models put the sweep first as one write.
+- The invalidation leaves its sweep step when the last sweep read has come back and its clear, if
+  any, has been granted. It then waits at least four more cycles and until its cancellations are
+  done.
+
+*Bagot-IOTLB specification* (sections Banks, Fill and invalidation unit, and Scoreboard) and
+*Bagot-IOTLB interface* (section Dirty update, and the row on an invalidation while a walk is in
+flight in section Requests that meet) still give the first models' rule for the slot order, the
+stale entry, the dirty test and the fill that matches a pending entry.
+
+## Results
+
+Every run of `make model` passes, and the checks of ownership, data, order and progress find no
+counterexample in the RTL's timing and rules at these sizes. The fixes of C1 to C3 are still found
+necessary when they are switched off. The case of C4 did not arise in any run.
 
 ## Counterexamples
 
-Each fix below is in the models and can be switched off by its constant to replay the case.
+The first models found four faults in the architecture. Each fix is in the RTL and can be
+switched off in the models to replay the case. The re-run on the RTL's timing found no new one.
 
 ### C1. A fill takes an invalid way that a scoreboard entry still holds (HELD_WAY_NEVER_FILLED)
 
@@ -104,11 +147,9 @@ Found by both models (the message model at 2 pages, 2 scoreboard entries and 1 w
    but waits for its compare-and-swap.
 4. The fill for page 1 finds way 0 invalid and chooses it, while E still holds way 0.
 
-The architecture's rule takes an invalid way first and skips held ways only in the LFSR choice. No wrong
-answer followed in the models, because a cancelled entry writes nothing, but the ownership rule is
-broken and a retire path that invalidated its way in that window would drop page 1.
 Fix: a held way is never a fill victim, whether or not it is valid. A fill whose set has no way
-that is both free of holds and either invalid or chosen by the LFSR waits.
+that is both free of holds and either invalid or chosen by the LFSR waits. Both models still find
+the case with the fix switched off.
 
 ### C2. A port acknowledges an invalidation with an old answer in its response queue (ACK_AFTER_ANSWERS)
 
@@ -122,14 +163,13 @@ Found by the message model.
    micro-TLB, marks its outstanding slot no-install and acknowledges.
 5. inv_done is taken. Port 1 then hands the old translation to the cluster.
 
-The no-install mark keeps the old page out of the micro-TLB, but the answer itself is stale.
 Fix: a port acknowledges core_inv only after every answer that was in its response queue when
-core_inv arrived has been handed to the cluster. This changes the port's invalidation handshake,
-and inv_done can then wait on the cluster's rsp_ready.
+core_inv arrived has been handed to the cluster. The re-run finds the case again with the fix
+switched off.
 
-### C3. A stale miss entry and a new one fill the same page into two ways (STALE_WAITERS_JOIN)
+### C3. A stale miss entry and a new one fill the same page into two ways (STALE_WAITERS_REPLAY)
 
-Found by the pipeline model at 2 miss entries and 2 ways.
+Found by the first pipeline model at 2 miss entries and 2 ways.
 
 1. Port 1 reads page 1, which misses, and miss entry 0 walks.
 2. An invalidation of page 1 is accepted and entry 0 becomes stale.
@@ -138,73 +178,115 @@ Found by the pipeline model at 2 miss entries and 2 ways.
 5. Both walks return. The two fills read the set's tags in consecutive cycles. Neither sees page 1,
    so they choose ways 0 and 1, and page 1 is written into both.
 
-Fix: when the walk of a stale entry returns, its waiters move to the open miss entry of the same
-page if there is one, and the stale entry is freed. Only when no entry is open does it walk again.
+The first fix moved the waiters of a stale entry to the open entry of the page when its walk
+returned. The RTL goes further: the waiters of a stale entry replay at once, and a stale entry
+never walks again, so step 4 cannot happen. With the old rule switched back on, the pipeline
+model finds two open entries for one page within 3,000 states.
 
-### C4. A fill writes the way of a scoreboard entry opened during its tag read (FILL_MATCH_IN_CYCLE3)
+### C4. A fill writes the way of a scoreboard entry opened during its tag read (FILL_CHECKS_SCOREBOARD)
 
-Found by the pipeline model.
+Found by the first pipeline model.
 
 1. Port 0 reads page 0 and miss entry 0 walks. An invalidation of page 0 makes entry 0 stale.
 2. Port 1 writes page 0. Entry 1 opens, fills page 0 clean into way 0, and the write replays.
 3. Entry 0's walk returns. No entry is open, so it walks again, and its fill read is granted while
    no scoreboard entry matches page 0.
 4. Port 1's replayed write hits way 0 in the next cycle and opens a scoreboard entry on way 0.
-5. Entry 0's fill chooses way 0 in its cycle 3 (page present) and writes it under the pending
-   scoreboard entry.
+5. Entry 0's fill chooses way 0 (page present) and writes it under the pending scoreboard entry.
 
-No wrong answer followed in the model, because the scoreboard entry invalidates its way when it
-retires, but the architecture's rule that a fill matching a pending scoreboard entry stalls is broken.
-Fix: a fill compares with the scoreboard again in its cycle 3, together with the way choice. On a
-match it waits and reads the tags again after the entry retires.
+Fix: a fill compares with the scoreboard again when it chooses its way, and waits on a match. The
+case needs a fill for a page that is already cached, which only the walk of step 3 gave. Under the
+RTL's stale rule no such fill exists, and the runs pass with the check switched off.
 
 ## Rules confirmed by removing them
 
-| rule removed | result |
-|---|---|
-| a bank write replays lookups in cycles 1 to 3 | a write hit opens a scoreboard entry on a way that a fill then gives to another page |
-| the LFSR choice skips held ways | a fill writes a held way (1 way, 2 pages) |
-| a stale miss entry takes no joiners and its fill is discarded | a fill with the old translation answers after inv_done |
+| rule switched off | run | result |
+|---|---|---|
+| a held invalid way is never a fill victim (C1) | `c1_held_way`, messages at 2 pages, 2 scoreboard entries, 1 change | a pending entry's way holds another page |
+| the same | `c1_held_way_pipeline`, pipeline at 2 pages, 2 ways, 1 miss entry | the chosen fill way is held |
+| a port acknowledges only after its queued answers (C2) | `c2_ack_after_answers` | an old answer reaches the cluster after inv_done |
+| a stale entry never walks again (C3) | `c3_stale_waiters`, pipeline at 1 page, 2 miss entries | two open miss entries for one page |
+| the LFSR choice skips held ways | `r2_fill_skips_held`, pipeline at 2 pages, 1 way, 1 miss entry | the chosen fill way is held |
+| a bank write replays the lookups in cycles 1 to 3 | `r8_write_replay`, pipeline at 2 pages, 2 ways | a fill write lands on a way that a write hit has just taken |
+| no scoreboard entry opens in the set during a fill's write step | `r9_fill_holds_set`, pipeline at 2 pages, 1 way, 1 miss entry | a write hit decided in the fill's choice cycle opens an entry on the chosen way |
 
-Two rules of the architecture were not shown necessary at these sizes: scoreboard writes ahead of fills
-(with 2 miss entries a waiting fill never holds every slot), and the port marking its outstanding
-slots no-install once it acknowledges only after delivering its queued answers (the run without
-the mark stopped at its time limit without an error, so it proves nothing).
+`make counterexamples` finds all seven in 105 s. These removals have no switch and were one-off
+edits of the pipeline model at 2 pages and 2 ways, each of which failed as expected:
+
+- entries never marked stale: a way older than the invalidation is left after its sweep;
+- a sweep read that matches nothing: the same;
+- compare-and-swaps that never answer: the liveness property fails;
+- no replay of the lookups behind a sweep clear, together with a drain of 0 cycles: an old answer
+  is sent after the invalidation has left its cancellation step.
+
+## Rules not shown necessary
+
+- Scoreboard way clears ahead of fill operations (CLEARS_BEFORE_FILLS). With the switch off every
+  pipeline run passes, as in the first models.
+- The fill's compare with the scoreboard when it chooses its way (FILL_CHECKS_SCOREBOARD), for the
+  reason given under C4.
+- The drain of four cycles, and the replay of lookups behind a sweep clear while the drain is kept.
+  With one set every lookup that read the set before the sweep clear decides within three cycles.
+  Both matter when 256 sets are swept, which is argued, not checked.
+- The port's no-install mark on its outstanding slots, once the port acknowledges only after
+  delivering its queued answers. The first models' run without the mark stopped at its time limit,
+  so it proves nothing, and it was not repeated.
+
+We keep every one of these rules.
 
 ## What the models leave out
 
-- One set of one bank. The second bank, the crossbar's skid buffers and the rule that a replayed
-  lookup counts as its port's issue are not modelled, because with one bank and one outstanding
-  request per port no two answers can meet on a port's return path.
-- The sweep of 256 sets. With one set, the drain step is never the step that holds back an answer,
-  so the rule that it must wait for lookups issued until the last sweep write (not only those
-  issued before acceptance) is argued, not checked.
-- Port resets and the slot generation bit. Only one core reset per run is modelled.
-- VMID and PASID: one address space, so INV_ALL stands for INV_VMID and INV_PASID.
-- The message model has one page, one way and one scoreboard entry (2 pages ran past five minutes).
-  Software makes at most TABLE_CHANGES (2) changes per run: remap the stage-1 leaf, unmap it,
-  remove write permission from either leaf, or clear either dirty bit. Only the stage-2 leaf that
-  the page maps to at reset is changed. Stage-2 leaves never become invalid and are never remapped,
-  and accessed bits are not modelled.
-- The compare-and-swap executes and its response is taken in one step.
-- The pipeline model has no micro-TLBs, no software changes to the descriptors and no
-  compare-and-swap detail. Answers leave at cycle 3.
+- One set of one bank. The second bank, the crossbar's skid buffers, the rule that a replayed
+  lookup counts as its port's issue and the return-path conflicts between answers are not
+  modelled, because each port has one request outstanding.
+- The sweep of 256 sets. With one set, the drain step is never the step that holds back an answer.
+- Port resets, the link reset and the slot generation bit. One core reset is modelled, in
+  `messages_reset` only.
+- VMID and PASID. There is one address space, so INV_ALL stands for INV_VMID and INV_PASID.
+- The message model has one page, one way and one scoreboard entry (2 pages ran past five
+  minutes). Software makes at most two changes per run, or one in the run with a core reset:
+  remap the stage-1 leaf, unmap it, remove write permission from either leaf, or clear the dirty
+  or accessed bit of either leaf. Only the stage-2 leaf that the page maps to at reset is changed.
+  Stage-2 leaves never become invalid and are never remapped. A compare-and-swap and its response
+  are one step.
+- The pipeline model has no micro-TLBs, no software changes to the descriptors, no permissions and
+  no faults (walker faults, fault 3 and fault 4). The compare-and-swaps of an entry are one request
+  and one response, and the ports' acknowledgements and inv_done take no cycles. The walker reads
+  memory when it takes the walk or when it returns the fill.
+- `pipeline_one_way` leaves out INV_ALL and a walker that takes a walk late: a walk goes out in the
+  cycle its entry opens, unless a pending scoreboard entry on its page holds it back. Both are
+  checked at one miss entry in `pipeline_two_ways` and at one page in `pipeline_one_page`.
+- Three pages in two ways, where a fill chooses between two valid ways, is not part of
+  `make model`. At 2 pages the LFSR choice is reached in one way only. The same holds for the
+  one-way size without its two cuts and for the message model with two changes and a reset.
+  Each of these passed once (last table below).
 
 ## Runs
 
-| run | sizes | states | rules fired | time |
-|---|---|---|---|---|
-| messages | 2 ports, 1 page, 2 intermediate pages, 1 way, 1 scoreboard entry, 1 miss entry, retry limit 1, 2 table changes | 7,924,081 | 32,146,464 | 193 s |
-| pipeline_two_ways | 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 2 miss entries | 1,589,724 | 4,175,680 | 31 s |
-| pipeline_one_way | 2 ports, 2 pages, 1 way, 2 scoreboard entries, 2 miss entries | 688,834 | 1,796,092 | 11 s |
+| run | sizes | states | rules fired | time | result |
+|---|---|---|---|---|---|
+| `messages` | 2 ports, 1 page, 2 intermediate pages, 1 way, 1 scoreboard entry, 1 miss entry, retry limit 1, 2 table changes, no reset | 3,922,656 | 14,819,893 | 132 s | pass |
+| `messages_reset` | as `messages`, with 1 table change and one core reset | 903,873 | 3,474,896 | 24 s | pass |
+| `pipeline_two_ways` | 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 1 miss entry | 723,598 | 1,351,946 | 35 s | pass |
+| `pipeline_one_way` | 2 ports, 2 pages, 1 way, 1 scoreboard entry, 2 miss entries, INV_PAGE only, walker takes walks at once | 3,070,687 | 7,601,948 | 155 s | pass |
+| `pipeline_one_page` | 2 ports, 1 page, 2 ways, 1 scoreboard entry, 2 miss entries | 253,756 | 587,610 | 10 s | pass |
 
-Times are wall-clock with 4 threads on a loaded machine (load average about 7), liveness proof
-included. In the message run the exploration takes 46 s and the liveness proof the rest. With 2 pages
-and 2 scoreboard entries the message model had explored more than 30 million states in 200 s,
-with one table change, no reset and no error, when it was stopped, so that size is left out of
-`make model`.
+Times are wall-clock with 2 threads, liveness proof included, on a machine shared with other work
+(load average between 5 and 13 on 15 cores). The message model takes 156 s in all and the pipeline
+model 200 s. An earlier run of the same files at a load average of 12 took 172 s and 217 s. The liveness proof
+runs on one thread and takes more than half of each time. With one way, or with one page, at
+most one scoreboard entry can be pending, so `pipeline_one_way` and `pipeline_one_page` use one
+(at 2 pages and 1 way, two entries gave exactly the same states).
 
-`make counterexamples` finds every case above in under 2 minutes in all. The liveness check was seen
-to fail once, on a copy of the pipeline model in which compare-and-swaps never complete. The two
-removals in the table above that have no constant (the stale-entry rule and the port's no-install
-mark) were one-off edits of the message model at 2 pages.
+Runs outside `make model`, on the same models:
+
+| run | sizes | states | rules fired | time | result |
+|---|---|---|---|---|---|
+| messages, both | 2 table changes and one core reset | 8,670,540 | 36,706,610 | 312 s | pass |
+| pipeline one way, no cuts | as `pipeline_one_way`, with INV_ALL and a walker that waits | 5,442,327 | 14,150,519 | 322 s | pass |
+| pipeline three pages | 2 ports, 3 pages, 2 ways, 2 scoreboard entries, 1 miss entry | 3,283,650 | 6,273,840 | 197 s | pass |
+
+The first two run past five minutes at this load and the third leaves too little margin, so none of
+them is part of `make model`. With CLEARS_BEFORE_FILLS or FILL_CHECKS_SCOREBOARD switched off, each
+of the three pipeline runs of `make model` passes with the states given above or within 0.2% of
+them.

@@ -40,39 +40,51 @@ Expected: inv_done_valid stays low while the answer with X is undelivered, and r
 port 0 has handed X to the cluster. The read in step 6 misses the micro-TLB, walks, and is
 answered with Y. No answer carrying X is seen after inv_done.
 
-## C3. A stale miss entry hands its waiters to the open entry
+## C3. A stale miss entry replays its waiters and never walks again
 
 Initial state: core reset done, the sweep finished, nothing cached.
 
 Stimulus:
 1. Port 1 reads A. Hold its walk (walk W1).
 2. Send inv_req INV_PAGE for A.
-3. After the request is taken, port 0 reads A. A second walk (W2) must be sent. Hold it.
-4. Answer W1 with a fill for A.
-5. Answer W2 with a fill for A with both dirty bits set.
-6. Ports 0 to 3 read A, and port 0 writes A with the walker's descriptors dirty in both stages.
+3. Once the request is taken, expect a second walk for A (W2) while W1 is still held. It is sent
+   for port 1's read, which replays as soon as its entry is marked stale. Hold W2.
+4. Port 0 reads A.
+5. Answer W1 with a fill for A.
+6. Answer W2 with a fill for A with both dirty bits set.
+7. Ports 0 to 3 read A, and port 0 writes A with the walker's descriptors dirty in both stages.
 
-Expected: W1's fill is discarded and causes no bank write. Because W2 is still open when W1
-returns, port 1 joins W2 and no third walk for A is sent. Both ports are answered from W2's fill.
-Every access in step 6 hits the shared cache or the micro-TLB with no further walk_req, and the
-write is answered with no compare-and-swap.
+Expected: W2 is sent before W1 is answered, and no third walk for A is ever sent, because port 0
+joins W2. W1's fill causes no bank write and no answer. Ports 0 and 1 are both answered from W2's
+fill. Every access in step 7 hits the shared cache or the micro-TLB with no further walk_req, and
+the write is answered with no compare-and-swap. The bank's assertion that no set holds a page
+twice stays quiet.
 
-## C4. A fill waits for a scoreboard entry opened during its tag read
+## C4. A stale fill comes back while a dirty update holds the page's way
+
+The case that the first pipeline model found (a fill reading the tags of a page that is already
+cached, while a write opens a dirty update on that page) cannot be built on the RTL, because a
+stale entry never walks again. The test below reaches the nearest case that can be built: the old
+walk of a stale entry comes back while an update is pending on the page that a newer walk cached.
 
 Initial state: core reset done, the sweep finished, nothing cached.
 
 Stimulus:
 1. Port 0 reads A. Hold its walk (W1).
-2. Send inv_req INV_PAGE for A and let it complete.
-3. Port 1 reads A. Answer the new walk (W2) with both dirty bits clear, so A is cached clean.
-4. Answer W1. It is stale, so A is walked again (W3).
-5. Answer W3 with both dirty bits clear, and issue a write of A on port 1 so that it reaches the
-   core side between 4 core cycles before and 4 core cycles after the fill. Hold cas_rsp.
-   Repeat the test for each offset in that range.
-6. Release cas_rsp and let every compare-and-swap succeed.
+2. Send inv_req INV_PAGE for A and let it complete. Port 0's read replays and a second walk (W2)
+   is sent. Answer W2 with both dirty bits clear, so A is cached clean and port 0 is answered.
+3. Port 1 writes A. Expect the read compare-and-swap of A's stage-2 leaf, and hold cas_rsp.
+4. Answer W1. Repeat the test with W1 answered at each core cycle from 4 cycles before to
+   4 cycles after the compare-and-swap request of step 3.
+5. Release cas_rsp and let every compare-and-swap succeed.
 
-Expected, for every offset: port 0's read is answered with A's host page, either before the
-scoreboard entry opens or only after it has retired in step 6. Port 1's write is answered after
-its compare-and-swaps and a new walk that finds both leaves dirty. A later write to A hits with no
-compare-and-swap. The bank's assertions that a fill never writes a held way and that no set holds
-a page twice stay quiet.
+Expected, for every offset: W1 causes no bank write and no answer. Port 1's write is answered
+after its compare-and-swaps and a new walk that finds both leaves dirty. A later write to A hits
+with no compare-and-swap. The bank's assertions that a fill never writes a held way and that no
+set holds a page twice stay quiet.
+
+## Status in the bench
+
+C1 is run as `sweep_held_way` and C2 as `inv_queued_answer`. C3 and C4 are not in the bench yet.
+The re-run of both models on the re-pipelined RTL found no new counterexample, so no test was
+added.
