@@ -661,9 +661,11 @@ These rules hold at each partition's ``core_`` ports.
   each invalidation, after it has dropped every matching micro-TLB entry,
   marked every outstanding slot no-install, and handed to the cluster every
   response that it had already formed when it took the invalidation.
-* Every answer for a page that an open invalidation covers, from its
-  acceptance to ``inv_done``, has ``core_rsp_noinstall`` set. Other answers
-  in that window may have it set.
+* Every answer for a page that an open invalidation covers, from the cycle
+  after its acceptance to ``inv_done``, has ``core_rsp_noinstall`` set. Other
+  answers in that window may have it set. An answer in the cycle of the
+  acceptance itself may have it clear, which is safe because the partition
+  marks every outstanding slot no-install when it takes the invalidation.
 * ``core_req_valid`` is 0 while ``core_link_up`` is 0.
 
 Translation
@@ -706,12 +708,12 @@ the fill with bits [2:0] zero. For each stage:
 
 #. A read, with compare 0 and swap 0. It never changes memory and returns the
    descriptor.
-#. If the value read does not already have bit 7 (dirty) set, a swap with
-   compare equal to the value read and swap equal to that value with bits 6
-   (accessed) and 7 set. A response equal to the compare value is success.
-   A response with bit 7 set also ends the stage, without a retry. Otherwise
-   the response is the new compare value, the swap is rebuilt from it and
-   sent again, and one retry is counted.
+#. If the value read does not already have both bit 6 (accessed) and bit 7
+   (dirty) set, a swap with compare equal to the value read and swap equal
+   to that value with bits 6 and 7 set. A response equal to the compare
+   value is success. A response with both bits set also ends the stage,
+   without a retry. Otherwise the response is the new compare value, the
+   swap is rebuilt from it and sent again, and one retry is counted.
 
 The other bits of each descriptor are never changed. An uncontended update
 of two clean leaves is four compare-and-swaps, one at a time, followed by a
@@ -1128,11 +1130,10 @@ translation given by Translation above.
        requests are walked again. A fill from a walk sent after the
        invalidation was taken is installed normally.
    * - an invalidation while a walk is in flight
-     - as above. Once the first fill has come back and been discarded, the
-       walker sees a second walk of the page under the same id, unless a walk
-       for the page has been sent meanwhile for another miss, which then
-       answers the waiting requests too. The invalidation does not wait for
-       the first fill.
+     - as above. The requests waiting for the first walk are looked up again
+       at once, like new requests, so the walker can see a second walk of the
+       page, under another id, before the first fill has come back. The
+       invalidation does not wait for the first fill.
    * - an invalidation and a pending dirty update on a matching page
      - the update is cancelled once any compare-and-swap already sent has
        returned, and its writes are walked again. A descriptor that the

@@ -418,9 +418,11 @@ and the address tag is ``vpn[35:9]``. Each way has a 256x64 tag SRAM and a
 
 The SRAM registers its read data inside the macro, and a write is a whole
 word, since there is no write mask. Each bank starts one lookup per core
-cycle. A bank slot goes to the invalidation sweep first, then to a
-scoreboard write, a fill write, a fill's tag read, a replayed lookup, and
-new lookups last, in round-robin order over the ports.
+cycle. A bank slot goes first to a sweep clear or to the tag clear after a
+core reset, then to a scoreboard write, a fill write, a fill's tag read, a
+sweep read, and a lookup last. Lookups are taken in round-robin order over
+the ports, and each port offers its pending replays ahead of its new
+requests.
 
 A hit is decided as follows.
 
@@ -456,8 +458,11 @@ the table is full, the miss is replayed as a lookup until an entry is free.
 A fill whose fault field is not zero answers every waiting request with that
 fault and writes nothing. Otherwise the fill reads the set's tags in a bank
 slot of its own, takes the result in cycle 3 of that slot and chooses its way
-in the next cycle, against the scoreboard holds of that cycle. Its write slot follows, and only other bank
-writes, which replay every lookup behind them, can come in between.
+in the next cycle, against the scoreboard holds of that cycle. It chooses
+again in every cycle until its write slot is granted, and each choice is
+registered before the write is requested. Its write slot follows, and only
+other bank writes, which replay every lookup behind them, can come in
+between.
 
 * A page already present is updated in place, so a page is never held in two
   ways.
@@ -467,16 +472,22 @@ writes, which replay every lookup behind them, can come in between.
   because the entry may still write that way before it retires.
 * A fill whose four ways are all held waits with ``walk_fill_ready`` low.
 * A walk or a fill that matches a pending scoreboard entry waits until that
-  entry retires. The fill compares again when it chooses its way, because a
-  replayed write can open an entry on the page during the tag read. On a match it
-  waits, and reads the tags again after the entry retires.
+  entry retires. The fill makes this comparison at each choice of its way,
+  because a replayed write can open an entry on the page during the tag read.
+  On a match it waits in its write step, and it does not read the tags
+  again.
 
-The miss entry takes joiners until the fill's write slot is granted. It
-closes in that cycle, and the fill answers its waiting reads and its waiting
-writes to a page that grants write and is dirty in both stages. A waiting
-read of a page without read, or write of a page without write, gets fault 3.
-Every other waiting write is replayed as a lookup, hits, and goes to the
-scoreboard.
+The miss entry takes joiners until the fill's write slot is granted, and
+closes in that cycle. In the next cycle, its waiting writes to a page that
+grants write but is not dirty in both stages are replayed as lookups, hit,
+and go to the scoreboard. From the cycle after that, the fill answers its
+other waiting requests, one answer per cycle for the whole unit. An answer
+is picked in one cycle and loaded into its port's answer register in the
+next, so the first answer reaches ``core_rsp_valid`` five cycles after the
+grant at the earliest. Reads of a page with read, and writes of a page that
+grants write and is dirty in both stages, are answered with the page. A
+read of a page without read, or a write of a page without write, gets
+fault 3.
 
 After a core reset the unit clears every tag of both banks, one set of each
 bank per cycle for 256 cycles, before the banks take a lookup.
@@ -531,9 +542,11 @@ The rules around the sequence are these.
 * Every returned value, from a read or from a miscompare, is first checked
   for valid (bit 0) and write (bit 2). If either is clear, the entry ends,
   the cached way is invalidated and the waiting writes replay as misses.
-* A value read with the dirty bit (bit 7) already set needs no swap, and its
-  step 2 or 4 is not sent. A miscompare that returns a value with the dirty
-  bit set also ends that stage and is not counted as a retry.
+* A value read with both the accessed bit (bit 6) and the dirty bit (bit 7)
+  already set needs no swap, and its step 2 or 4 is not sent. A miscompare
+  that returns a value with both bits set also ends that stage and is not
+  counted as a retry. A value with the dirty bit but not the accessed bit
+  still gets its swap, so both bits end up set.
 * Retries are counted per entry over both stages. One more retry than the
   ``RETRY_LIMIT`` register allows answers the waiting writes with fault 4.
   The entry then retires without a bank write, and the cached way stays as it
@@ -556,33 +569,46 @@ Invalidation
 The unit takes one invalidation at a time and keeps ``inv_req_ready`` low
 until ``inv_done`` is taken. An invalidation runs these steps in order.
 
-#. Matching miss-table entries are marked stale. A stale entry takes no
-   joiners, and its fill is discarded without a bank write or an answer.
-   When that fill has returned, the same entry walks again, with the same
-   walk id, for its waiting requests. If another entry for the page has
-   opened meanwhile, the waiting requests join that one instead and the
-   stale entry is freed, so at most one entry for a page is open to
-   joiners.
-#. The sweep clears the matching ways of every set of both banks. This step
-   ends when the last sweep write has been performed, not when its slot is
-   granted.
-#. Matching scoreboard entries are marked for cancellation, and each is
-   cancelled once any compare-and-swap it has already sent has returned. An
-   entry that has finished its swaps and waits for its bank slot is cancelled
-   at once. Cancelled entries write nothing into the bank, and their writes
-   replay.
-#. Every lookup issued before this point finishes (pipeline drain).
+#. In the cycle after acceptance, matching miss-table entries whose walk
+   the walker has taken are marked stale. A stale entry takes no joiners and
+   answers none of its waiting requests, which are replayed as lookups in
+   the next cycle, so at most one entry for a page is open to joiners. The
+   stale entry never walks again. It is freed once its walk has returned,
+   and a fill that returns after acceptance is discarded without a bank
+   write. A fill write granted in the cycle after the marking still lands,
+   and the sweep clears it.
+#. The sweep reads the tags of every set of both banks, or only of the
+   page's set for ``INV_PAGE``, and clears the matching ways of a set in the
+   cycle its read result returns. This step ends in the cycle in which the
+   last read result returns and its clear, if any, is granted.
+#. The unit waits at least four cycles after the sweep, so every lookup
+   issued before the last sweep clear has left the bank (pipeline drain). It
+   also waits until every cancelled scoreboard entry is free and every fill
+   answer that was already loaded for its port when the miss entries were
+   marked stale has been taken.
 #. ``core_inv_`` goes to every port whose ``core_link_up`` is high. A port
    counts as acknowledged when it acknowledges, or when its link goes down.
 #. ``inv_done_valid`` rises and stays high until ``inv_done_ready``.
 
-Every answer for a page that the invalidation covers, sent on ``core_rsp_``
-from its acceptance until ``inv_done``, carries the no-install bit. Answers
-for other pages in that window may carry it too, at the cost of a later
-micro-TLB miss. The micro-TLBs are invalidated only after the sweep and the
-drain, and each port acknowledges only after its old responses have left, so
-no cluster receives a translation that the invalidation removed once
-``inv_done`` has been taken.
+The scoreboard cancels every matching entry from the cycle after acceptance
+to the end of the sweep, entries opened in that time included. A cancelled
+entry sends no further compare-and-swap and is freed once any that it has
+already sent has returned. An entry that has finished its swaps and waits
+for its bank slot is freed at once, and an entry already answering with
+fault 4 finishes its answers. The writes of a cancelled entry replay, and so
+does a write hit on its way. A cancelled entry writes nothing into the bank,
+except a way clear that was picked in the cycle of acceptance. That clear is
+still sent in the next cycle, and it clears a way that the sweep would clear
+anyway.
+
+Every answer loaded into the crossbar's return registers while an
+invalidation is open, from the cycle after its acceptance to the cycle in
+which ``inv_done`` is taken, carries the no-install bit, whatever its page.
+Answers for pages that the invalidation does not cover therefore cost a
+later micro-TLB miss. The micro-TLBs are invalidated only after the sweep
+and the drain, and each port acknowledges only after its old responses have
+left, so no cluster receives a translation that the invalidation removed
+once ``inv_done`` has been taken.
 
 A port in reset is sent no invalidation, and its acknowledge counts as
 given, because its reset empties its micro-TLB and its slot table. Each
@@ -905,12 +931,6 @@ each.
 * Bank slots go to the sweep's clear, a scoreboard clear, a fill write, a
   fill's tag read, the sweep's read and a lookup, in that order. The first
   models put the whole sweep first.
-
-The sections on the banks, the fill and invalidation unit and the scoreboard
-above, and *Bagot-IOTLB interface* in its section Dirty update and its row on
-an invalidation while a walk is in flight, still give the first models' rule
-for the slot order, the stale entry, the dirty test and the fill that matches
-a pending entry.
 
 The models leave out the following.
 

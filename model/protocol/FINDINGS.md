@@ -120,11 +120,6 @@ models, the models now follow the RTL, and the entry says what changed.
   any, has been granted. It then waits at least four more cycles and until its cancellations are
   done.
 
-*Bagot-IOTLB specification* (sections Banks, Fill and invalidation unit, and Scoreboard) and
-*Bagot-IOTLB interface* (section Dirty update, and the row on an invalidation while a walk is in
-flight in section Requests that meet) still give the first models' rule for the slot order, the
-stale entry, the dirty test and the fill that matches a pending entry.
-
 ## Results
 
 Every run of `make model` passes, and the checks of ownership, data, order and progress find no
