@@ -1991,6 +1991,77 @@ module bagot_iotlb_tb;
     $display("FIGURE bank_lookups_per_cycle %0.4f", bank_figure);
   endtask
 
+  // A hit is answered within three port cycles of being taken.
+  task automatic expect_hit(port_request request, page_key_t key);
+    longint bound;
+    expect_ppn(request, key);
+    bound = 3 * 2 * longint'(port_half_ps[request.port]);
+    if (request.done && request.answered_at - request.accepted_at > bound)
+      fail($sformatf("%s should hit in the micro-TLB, but is answered %0d port cycles after it was taken", request.text(),
+                     (request.answered_at - request.accepted_at) / (2 * port_half_ps[request.port])));
+  endtask
+
+  task automatic install_one(int port, page_key_t key);
+    expect_ppn(send(port, key, 1'b0), key);
+    wait_port_edges(port, 6);
+  endtask
+
+  // Port 0 starts empty and alone, so page n goes to entry n. Round 0 sets every bit of VMID, PASID and VPN tag,
+  // round 1 clears them.
+  task automatic utlb_entry_round(int round);
+    page_key_t pages [14];
+    port_request requests[$];
+    inv_command command;
+    logic [VMID_W-1:0]  vmid;
+    logic [PASID_W-1:0] pasid;
+    vmid = round ? '0 : '1;
+    pasid = round ? '0 : '1;
+    for (int n = 0; n < 14; n++)
+      pages[n] = add_page(vmid, pasid, bank_vpn(n % 2, 60 + 20 * round + n, round ? 27'h0 : 27'h7FF_FFFF),
+                          LEAF_WRITTEN, LEAF_WRITTEN);
+    pulse_port_reset(0, 6);
+    wait_ns(100);
+
+    // FOUR PAGES TWICE EACH, INSTALLED IN CONSECUTIVE CYCLES
+    // The answers are held until all eight have come back, so the second copy of a page meets the first one's
+    // write. A duplicated page would push two of the twelve pages out below.
+    cluster[0].ready_percent = 0;
+    for (int n = 0; n < 4; n++) begin
+      requests.push_back(send(0, pages[n], 1'b0));
+      requests.push_back(send(0, pages[n], 1'b0));
+    end
+    wait_ns(400);
+    cluster[0].ready_percent = 100;
+    foreach (requests[i]) expect_ppn(requests[i], requests[i].key);
+    wait_port_edges(0, 6);
+    for (int n = 4; n < 12; n++) install_one(0, pages[n]);
+
+    // EVERY ENTRY HITS FOR A READ AND A WRITE
+    for (int n = 0; n < 12; n++) begin
+      expect_hit(send(0, pages[n], 1'b0), pages[n]);
+      expect_hit(send(0, pages[n], 1'b1), pages[n]);
+    end
+
+    // TWO MORE PAGES REPLACE TWO DIFFERENT ENTRIES
+    install_one(0, pages[12]);
+    install_one(0, pages[13]);
+    expect_hit(send(0, pages[12], 1'b0), pages[12]);
+    expect_hit(send(0, pages[13], 1'b0), pages[13]);
+
+    // ENTRY 11 BY ITS PAGE, THEN EVERY ENTRY BY PASID AND BY VMID, EACH PAGE REMAPPED FIRST
+    remap_stage2(pages[11]);
+    command = invalidate(INV_PAGE, pages[11]);
+    await_invalidation(command);
+    expect_ppn(send(0, pages[11], 1'b0), pages[11]);
+    for (int kind = INV_PASID; kind >= INV_VMID; kind--) begin
+      wait_port_edges(0, 6);
+      for (int n = 2; n < 14; n++) remap_stage2(pages[n]);
+      command = invalidate(INV_KIND_W'(kind), pages[2]);
+      await_invalidation(command);
+      for (int n = 2; n < 14; n++) expect_ppn(send(0, pages[n], 1'b0), pages[n]);
+    end
+  endtask
+
   // TEST: MICRO-TLB AND SHARED-CACHE HITS AND MISSES, PERMISSIONS
   task automatic test_utlb_hits();
     page_list pool = new;
@@ -2056,6 +2127,15 @@ module bagot_iotlb_tb;
     cluster[2].ready_percent = 60;
     cluster[3].valid_percent = 70;
     wait_ns(4000);
+    drain();
+    for (int p = 1; p < 4; p++) begin
+      cluster[p].ready_percent = 100;
+      cluster[p].valid_percent = 100;
+    end
+
+    // EACH ENTRY OF PORT 0
+    utlb_entry_round(0);
+    utlb_entry_round(1);
     end_test();
   endtask
 
@@ -3125,6 +3205,30 @@ module bagot_iotlb_tb;
         request = send(q, key, 1'b0);
         expect_ppn(request, key);
       end
+    end
+
+    // EIGHT OLD ANSWERS AT EACH PORT LEAVING SLOWLY AFTER THE ENTRIES ARE DROPPED
+    // Each cluster takes about eight cycles for each response, so an acknowledge given before the last old answer
+    // has left would let it reach the cluster after the completion.
+    requests.delete();
+    for (int p = 0; p < 4; p++) begin
+      cluster[p].ready_percent = 0;
+      for (int i = 0; i < 8; i++) begin
+        key = add_page(16'h1E4, 20'h9, bank_vpn(i % 2, 100 + i, 2 + p), LEAF_WRITTEN, LEAF_WRITTEN);
+        requests.push_back(send(p, key, 1'b0));
+      end
+    end
+    wait_ns(800);
+    foreach (requests[i]) remap_stage2(requests[i].key);
+    command = invalidate(INV_PASID, key);
+    wait_ns(1000);
+    for (int p = 0; p < 4; p++) cluster[p].ready_percent = 12;
+    await_invalidation(command);
+    await_all(requests);
+    for (int p = 0; p < 4; p++) cluster[p].ready_percent = 100;
+    foreach (requests[i]) begin
+      request = send(requests[i].port, requests[i].key, 1'b0);
+      expect_ppn(request, requests[i].key);
     end
     end_test();
   endtask
