@@ -85,6 +85,67 @@ foreach inst $partitions {
   }
 }
 
+# GATED BRANCHES
+# The tree builder balances the gated branches against the free tree only coarsely, and
+# their registers came out from 50 ps early to 50 ps late. Each gate whose registers are early
+# on the mean gets buffers at its clock input, which also gives its enable more time.
+proc register_groups {} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set groups {}
+  dict for {pin corners} [dict get $all clk_core] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    set gate free
+    for {set level 0} {$level < 12} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [[$driver getInst] getName]
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    dict lappend groups $gate $time
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set gate_buffer BUFx2_ASAP7_75t_L
+set gate_step 18.0
+for {set round 0} {$round < 3} {incr round} {
+  set groups [register_groups]
+  set free [mean [dict get $groups free]]
+  set changed 0
+  set spread {}
+  dict for {gate times} $groups {
+    if {$gate eq "free"} continue
+    set early [expr {$free - [mean $times]}]
+    lappend spread $early
+    set add [expr {int($early / $gate_step + 0.3)}]
+    if {$add <= 0} continue
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    for {set i 0} {$i < $add} {incr i} {
+      insert_buffer -buffer_cell $gate_buffer -net [[$clock_pin getNet] getName] -load_pins [list $gate/CLK] \
+        -location [pin_location $clock_pin] -buffer_name ${gate}_clock_delay -net_name ${gate}_clock_delay
+    }
+    incr changed $add
+  }
+  utl::info FLW 975 [format "gated branches, round %d: free registers at %.1f ps, gates early by %.1f to %.1f ps, %d buffers added." \
+    $round $free [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $changed]
+  if {$changed == 0} break
+  estimate_parasitics -placement
+}
+
 # CORE TREE TARGET
 # A partition's registers see its pin's arrival plus the tree inside it. The top's registers
 # are brought to the latest partition, and each partition's pin is then delayed to the same.
@@ -204,8 +265,11 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 # The port budgets move with the registers' mean arrival, so the constraints are read again.
+# Setup repair stops after a bounded number of iterations, so that hold is repaired and the
+# first pass reaches routing. Hold repair runs to the end.
 source $::env(TOP_SDC)
-repair_timing_helper
+repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_ITERATIONS)
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose

@@ -5,6 +5,6 @@ estimate_parasitics -global_routing
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 utl::info FLW 980 [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps." $setup $hold]
-if {$setup < $::env(TOP_GRT_SETUP_FLOOR) || $hold < 0} {
+if {$setup < $::env(TOP_GRT_SETUP_FLOOR) || $hold < $::env(TOP_GRT_HOLD_FLOOR)} {
   utl::error FLW 981 "Timing after global routing is too far from met to start detailed routing."
 }

@@ -12,15 +12,15 @@ read-data network's 512-bit bus from west to east with a fixed latency of two co
 
 <img src="runs/bagot_iotlb_placed.png" width="480" alt="placed top">
 
-The picture is the placed top of run `bagot_iotlb_place_03`: partitions in pink at the north and
-south edges, the two banks' SRAMs in green between them, standard cells in the centre band and
-the east strip.
+The picture is the placed top of run `bagot_iotlb_place_04`: partitions at the north and south
+edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip.
 
-**Status.** The design is not signed off. Both levels are placed at full size on their designed
-floorplans and meet the placed timing target at SS, the bench passes at both levels with both
-throughput figures at 1.0, and the partition is being taken through its clock tree and routing.
-Clock trees, routing, GDS and the full sign-off of the top are not done yet. What is open stands
-in `signoff/pending` with its figure.
+**Status.** The design is not signed off, and the RTL is not frozen. The partition is routed to
+GDS and passes every check of its full sign-off run. The top is placed at 52.4% with its 40 scan
+chains, and its first clock trees and routing are in progress; its timing after the tree misses
+by up to 200 ps on clock-gate enables and paths into the scoreboard (run `bagot_iotlb_cts_01`).
+The bench passes at both levels with both throughput figures at 1.0. What is open stands in
+`signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -34,20 +34,21 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | shared-cache lookups per bank per core cycle | 1.0 | 1.0 | bench `test=workload` |
 | shared-cache hit at the partition boundary | 6 core cycles | 5 | bench, lookup pipeline |
 | pass-through latency | 2 core cycles | 2 | bench `passthru_latency` |
-| partition cells | about 22,000 | 22,495 | `iotlb_port_place_03` |
-| top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers (61,556 before re-pipelining) | `bagot_iotlb_synth_03` |
-| partition utilization | 58% | 57.5% | `iotlb_port_place_03` |
-| top utilization | 52% | 49.9% in 444.4 x 222.2 um; core re-derived as 435.2 x 217.6 um, not placed yet | `bagot_iotlb_place_03` |
-| partition placed WNS, clk_port / clk_core | -50 / -62 ps | +155 / +19 ps | `iotlb_port_place_03` |
-| top placed WNS / TNS, clk_core | -62 ps | -17.3 ps / -0.18 ns after placement repair (-1,056 ps before re-pipelining) | `bagot_iotlb_place_03_repair` |
-| scan chains | at most 300 flops | partition 183 to 261; top not stitched | `scan_flush` |
-| RTL line and branch coverage | 90% | passes | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off `mutants` |
-| hold buffers, partition / top | 8% / 10% of cell area | not measured yet | |
-| clk_core insertion and skew | 600 ps / 100 ps | not measured yet | |
-| port clock insertion and skew | 350 ps / 80 ps | partition tree 326 ps at SS; skew not measured yet | `iotlb_port_cts_01` |
-| SLVT share | at most 35% | 0% at placement | `iotlb_port_place_03` |
-| static IR drop | 2% per rail | not measured yet | |
+| partition cells | about 22,000 | 22,568 synthesized, 25,242 routed | `iotlb_port_route_01` |
+| top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
+| partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_01` |
+| top utilization | 52% | 52.4% placed in 435.2 x 217.6 um | `bagot_iotlb_place_04` |
+| partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_01` |
+| top placed WNS, clk_core | -62 ps | -5.8 ps | `bagot_iotlb_place_04` |
+| scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
+| RTL line and branch coverage | 90% | 100% / 100% at both levels | sign-off `coverage` |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off `mutants` |
+| mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / not measured yet | `iotlb_port_route_01` |
+| clk_core insertion and skew | 600 ps / 100 ps | partition tree 262 ps; top registers 689 ps mean at SS (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_01` |
+| port clock insertion and skew | 350 ps / 80 ps | 325 ps in the partition, 7 ps more at the top; skew 11 ps | `iotlb_port_route_01` |
+| SLVT share | at most 35% | 0.1% in the routed partition | `iotlb_port_route_01` |
+| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; top not measured yet | `iotlb_port_route_01` |
 
 Building and testing
 --------------------
@@ -55,7 +56,7 @@ Building and testing
 The test command is `make ci`. It needs the machine's OpenROAD, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with its slang front end, Verilator, Icarus Verilog and the `signoff`
 command, which is the project's sign-off and is required. It runs the locked-limits check, the
-bench at both levels, the mutants, the four-state simulation, the partition's flow through
+bench and coverage at both levels, the top's mutants, the four-state simulation, the partition's flow through
 global placement with its floorplan, scan and constraint checks and early sign-off, and the
 top's synthesis with early sign-off.
 
@@ -67,6 +68,9 @@ top's synthesis with early sign-off.
 | `make port-place`, `make port-route`, `make port-views` | the partition to placement, to GDS, and its abstract views |
 | `make top-synth`, `make top-place`, `make top-route` | the top level |
 | `make port-check-failures` | every own floorplan and scan check on its bad case |
+| `make top-cts`, `make top-grt` | the top's clock trees and global routing |
+| `make signoff` | every level to GDS, the full sign-off of both, and the own scripts |
+| `make flat-timing`, `make clock-report` | flat timing and clock trees across the partitions (own scripts) |
 | `scripts/xcheck_sim.sh`, `scripts/scan_flush.sh` | four-state simulation and scan flush, each with `--self-test` |
 
 `build/` holds every result and is not committed. Stages rerun when the content of their
