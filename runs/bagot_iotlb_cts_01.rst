@@ -66,3 +66,40 @@ The port outputs of the top fail by 14 to 30 ps in every trial. The top's port b
 from the mean arrival at the top's own registers, and no top register is clocked by
 ``clk_portN``, so the budget counts from the ideal edge while the partition's clock-to-output
 includes its 325 ps tree.
+
+The run that went on
+--------------------
+
+``make top-route`` built the trees as in trial C with the gated branches balanced (48 buffers)
+and ``clk_apb`` delayed at its root. The partition pins' entry delay overshot on ``u_port0``,
+whose registers sit 40 ps after the top's.
+
+.. code-block:: text
+
+   [INFO FLW-0975] gated branches, round 0: free registers at 678.8 ps, gates early by -52.2 to 77.5 ps, 48 buffers added.
+   [INFO FLW-0966] clk_core at SS: registers 689.0 ps, latest partition 652.7 ps, target 689.0 ps.
+   [INFO FLW-0970] u_port0/clk_core: pin at 474.3 ps, registers at about 729.3 ps at SS (top registers 689.0 ps).
+   [INFO FLW-0970] u_port3/clk_core: pin at 426.5 ps, registers at about 681.5 ps at SS (top registers 689.0 ps).
+   [INFO FLW-0972] clk_apb: 22 root buffers, 458.1 ps at SS (from 118.4).
+   [INFO RSZ-0094] Found 2624 endpoints with setup violations.
+
+Setup repair on the worst fifth of the 2,624 failing endpoints ran for over 30 minutes and had
+brought the worst from -307 ps to -187 ps when it was stopped. Hold repair with setup misses
+allowed then found 7,943 endpoints and stopped at the buffer limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 7943 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 15003 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+A hold report at FF on trial C before repair shows where: 1,565 SRAM inputs fail by up to
+160 ps, since the SRAMs now take the leaf clock of their address registers and not an early
+tap, and the write-data registers sit on other leaf nets; 676 endpoints inside the crossbar
+fail by up to 63 ps and 643 inside the scoreboard by up to 94 ps; the pass-through's 450
+outputs fail by up to 16 ps.
+
+The first pass therefore runs with setup and hold repair off after the tree and without the
+flow's repair after global routing, so that routing and sign-off report the trees as built.
+The next pass needs the SRAM tap built as a branch of its own, the gate enables registered a
+cycle earlier or the gated branches made shallower, and a shallower register tree.

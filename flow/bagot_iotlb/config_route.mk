@@ -8,12 +8,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_por
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_port_fast.lib
 export LAYER_PARASITICS_FILE = $(TOP_REPO)/flow/common/set_rc.tcl
 
-# Hold inside the top keeps the same margin as the partition. Setup repair after the tree works
-# on the worst fifth of the failing endpoints for at most 60 iterations, which bounds its time on
-# this first pass (about 15 s an iteration at 2,600 failing endpoints).
-export HOLD_SLACK_MARGIN    = 15
-export TNS_END_PERCENT      = 20
-export TOP_SETUP_ITERATIONS = 60
+# Hold inside the top keeps the same margin as the partition. The first pass leaves setup and
+# hold repair after the tree off (run bagot_iotlb_route_01), so that sign-off reports the tree
+# as built.
+export HOLD_SLACK_MARGIN = 15
+export TOP_SETUP_REPAIR  = 0
+export TOP_HOLD_REPAIR   = 0
 
 # CLOCK TREE
 # The tree is built for the registers and the partitions' pins. The SRAM clock pins come off
@@ -31,16 +31,15 @@ export PORT_CORE_INSERTION = 255
 export TOP_APB_INSERTION = 450
 
 # GLOBAL ROUTE
-# Worst setup slack, in ps, below which detailed routing does not start. The first full pass
+# Worst setup and hold slack, in ps, below which detailed routing does not start. The first pass
 # routes the top however far its timing is from met, so that closure starts from sign-off's
-# reports (run bagot_iotlb_route_01). Closure raises it to -20.
+# reports (run bagot_iotlb_route_01), and its floors stop nothing. Closure sets them to -20 and 0.
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
-export TOP_GRT_SETUP_FLOOR   = -400
+export TOP_GRT_SETUP_FLOOR   = -1000
+export TOP_GRT_HOLD_FLOOR    = -1000
 
-# The first pass skips the flow's repair after global routing, which at this many failing
-# endpoints would take hours. Hold misses that global-route parasitics add are left to an ECO.
+# The first pass also skips the flow's repair after global routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-export TOP_GRT_HOLD_FLOOR      = -50
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the final report's grid analysis.

@@ -265,11 +265,16 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 # The port budgets move with the registers' mean arrival, so the constraints are read again.
-# Setup repair stops after a bounded number of iterations, so that hold is repaired and the
-# first pass reaches routing. Hold repair runs to the end.
+# The first pass repairs neither (run bagot_iotlb_route_01): setup repair at 2,600 failing
+# endpoints ran past an hour, and hold repair reached the buffer limit at 15,003 buffers on
+# 7,943 endpoints, against a budget of about 900 um2.
 source $::env(TOP_SDC)
-repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_ITERATIONS)
-repair_timing_helper -hold
+if {$::env(TOP_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+if {$::env(TOP_HOLD_REPAIR)} {
+  repair_timing_helper -hold
+}
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose
