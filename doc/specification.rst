@@ -1109,8 +1109,8 @@ top is a 2:1 rectangle with its long edges north and south.
      - 2:1, the square root of 74,720 / 2 is 193.3
      - 387 by 193 um
      - 444.42 by 222.21 um (runs ``bagot_iotlb_place_02`` and
-       ``bagot_iotlb_place_03``). Derived again as 435.24 by 217.62 um, not
-       placed yet.
+       ``bagot_iotlb_place_03``). Derived again as 435.24 by 217.62 um and
+       placed there at 52.4% (run ``bagot_iotlb_place_04``).
    * - north and south bands
      - height of a 256x128 SRAM, or of two stacked 256x64 SRAMs
      - 84 um each
@@ -1193,10 +1193,10 @@ and about 20 address and enable bits, about 404 wires. A 12 um channel offers
 about 770 vertical tracks on M3, M5 and M7, so it is about half used. The
 10 um channels of the floorplan offer about 640, about two thirds used.
 
-The east edge carries about 1,250 pins (walker, fill, compare-and-swap,
-invalidation, APB, ``rdn_out_*``, the top's scan chains, clocks and resets),
-on M4 and M6. That is about 6.5 per um of the planned 193 um, and about
-5.7 per um of the 217.62 um of the core derived again. The west edge
+The east edge carries about 1,280 pins (walker, fill, compare-and-swap,
+invalidation, APB, ``rdn_out_*``, the top's 40 scan chains, clocks and
+resets), on M4 and M6. That is about 6.6 per um of the planned 193 um, and
+about 5.9 per um of the 217.62 um of the core derived again. The west edge
 carries the 521 ``rdn_in_*`` pins.
 
 Pass-through route
