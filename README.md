@@ -16,7 +16,7 @@ The picture is the placed top of run `bagot_iotlb_place_04`: partitions at the n
 edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip.
 
 **Status.** The design is not signed off, and the RTL is not frozen. The partition is routed to
-GDS and passes every check of its full sign-off run. The top is placed at 52.4% with its 40 scan
+GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). The top is placed at 52.4% with its 40 scan
 chains, and its first clock trees and routing are in progress; its timing after the tree misses
 by up to 200 ps on clock-gate enables and paths into the scoreboard (run `bagot_iotlb_cts_01`).
 The bench passes at both levels with both throughput figures at 1.0. What is open stands in
