@@ -15,12 +15,13 @@ read-data network's 512-bit bus from west to east with a fixed latency of two co
 The picture is the placed top of run `bagot_iotlb_place_04`: partitions at the north and south
 edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip.
 
-**Status.** The design is not signed off, and the RTL is not frozen. The partition is routed to
-GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). The top is placed at 52.4% with its 40 scan
-chains, and its first clock trees and routing are in progress; its timing after the tree misses
-by up to 200 ps on clock-gate enables and paths into the scoreboard (run `bagot_iotlb_cts_01`).
-The bench passes at both levels with both throughput figures at 1.0. What is open stands in
-`signoff/pending` with its figure.
+**Status.** The design is not signed off, and the RTL is not frozen. The partition is routed
+to GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). The top is
+placed at 52.4% with its 40 scan chains and has its first clock trees, but its first routing
+pass did not get through global routing. After the trees its setup misses by up to 307 ps and
+hold fails on 7,943 endpoints (runs `bagot_iotlb_cts_01`, `bagot_iotlb_route_01`). There is no
+top GDS or top sign-off yet. The bench passes at both levels with both throughput figures at
+1.0. What is open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
