@@ -6,14 +6,24 @@ off, so that sign-off can report the design as built. It did not reach detailed 
 session.
 
 Global routing started from the tree database at 17:12 with 8 threads. The top has 20 macros,
-40,148 blockages and 1,515 clock nets, and global routing went into its extra iterations to
-remove overflow. Each took 2.5 to 3 minutes, against 5 seconds for the whole of the partition's
-global route, and the run was at iteration 18 of 30 at 17:50 when the session's time for runs
-ran out. No overflow figure was printed before the session ended, so none is given here. The
-placed top had 169 (``bagot_iotlb_place_04``), 42 of it in one row over ``u_port3`` on
-repeater chains of the pass-through and about 100 spread over the centre band. The trees added
-1,219 buffers from the tree builder (33 of them delay buffers), 49 at the clock gates, 38 at the
-partitions' ``clk_core`` pins, 25 on the partition feed and 22 at the APB root.
+40,148 blockages and 1,515 clock nets. It went into its 30 extra iterations to remove overflow,
+each taking 2.5 to 5 minutes against 5 seconds for the whole of the partition's global route,
+and stopped at 18:40 with 9 overflows left:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M4       1431435   478307     33.41%        1 /  0 /  7
+   M6       1305950   401395     30.74%        1 /  0 /  2
+   Total    9052691  2302549     25.43%        2 /  0 /  9
+   [INFO GRT-0018] Total wirelength: 1482097 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The placed top had 169 (``bagot_iotlb_place_04``), 42 of it in one row over ``u_port3`` on
+repeater chains of the pass-through. The trees added 1,219 buffers from the tree builder (33 of
+them delay buffers), 49 at the clock gates, 38 at the partitions' ``clk_core`` pins, 25 on the
+partition feed and 22 at the APB root. Where the last 9 overflows sit was not looked at in this
+session; the congestion map of ``5_1_grt`` is the first thing to read in the next pass.
 
 Sign-off on the netlist
 -----------------------

@@ -15,4 +15,4 @@ bagot_iotlb_place_04,bagot_iotlb,placement repair,-0.0058,-0.0178,0.0433,169,,87
 iotlb_port_route_01,iotlb_port,route,0.0128,0.0,0.0067,0,0,3587,25242,GDS; full sign-off FAIL on mutants (23/30) and record only; utilization 63.9%; IR 0.43%; hold buffers 4.84%
 iotlb_port_mutants_01,iotlb_port,mutants,,,,,,,,partition draw 23/30 and 14/20 before the new micro-TLB rounds; 26/30 and 18/20 after; top unchanged at 29/30 and 20/20
 bagot_iotlb_cts_01,bagot_iotlb,clock tree,-0.3076,-337.95,,,,,,first top trees; registers 689 ps mean at SS (placement estimate); 2624 setup and 7943 hold endpoints fail; repair off for the first pass
-bagot_iotlb_route_01,bagot_iotlb,global route (not finished),,,,,,,,first pass with repair off; global route in extra overflow iterations (18 of 30) when the session's run time ended; netlist sign-off: gatesim 12 of 13 (final netlist missing)
+bagot_iotlb_route_01,bagot_iotlb,global route,,,,9,,,,first pass with repair off; global route stopped with 9 overflows (M4 7 and M6 2) after 30 extra iterations; netlist sign-off: gatesim 12 of 13 (final netlist missing)
