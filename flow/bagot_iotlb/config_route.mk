@@ -8,12 +8,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_por
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_port_fast.lib
 export LAYER_PARASITICS_FILE = $(TOP_REPO)/flow/common/set_rc.tcl
 
-# Hold inside the top keeps the same margin as the partition. The first pass leaves setup and
-# hold repair after the tree off (run bagot_iotlb_route_01), so that sign-off reports the tree
-# as built.
-export HOLD_SLACK_MARGIN = 15
-export TOP_SETUP_REPAIR  = 0
-export TOP_HOLD_REPAIR   = 0
+# Hold inside the top keeps the same margin as the partition. Setup repair after the tree stays
+# off in this pass. On the second trees it brought the worst slack from -179 to -79 ps in 150
+# passes and went on, with the count of failing endpoints unchanged at 1,972, which are paths
+# into the clock-gate enables and the scoreboard that need changes to the RTL (run
+# bagot_iotlb_cts_02). Hold repair may add buffers up to a tenth of the instance count, about
+# 6,000, against a budget of about 900 um2.
+export HOLD_SLACK_MARGIN       = 15
+export TOP_SETUP_REPAIR        = 0
+export TOP_SETUP_PASSES        = 100
+export TOP_HOLD_REPAIR         = 1
+export TOP_HOLD_BUFFER_PERCENT = 10
 
 # CLOCK TREE
 # The tree is built for the registers and the partitions' pins. The SRAM clock pins come off
@@ -22,6 +27,9 @@ export TOP_HOLD_REPAIR   = 0
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# LVT clock buffers took the registers' mean arrival at SS from 679 to 581 ps after the build
+# (run bagot_iotlb_cts_02).
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export TOP_SDC                = $(TOP_FLOW)/flow.sdc
 
 # Mean clk_core insertion inside a partition at SS, from the routed partition's view (245 to 264 ps), in ps
@@ -34,6 +42,7 @@ export TOP_APB_INSERTION = 450
 # Worst setup and hold slack, in ps, below which detailed routing does not start. The first pass
 # routes the top however far its timing is from met, so that closure starts from sign-off's
 # reports (run bagot_iotlb_route_01), and its floors stop nothing. Closure sets them to -20 and 0.
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
 export TOP_GRT_SETUP_FLOOR   = -1000
 export TOP_GRT_HOLD_FLOOR    = -1000

@@ -39,30 +39,122 @@ proc net_driver {net} {
 }
 
 # SRAM CLOCKS
-# Each SRAM takes the leaf clock net of its address registers, so that it is clocked with the
-# registers that drive it and that it drives.
-foreach {name net_name} $::sram_clocks {
-  set sram [$block findInst $name]
-  set net [[$sram findITerm {addr_in[0]}] getNet]
-  set flop ""
-  while {$flop eq ""} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} { utl::error FLW 962 "no register drives the address of $name" }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
-      set flop $inst
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+# Each SRAM is clocked from the lowest tree net that all of its input registers share, one level
+# higher if any of them hangs on that net itself, so that its clock leads every register that
+# launches into it. Its 50 ps input hold is then met by the tree and not by buffers, and setup
+# into it, from registers that stand beside its pins, gives up the same lead.
+proc input_registers {sram} {
+  set flops {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
+        dict set flops [$inst getName] $inst
+        break
+      }
+      if {![regexp {^(BUF|HB)} $master]} {
+        foreach start [get_fanin -to [sta::find_pin [$iterm getName]] -startpoints_only -flat] {
+          set start_inst [sta::sta_to_db_inst [$start instance]]
+          if {$start_inst ne "NULL" && [$start_inst findITerm CLK] ne "NULL"} {
+            dict set flops [$start_inst getName] $start_inst
+          }
+        }
+        break
+      }
       set net [[$inst findITerm A] getNet]
-    } else {
-      utl::error FLW 963 "the address of $name comes through [$inst getName], not from a register"
     }
   }
-  [$sram findITerm clk] connect [[$flop findITerm CLK] getNet]
+  return [dict values $flops]
+}
+
+proc clock_ancestors {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    lappend chain $net
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set input [clock_input [$driver getInst]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+proc clock_pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [$iterm getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk_core slow]]
+}
+
+proc report_sram_taps {} {
+  foreach {sram flops} $::sram_taps {
+    set times {}
+    foreach flop $flops { lappend times [clock_pin_arrival [$flop findITerm CLK]] }
+    set clock [clock_pin_arrival [$sram findITerm clk]]
+    utl::info FLW 964 [format "%s: clock at %.1f ps, %d input registers at %.1f to %.1f ps at SS." \
+      [$sram getName] $clock [llength $flops] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+# The tap net must lead the earliest input register by the buffer's delay and the plan's
+# 35 ps, both at SS.
+set sram_lead 70.0
+set sram_buffer BUFx12f_ASAP7_75t_L
+set ::sram_taps {}
+set plans {}
+foreach {name net_name} $::sram_clocks {
+  set sram [$block findInst $name]
+  set flops [input_registers $sram]
+  if {[llength $flops] == 0} { utl::error FLW 962 "no register drives the inputs of $name" }
+  set counts {}
+  set times {}
+  foreach flop $flops {
+    lappend times [clock_pin_arrival [$flop findITerm CLK]]
+    foreach net [clock_ancestors [[$flop findITerm CLK] getNet]] {
+      dict incr counts [$net getName]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set tap ""
+  foreach net [clock_ancestors [[[lindex $flops 0] findITerm CLK] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    if {[dict get $counts [$net getName]] == [llength $flops] && [clock_pin_arrival $driver] <= $earliest - $sram_lead} {
+      set tap $net
+      break
+    }
+  }
+  if {$tap eq ""} { utl::error FLW 963 "no clock net leads the input registers of $name by $sram_lead ps" }
+  lappend plans $sram $tap $flops
+}
+
+# All taps are chosen before any is made, since each one loads the tree that the others read.
+foreach {sram tap flops} $plans {
+  [$sram findITerm clk] connect $tap
+}
+estimate_parasitics -placement
+foreach {sram tap flops} $plans {
+  set name [$sram getName]
+  insert_buffer -buffer_cell $sram_buffer -net [$tap getName] -load_pins [list $name/clk] \
+    -location [pin_location [net_driver $tap]] -buffer_name ${name}_clock -net_name ${name}_clock
+  lappend ::sram_taps $sram $flops
 }
 
 # PARTITION FEED
-# The partitions' pins hang on the clk_core port net, and the net is buffered along its length.
-set core_net [[$block findBTerm clk_core] getNet]
+# The partitions' clk_core pins sit at the west ends of their inner edges, 33 um above and
+# below the centre band. A trunk of buffers runs west along the band from the clk_core port,
+# with one branch buffer at each pair of pins. Hung on the port net and buffered by
+# repair_clock_nets, the pins were reached at 400 ps (run bagot_iotlb_cts_02).
+set feed_buffer BUFx16f_ASAP7_75t_L
+set feed_step 60.0
+set core_term [$block findBTerm clk_core]
+set core_net [$core_term getNet]
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "iotlb_port"} continue
@@ -70,7 +162,38 @@ foreach inst [$block getInsts] {
   lappend partitions $inst
 }
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
+
+proc feed_net {inst} {
+  return [[[$inst findITerm clk_core] getNet] getName]
+}
+
+set box [$core_term getBBox]
+set x [expr {double([$box xMin]) / $dbu - 3.0}]
+set y [expr {double([$box yMin]) / $dbu}]
+set pairs {}
+foreach inst $partitions {
+  dict lappend pairs [lindex [pin_location [$inst findITerm clk_core]] 0] $inst
+}
+set remaining $partitions
+foreach pair_x [lsort -real -decreasing [dict keys $pairs]] {
+  set pins {}
+  foreach inst $remaining { lappend pins [$inst getName]/clk_core }
+  insert_buffer -buffer_cell $feed_buffer -net [feed_net [lindex $remaining 0]] -load_pins $pins \
+    -location [list $x $y] -buffer_name clk_core_trunk -net_name clk_core_trunk
+  while {$x - $feed_step > $pair_x + $feed_step / 2} {
+    set x [expr {$x - $feed_step}]
+    insert_buffer -buffer_cell $feed_buffer -net [feed_net [lindex $remaining 0]] -load_pins $pins \
+      -location [list $x $y] -buffer_name clk_core_trunk -net_name clk_core_trunk
+  }
+  set x $pair_x
+  set branch {}
+  foreach inst [dict get $pairs $pair_x] {
+    lappend branch [$inst getName]/clk_core
+    set remaining [lsearch -all -inline -not -exact $remaining $inst]
+  }
+  insert_buffer -buffer_cell $feed_buffer -net [feed_net [lindex [dict get $pairs $pair_x] 0]] -load_pins $branch \
+    -location [list $pair_x $y] -buffer_name clk_core_branch -net_name clk_core_branch
+}
 estimate_parasitics -placement
 
 # Nets from the port to each partition pin
@@ -160,7 +283,7 @@ utl::info FLW 966 [format "clk_core at SS: registers %.1f ps, latest partition %
   $registers $latest $target]
 
 # Root delay of the register tree, where its branch leaves the partition feed
-set iterm [$flop findITerm CLK]
+set iterm [[lindex $::sram_taps end 0] findITerm CLK]
 while {[lsearch -exact $feed_nets [[$iterm getNet] getName]] < 0} {
   set iterm [clock_input [[net_driver [$iterm getNet]] getInst]]
 }
@@ -265,20 +388,37 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 # The port budgets move with the registers' mean arrival, so the constraints are read again.
-# The first pass repairs neither (run bagot_iotlb_route_01): setup repair at 2,600 failing
-# endpoints ran past an hour, and hold repair reached the buffer limit at 15,003 buffers on
-# 7,943 endpoints, against a budget of about 900 um2.
+# The first pass repaired neither (run bagot_iotlb_route_01): hold repair reached the buffer
+# limit at 15,003 buffers on 7,943 endpoints, against a budget of about 900 um2.
 source $::env(TOP_SDC)
 if {$::env(TOP_SETUP_REPAIR)} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -max_passes $::env(TOP_SETUP_PASSES)
 }
 if {$::env(TOP_HOLD_REPAIR)} {
-  repair_timing_helper -hold
+  repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 }
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose
 global_connect
+report_sram_taps
+
+# Hold buffers against the top's own cell area
+set hold_area 0.0
+set cell_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+utl::info FLW 976 [format "%d hold buffers, %.1f um2, %.2f%% of the top's cell area of %.1f um2." \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 
 report_clock_skew
 report_worst_slack -max
