@@ -114,7 +114,7 @@ as each one runs.
        branches balanced, the APB root is delayed to about 450 ps and the
        port trees are built to 300 to 350 ps.
      - clock report after first clock tree
-     - partly run: routed partition at 325 ps (``clk_port``, skew 11 ps) and 262 ps (``clk_core``, skew 7 ps) at SS (``iotlb_port_route_01``). First top trees (``bagot_iotlb_cts_01``, placement estimate): top registers at 689 ps mean against 600, partitions' registers within 41 ps of them, ``clk_apb`` at 458 ps, gated branches within 13 ps early to 52 ps late of the free tree. The 35 ps SRAM tap is not built: the SRAMs take their address registers' leaf clock. Flat report on the routed top not run yet
+     - partly run: routed partition at 325 ps (``clk_port``, skew 11 ps) and 262 ps (``clk_core``, skew 7 ps) at SS (``iotlb_port_route_01``). Second top trees (``bagot_iotlb_cts_02``, placement estimate): top registers at 556 ps mean against 600, partitions' registers at 550 to 557 ps, ``clk_apb`` at 457 ps, gated branches within 23 ps early to 11 ps late of the free tree. Each SRAM is tapped from the shared tree net of its input registers and leads them by 18 to 200 ps; hold repair added 3,745 buffers (2.73% of the top's cell area). Flat report on the routed top not run yet
    * - R11
      - Three figures were wrong. The derated SRAM read is 240 ps, an SRAM pin
        without the tap needs about one hold buffer and not five, and only M6

@@ -1264,12 +1264,26 @@ Clocking
      - local tree in the east strip, delayed at its root
 
 Every SRAM input needs 50 ps of hold at every corner. We tap each SRAM's clock
-pin 35 ps at SS (about 20 ps at FF) ahead of the registers that drive it,
+pin at least 35 ps at SS (about 20 ps at FF) ahead of the registers that drive it,
 which leaves about 5 ps of hold margin over the launching flop's clock to
-output at FF. The tap takes 35 ps of the 100 ps skew, so every flop, gated
-branches included, must fall within 65 ps, and we balance the gated branches
-to that. Setup into the SRAM loses the same 35 ps, which is why the address
-and write-data registers stand in the SRAMs' pin channels.
+output at FF. The tap is the lowest net of the register tree that all of the
+SRAM's input registers share and that leads the earliest of them by 70 ps,
+through one buffer beside that net's driver (35 ps for the buffer and 35 ps of
+lead). Where the write-data registers of an SRAM span several leaf nets, that
+net lies higher in the tree and the lead is larger, up to about 200 ps.
+Setup into the SRAM loses the same lead, which is why the address and
+write-data registers stand in the SRAMs' pin channels. The SRAM pins are
+listed apart in the clock report, and every flop, gated branches included,
+must fall within 65 ps. We balance the gated branches to that by buffers at
+the clock gates' inputs.
+
+The partitions' ``clk_core`` pins sit at the west ends of their inner edges.
+They are fed by a trunk of buffers about 60 um apart along the centre band,
+from the root pin, with one branch buffer at each pair of pins. The register
+tree starts at the root pin on its own. The registers' mean arrival and the
+partitions' pins are then brought together by buffers at the register tree's
+root and at the partition pins, with the partitions' own insertion counted
+at 255 ps.
 
 The APB tree is delayed at its root to about 450 ps, so that it arrives within
 about 150 ps of the core tree at the 46 crossing flops in the test modes. An

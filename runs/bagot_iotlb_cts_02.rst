@@ -175,3 +175,60 @@ count of failing endpoints unchanged at 1,972:
 ``-max_passes 100`` did not end it. The stage therefore runs with hold repair only, and the
 setup misses go to routing and sign-off as they are. They need the RTL changes that
 ``bagot_iotlb_cts_01`` names.
+
+The run that went on
+--------------------
+
+``make top-cts`` (18 min 19 s with 8 threads) built the trees as in feed1 and repaired hold on
+6,510 endpoints. The repair flattened out early: the total went from -53.9 ns to -30 ns with the
+first 2,200 buffers, and in a trial that allowed twice as many it reached only -25.7 ns, while the
+cluster inputs stayed at -89 ps. The stage therefore caps it at a twentieth of the instance count
+and goes on with the buffers already placed when the resizer stops:
+
+.. code-block:: text
+
+   [INFO FLW-0966] clk_core at SS: registers 539.7 ps, latest partition 551.1 ps, target 551.1 ps.
+   [INFO FLW-0968] clk_core registers: 1 root buffers, 555.9 ps at SS (from 539.7).
+   [INFO FLW-0970] u_port0/clk_core: pin at 295.2 ps, registers at about 550.2 ps at SS (top registers 555.9 ps).
+   [INFO FLW-0970] u_port3/clk_core: pin at 302.2 ps, registers at about 557.2 ps at SS (top registers 555.9 ps).
+   [INFO FLW-0972] clk_apb: 23 root buffers, 457.4 ps at SS (from 98.3).
+   [INFO RSZ-0046] Found 6510 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3745 hold buffers.
+   [WARNING FLW-0977] Hold repair stopped: RSZ-0060
+   [INFO FLW-0976] 3745 hold buffers, 273.0 um2, 2.73% of the top's cell area of 10018.1 um2.
+   worst slack max -260.75
+   worst slack min -89.03
+   tns max -47761.91
+
+The SRAM clocks lead their earliest input register by 18.3 to 200.1 ps at SS (bank 1's data
+SRAMs of ways 2 and 3 lead most, at 343 and 349 ps against registers from 543 ps). The 18.3 ps
+is below the 35 ps of the plan: the tap's buffer took more than the 35 ps allowed for it. The worst hold that remains,
+-89 ps, is on the partitions' cluster inputs, where a hold buffer would break setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, placement parasitics)
+     - first trees
+     - second trees
+   * - ``clk_core`` registers, mean
+     - 689.0 ps
+     - 555.9 ps
+   * - partitions' registers
+     - 681 to 729 ps
+     - 550 to 557 ps
+   * - worst setup, before repair
+     - -357.0 ps
+     - -260.8 ps
+   * - total setup
+     - -142.6 ns
+     - -47.8 ns
+   * - hold endpoints, before repair
+     - 7,943
+     - 6,510
+   * - hold buffers
+     - 15,003, stopped
+     - 3,745 (2.73% of cell area), capped
+   * - worst hold after repair
+     - not repaired
+     - -89.0 ps

@@ -29,3 +29,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_max_length 300
 set sync_first_stage {*sync*.stage1*}
+
+# HOLD BUFFERS AND SLVT
+# Hold repair names its buffers hold*. Partition cells are not counted at the top.
+set hold_buffer_pct 10
+set hold_buffer_pattern hold*
+set slvt_pct 35

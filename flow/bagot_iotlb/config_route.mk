@@ -12,13 +12,15 @@ export LAYER_PARASITICS_FILE = $(TOP_REPO)/flow/common/set_rc.tcl
 # off in this pass. On the second trees it brought the worst slack from -179 to -79 ps in 150
 # passes and went on, with the count of failing endpoints unchanged at 1,972, which are paths
 # into the clock-gate enables and the scoreboard that need changes to the RTL (run
-# bagot_iotlb_cts_02). Hold repair may add buffers up to a tenth of the instance count, about
-# 6,000, against a budget of about 900 um2.
+# bagot_iotlb_cts_02). Hold repair on those trees took the total hold slack from -53.9 to
+# -30 ns with its first 2,200 buffers and only to -25.7 ns with the next 4,900, while the
+# cluster inputs stayed at -89 ps, so it may add buffers up to a twentieth of the instance
+# count, about 3,300.
 export HOLD_SLACK_MARGIN       = 15
 export TOP_SETUP_REPAIR        = 0
 export TOP_SETUP_PASSES        = 100
 export TOP_HOLD_REPAIR         = 1
-export TOP_HOLD_BUFFER_PERCENT = 10
+export TOP_HOLD_BUFFER_PERCENT = 5
 
 # CLOCK TREE
 # The tree is built for the registers and the partitions' pins. The SRAM clock pins come off

@@ -394,8 +394,12 @@ source $::env(TOP_SDC)
 if {$::env(TOP_SETUP_REPAIR)} {
   repair_timing_helper -setup -max_passes $::env(TOP_SETUP_PASSES)
 }
+# Reaching the buffer limit is an error of the resizer, which leaves the buffers already
+# inserted in place. The stage goes on with them, and the hold misses that remain go to sign-off.
 if {$::env(TOP_HOLD_REPAIR)} {
-  repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+  if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 977 "Hold repair stopped: $message"
+  }
 }
 detailed_placement
 estimate_parasitics -placement
