@@ -16,3 +16,4 @@ iotlb_port_route_01,iotlb_port,route,0.0128,0.0,0.0067,0,0,3587,25242,GDS; full 
 iotlb_port_mutants_01,iotlb_port,mutants,,,,,,,,partition draw 23/30 and 14/20 before the new micro-TLB rounds; 26/30 and 18/20 after; top unchanged at 29/30 and 20/20
 bagot_iotlb_cts_01,bagot_iotlb,clock tree,-0.3076,-337.95,,,,,,first top trees; registers 689 ps mean at SS (placement estimate); 2624 setup and 7943 hold endpoints fail; repair off for the first pass
 bagot_iotlb_route_01,bagot_iotlb,global route,,,,9,,,,first pass with repair off; global route stopped with 9 overflows (M4 7 and M6 2) after 30 extra iterations; netlist sign-off: gatesim 12 of 13 (final netlist missing)
+bagot_iotlb_cts_02,bagot_iotlb,clock tree,-0.2608,-47.76,-0.0890,,,,,second trees: clk_core registers 556 ps and partitions 550 to 557 ps at SS (placement estimate); SRAMs tapped from their input registers' shared tree net; 3745 hold buffers (2.73%); setup repair off

@@ -1,0 +1,60 @@
+bagot_iotlb: second routing pass
+================================
+
+Global routing
+--------------
+
+The first pass (``bagot_iotlb_route_01``) stopped after 30 extra rounds of global routing with 9
+overflows. Its reports show where: after 5 rounds, 636 of the 638 overflowing cells were
+horizontal, with a capacity of 1 to 6 tracks, at the edges of the SRAMs of ways 2 and 3 (x = 205
+to 260 um) and across the centre band, and no layer was more than a third used. The platform
+keeps a quarter of every layer for the detailed router, which the top needs only on M2 and M3,
+where the cells' pins are.
+
+The adjustments were tried on the first pass's tree database, each in a run of its own with 4
+threads. ``set_global_routing_layer_adjustment`` is read from ``PRE_GLOBAL_ROUTE_TCL``: the
+platform's ``FASTROUTE_TCL`` is sourced only at the floorplan, so its adjustments stay in the
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2 and M3
+     - M4 to M7
+     - result
+   * - 0.25
+     - 0.25 (platform)
+     - 9 overflows after 30 rounds, 1 h 25 min
+   * - 0.25
+     - 0.15
+     - 6 after 10 rounds, 8 after 15; stopped
+   * - 0.25
+     - 0.08 horizontal, 0.15 vertical
+     - none after 7 rounds
+   * - 0.25
+     - 0.05
+     - none after 5 rounds, 1,326 mm of wire, M2 31% and M4 28.6% used, M7 0.4%
+
+.. code-block:: text
+
+   M2             1492611        461759           30.94%             0 /  0 /  0
+   M3             1802505        483180           26.81%             0 /  0 /  0
+   M4             1773944        506436           28.55%             0 /  0 /  0
+   M5             1784381        159940            8.96%             0 /  0 /  0
+   M6             1635605        461175           28.20%             0 /  0 /  0
+   M7             2053997          7390            0.36%             0 /  0 /  0
+
+The flow keeps 0.25 on M2 and M3 and 0.05 above. On the second trees (``bagot_iotlb_cts_02``)
+``make top-grt`` then finished with no overflow after 5 rounds, in 11 min 32 s with 8 threads:
+
+.. code-block:: text
+
+   M2             1492604        451626           30.26%             0 /  0 /  0
+   M4             1773944        500066           28.19%             0 /  0 /  0
+   M6             1635605        484567           29.63%             0 /  0 /  0
+   Total         10543036       2077686           19.71%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1320853 um
+   [INFO FLW-0980] Global route: worst setup slack -280.3 ps, worst hold slack -87.9 ps.
+
+The routing gate's floors stay at -1000 ps in this pass, so that the top reaches GDS and
+sign-off with the setup misses that the RTL has to fix (``top_timing``).

@@ -17,11 +17,13 @@ edges, the two banks' SRAMs between them, standard cells in the centre band and 
 
 **Status.** The design is not signed off, and the RTL is not frozen. The partition is routed
 to GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). The top is
-placed at 52.4% with its 40 scan chains and has its first clock trees, but its first routing
-pass did not get through global routing. After the trees its setup misses by up to 307 ps and
-hold fails on 7,943 endpoints (runs `bagot_iotlb_cts_01`, `bagot_iotlb_route_01`). There is no
-top GDS or top sign-off yet. The bench passes at both levels with both throughput figures at
-1.0. What is open stands in `signoff/pending` with its figure.
+placed at 52.4% with its 40 scan chains, and its second clock trees bring its registers and
+the partitions' registers to 556 ps at SS against 600 ps (run `bagot_iotlb_cts_02`). Its
+setup misses by up to 261 ps at SS, mostly on paths into clock-gate enables and the scoreboard
+that need RTL changes, and hold repair stops at 3,745 buffers (2.73% of the top's cell area)
+with the cluster inputs still short by 89 ps. Global routing finishes with no overflow (run
+`bagot_iotlb_route_02`). The bench passes at both levels with both throughput figures at 1.0.
+What is open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -45,8 +47,8 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | RTL line and branch coverage | 90% | 100% / 100% at both levels | sign-off `coverage` |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off `mutants` |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / not measured yet | `iotlb_port_route_01` |
-| clk_core insertion and skew | 600 ps / 100 ps | partition tree 262 ps; top registers 689 ps mean at SS (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_01` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 2.73% after the tree, repair capped (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_02` |
+| clk_core insertion and skew | 600 ps / 100 ps | partition tree 262 ps; top registers 556 ps mean, partitions' registers 550 to 557 ps at SS (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_02` |
 | port clock insertion and skew | 350 ps / 80 ps | 325 ps in the partition, 7 ps more at the top; skew 11 ps | `iotlb_port_route_01` |
 | SLVT share | at most 35% | 0.1% in the routed partition | `iotlb_port_route_01` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; top not measured yet | `iotlb_port_route_01` |
@@ -70,6 +72,7 @@ top's synthesis with early sign-off.
 | `make top-synth`, `make top-place`, `make top-route` | the top level |
 | `make port-check-failures` | every own floorplan and scan check on its bad case |
 | `make top-cts`, `make top-grt` | the top's clock trees and global routing |
+| `make top-hold-share`, `make top-slvt-share`, `make top-route-image` | own checks and the layout picture of the routed top |
 | `make signoff` | every level to GDS, the full sign-off of both, and the own scripts |
 | `make flat-timing`, `make clock-report` | flat timing and clock trees across the partitions (own scripts) |
 | `scripts/xcheck_sim.sh`, `scripts/scan_flush.sh` | four-state simulation and scan flush, each with `--self-test` |
