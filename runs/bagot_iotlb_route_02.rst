@@ -58,3 +58,42 @@ The flow keeps 0.25 on M2 and M3 and 0.05 above. On the second trees (``bagot_io
 
 The routing gate's floors stay at -1000 ps in this pass, so that the top reaches GDS and
 sign-off with the setup misses that the RTL has to fix (``top_timing``).
+
+Detailed routing
+----------------
+
+``make top-route`` started detailed routing from that database at 22:08 with 12 threads. Its
+first round took 59 min and left 37,355 violations over 1,203 mm of wire, most of them end-of-line
+keep-outs, shorts and spacing on M2 to M4, at a peak of 28 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0   1043      0    554      0    129      0     20      0
+   EOL                  0      0   1754      0    465      0    717      0     34      0     19      0      0
+   Metal Spacing       21      0    784      0   1912      0   2034      0    159      0     28      0      2
+   Recheck             10      0   2554      0   1693      0    897      0    272      0    116      0     14
+   Short                0      1   3354    126   1263     30   2548     78    324     49    502     10      4
+   eolKeepOut           0      0   8625      0   1541      0   3395      0    201      0     73      0      0
+   [INFO DRT-0267] cpu time = 10:36:23, elapsed time = 00:58:52, memory = 24123.38 (MB), peak = 28225.54 (MB)
+
+The partition's first round, for comparison, took 12.5 min for 136 mm and left 8,753.
+
+Most of the violations, about 17,000, are on M2, whose global-route reserve stayed at a quarter,
+and they follow the cells: the placed picture shows the logic packed into the centre band and
+the east strip, while the west band between the partitions is nearly empty. Spreading the
+centre band's logic at placement is the next change to try there, ahead of any new reserve.
+
+Early sign-off on the global-routed database
+--------------------------------------------
+
+``signoff run --early`` on ``5_1_grt.odb`` (ideal clocks, no parasitics) passes what it judges:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 33 s
+   PASS  exceptions   3 of 3 items passed, 548 s
+   PASS  constrained  26 of 26 items passed, 550 s
+   PASS  sdc          34 of 34 items passed, 554 s
+   figures: timed_endpoints=71304 exceptions=14 excepted_endpoints=558 max_delays_ns=2.25

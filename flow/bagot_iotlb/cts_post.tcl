@@ -39,10 +39,10 @@ proc net_driver {net} {
 }
 
 # SRAM CLOCKS
-# Each SRAM is clocked from the lowest tree net that all of its input registers share, one level
-# higher if any of them hangs on that net itself, so that its clock leads every register that
-# launches into it. Its 50 ps input hold is then met by the tree and not by buffers, and setup
-# into it, from registers that stand beside its pins, gives up the same lead.
+# Each SRAM is clocked, through a buffer of its own, from the lowest tree net that all of its
+# input registers share and that leads the earliest of them by enough, so that its clock leads
+# every register that launches into it. Its 50 ps input hold is then met by the tree and not by
+# buffers, and setup into it, from registers that stand beside its pins, gives up the same lead.
 proc input_registers {sram} {
   set flops {}
   foreach iterm [$sram getITerms] {
