@@ -201,8 +201,10 @@ and goes on with the buffers already placed when the resizer stops:
    tns max -47761.91
 
 The SRAM clocks lead their earliest input register by 18.3 to 200.1 ps at SS (bank 1's data
-SRAMs of ways 2 and 3 lead most, at 343 and 349 ps against registers from 543 ps). The 18.3 ps
-is below the 35 ps of the plan: the tap's buffer took more than the 35 ps allowed for it. The worst hold that remains,
+SRAMs of ways 2 and 3 lead most, at 343 and 349 ps against registers from 543 ps). Three SRAMs
+lead by less than the plan's 35 ps (18.3, 30.9 and 31.1 ps): there the tap's buffer and its wire
+took more than the 35 ps allowed for them. The lead is not checked again after the buffers are
+in, which it should be. The worst hold that remains,
 -89 ps, is on the partitions' cluster inputs, where a hold buffer would break setup.
 
 .. list-table::

@@ -77,7 +77,17 @@ keep-outs, shorts and spacing on M2 to M4, at a peak of 28 GB:
    eolKeepOut           0      0   8625      0   1541      0   3395      0    201      0     73      0      0
    [INFO DRT-0267] cpu time = 10:36:23, elapsed time = 00:58:52, memory = 24123.38 (MB), peak = 28225.54 (MB)
 
-The partition's first round, for comparison, took 12.5 min for 136 mm and left 8,753.
+The partition's first round, for comparison, took 12.5 min for 136 mm and left 8,753. The
+second round took 83 min and left 8,830 violations, again mostly on M2 and M4:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8830.
+   [INFO DRT-0267] cpu time = 15:03:04, elapsed time = 01:22:50, memory = 25413.04 (MB), peak = 29742.80 (MB)
+
+The third round was running when the session stopped, so this pass has no routed database, no
+GDS and no sign-off of the routed top. The global-routed database stays the start of the next
+detailed route.
 
 Most of the violations, about 17,000, are on M2, whose global-route reserve stayed at a quarter,
 and they follow the cells: the placed picture shows the logic packed into the centre band and

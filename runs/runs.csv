@@ -17,3 +17,4 @@ iotlb_port_mutants_01,iotlb_port,mutants,,,,,,,,partition draw 23/30 and 14/20 b
 bagot_iotlb_cts_01,bagot_iotlb,clock tree,-0.3076,-337.95,,,,,,first top trees; registers 689 ps mean at SS (placement estimate); 2624 setup and 7943 hold endpoints fail; repair off for the first pass
 bagot_iotlb_route_01,bagot_iotlb,global route,,,,9,,,,first pass with repair off; global route stopped with 9 overflows (M4 7 and M6 2) after 30 extra iterations; netlist sign-off: gatesim 12 of 13 (final netlist missing)
 bagot_iotlb_cts_02,bagot_iotlb,clock tree,-0.2608,-47.76,-0.0890,,,,,second trees: clk_core registers 556 ps and partitions 550 to 557 ps at SS (placement estimate); SRAMs tapped from their input registers' shared tree net; 3745 hold buffers (2.73%); setup repair off
+bagot_iotlb_route_02,bagot_iotlb,detailed route (stopped),-0.2803,,-0.0879,0,8830,,,global route without overflow after 5 rounds (5% kept above M3); WNS and hold at global route; detailed route 37355 violations after round 1 and 8830 after round 2 (2 h 22 min with 12 threads); stopped in round 3 at the session's end

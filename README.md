@@ -22,7 +22,7 @@ the partitions' registers to 556 ps at SS against 600 ps (run `bagot_iotlb_cts_0
 setup misses by up to 261 ps at SS, mostly on paths into clock-gate enables and the scoreboard
 that need RTL changes, and hold repair stops at 3,745 buffers (2.73% of the top's cell area)
 with the cluster inputs still short by 89 ps. Global routing finishes with no overflow, but
-detailed routing had not finished when the session ended: its first round left 37,355
+detailed routing had not finished when the session ended: its second round left 8,830
 violations (run `bagot_iotlb_route_02`). There is no top GDS or full top sign-off yet. The
 bench passes at both levels with both throughput figures at 1.0. What is open stands in
 `signoff/pending` with its figure.
