@@ -454,6 +454,12 @@ Fill and invalidation unit
 A miss to a page (VMID, PASID, VPN) that already has an open entry that is not
 stale joins it. Otherwise it opens a new entry, which sends one walk. When
 the table is full, the miss is replayed as a lookup until an entry is free.
+Each bank can open an entry in the same cycle, bank 0 the lowest free entry
+and bank 1 the highest. With one entry free, a miss in bank 1 that needs a
+new entry is replayed in any cycle in which bank 0 has a miss, whether or not
+that miss opens the entry. A miss in bank 1 that joins an open entry is
+taken. The free entry's page registers then select their bank before the
+page match has settled, and load on every miss while the entry is free.
 
 A fill whose fault field is not zero answers every waiting request with that
 fault and writes nothing. Otherwise the fill reads the set's tags in a bank
@@ -500,7 +506,11 @@ compare-and-swap id. An entry keeps VMID, PASID, VPN, set, way, the 128-bit
 data word and the list of waiting writes. Every lookup, walk issue, fill and
 invalidation compares against all 8 entries in one cycle. When all 8 entries
 are busy, a write that needs a new entry is replayed as a lookup until one is
-free.
+free. One entry opens per cycle. A write hit in bank 1 that needs a new entry
+is replayed in any cycle in which bank 0 also has a write hit that needs the
+dirty update, so the free entry's page registers select bank 0 whenever it
+has one, and load in every such cycle whether or not the entry opens. The
+join and fill checks settle too late in the cycle for a clock gate's enable.
 
 The cache holds neither the stage-1 output address nor the descriptors'
 software bits, so no compare value can be built from the cache alone. The

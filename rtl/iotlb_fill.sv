@@ -324,7 +324,9 @@ module iotlb_fill
   end
 
   assign allocate[0]   = miss_valid[0] && !join_entry[0] && any_free;
-  assign allocate[1]   = miss_valid[1] && !join_entry[1] && any_free && !(allocate[0] && low_free == high_free);
+  // With one entry free, a miss in bank 1 is replayed whenever bank 0 has a miss, so that
+  // the entry's page registers can select their bank ahead of the page match.
+  assign allocate[1]   = miss_valid[1] && !join_entry[1] && any_free && !(miss_valid[0] && low_free == high_free);
   assign miss_taken[0] = miss_valid[0] && (join_entry[0] || allocate[0]);
   assign miss_taken[1] = miss_valid[1] && (join_entry[1] || allocate[1]);
 
@@ -885,13 +887,24 @@ module iotlb_fill
     end
 
     // The page is written when the entry opens and the result when its fill arrives, each
-    // behind a clock gate of its own.
+    // behind a clock gate of its own. A free entry that a bank would open loads that bank's
+    // page on every miss, whether or not it opens, because the page match comes too late in
+    // the cycle for the gate's enable. Nothing reads the page of a free entry.
     logic page_clk;
     logic result_clk;
+    logic low_candidate;
+    logic high_candidate;
+    logic loading;
+    logic from_bank1;
+
+    assign low_candidate  = !entry_valid[entry] && low_free == 3'(entry) && miss_valid[0];
+    assign high_candidate = !entry_valid[entry] && high_free == 3'(entry) && miss_valid[1];
+    assign loading        = low_candidate || high_candidate;
+    assign from_bank1     = !low_candidate;
 
     iotlb_clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (allocated),
+      .enable      (loading),
       .test_enable (test_enable),
       .gated_clk   (page_clk)
     );
@@ -904,9 +917,9 @@ module iotlb_fill
     );
 
     always_ff @(posedge page_clk) begin
-      entry_vpn[entry]   <= allocated_bank[1] ? miss_vpn[1] : miss_vpn[0];
-      entry_pasid[entry] <= allocated_bank[1] ? miss_pasid[1] : miss_pasid[0];
-      entry_vmid[entry]  <= allocated_bank[1] ? miss_vmid[1] : miss_vmid[0];
+      entry_vpn[entry]   <= from_bank1 ? miss_vpn[1] : miss_vpn[0];
+      entry_pasid[entry] <= from_bank1 ? miss_pasid[1] : miss_pasid[0];
+      entry_vmid[entry]  <= from_bank1 ? miss_vmid[1] : miss_vmid[0];
     end
 
     always_ff @(posedge result_clk) begin

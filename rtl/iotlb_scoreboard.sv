@@ -172,8 +172,9 @@ module iotlb_scoreboard
     end
   end
 
-  // One new entry per cycle. A write hit in bank 1 that needs a new entry in the same
-  // cycle as bank 0 is replayed.
+  // One new entry per cycle. A write hit in bank 1 that needs a new entry is replayed in
+  // any cycle in which bank 0 has a write hit, so that the free entry's page registers can
+  // select their bank from update_valid alone, ahead of the match results.
   // No new entry is opened in the set that the fill unit is about to write.
   logic [1:0] held_off;
 
@@ -181,9 +182,9 @@ module iotlb_scoreboard
   assign held_off[1] = fill_hold && update_vpn[1][8:0] == fill_check_vpn[8:0];
 
   assign allocate[0] = update_valid[0] && !join_entry[0] && !join_refused[0] && !held_off[0] && any_free;
-  assign allocate[1] = update_valid[1] && !join_entry[1] && !join_refused[1] && !held_off[1] && any_free && !allocate[0];
+  assign allocate[1] = update_valid[1] && !join_entry[1] && !join_refused[1] && !held_off[1] && any_free && !update_valid[0];
   assign allocating  = |allocate;
-  assign new_bank    = allocate[1];
+  assign new_bank    = !update_valid[0];
 
   assign update_taken[0] = update_valid[0] && (join_entry[0] || allocate[0]);
   assign update_taken[1] = update_valid[1] && (join_entry[1] || allocate[1]);
@@ -532,18 +533,19 @@ module iotlb_scoreboard
     end
 
     // SEQUENCE STATE
-    // The page fields are written only when the entry opens, and the compare value only
-    // on a response, so each group has a clock gate instead of a hold multiplexer. The
-    // compare value matters only while swapping, so every response may load it.
-    logic opening;
+    // The free entry next in line loads the page fields of every write hit, whether or not
+    // it opens, because the join and fill checks come too late in the cycle for a clock
+    // gate's enable. Nothing reads the page of a free entry. The compare value is loaded on
+    // every response, since it matters only while swapping.
+    logic loading;
     logic page_clk;
     logic compare_clk;
 
-    assign opening = state[entry] == FREE && allocating && free_entry == 3'(entry);
+    assign loading = state[entry] == FREE && free_entry == 3'(entry) && |update_valid;
 
     iotlb_clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (opening),
+      .enable      (loading),
       .test_enable (test_enable),
       .gated_clk   (page_clk)
     );
@@ -570,7 +572,7 @@ module iotlb_scoreboard
     end
 
     always_ff @(posedge clk) begin
-      if (opening) begin
+      if (loading) begin
         on_stage1[entry] <= update_s2_dirty[new_bank];
         swapping[entry]  <= 1'b0;
         retries[entry]   <= 8'd0;

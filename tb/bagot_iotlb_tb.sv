@@ -4039,6 +4039,214 @@ module bagot_iotlb_tb;
     end_test();
   endtask
 
+  // TEST: DIRTY UPDATES AND MISSES FROM BOTH BANKS IN ONE CYCLE
+  // Counting stops once every first lookup of a round has been decided and before any update or walk of the round
+  // has finished, so each bank's count is one lookup for each request plus that bank's replays.
+  function automatic int stage1_updates_sent(page_key_t keys[$], longint sent_by);
+    int total;
+    total = 0;
+    foreach (fabric.log[i])
+      if (fabric.log[i].real_swap && fabric.log[i].sent <= sent_by)
+        foreach (keys[k]) if (fabric.log[i].address == model.s1_address_of(keys[k])) total++;
+    return total;
+  endfunction
+
+  function automatic bit all_accepted(port_request requests[$]);
+    foreach (requests[i]) if (!requests[i].accepted) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic stop_counting(output logic [APB_DATA_W-1:0] lookups0, output logic [APB_DATA_W-1:0] lookups1,
+                               output longint stopped);
+    apb_write(REG_CTRL, 32'h0);
+    stopped = $time;
+    apb_value(REG_LOOKUPS0, lookups0);
+    apb_value(REG_LOOKUPS1, lookups1);
+  endtask
+
+  task automatic test_both_banks_same_cycle();
+    page_key_t joined;
+    page_key_t opened[$];
+    page_key_t single[$];
+    page_key_t pages[$];
+    page_key_t held[$];
+    page_key_t late;
+    page_key_t ninth;
+    port_request loads[$];
+    port_request bank0[$];
+    port_request bank1[$];
+    port_request writes[$];
+    port_request request;
+    logic [APB_DATA_W-1:0] lookups0;
+    logic [APB_DATA_W-1:0] lookups1;
+    longint start;
+    longint stopped;
+    longint limit;
+    longint offset;
+    bit started;
+    bit filled;
+    int write_replays;
+    int miss_replays;
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    fabric.latency_min = 160;
+    fabric.latency_max = 180;
+    write_replays = 0;
+    miss_replays = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      // CLEAN PAGES CACHED IN BOTH BANKS
+      opened.delete();
+      single.delete();
+      loads.delete();
+      bank0.delete();
+      bank1.delete();
+      joined = add_page(16'h4B1, 20'h20 + round, bank_vpn(0, 16 * round, 21), LEAF_CLEAN, LEAF_CLEAN);
+      if (round % 2)
+        for (int k = 0; k < 2; k++)
+          opened.push_back(add_page(16'h4B1, 20'h20 + round, bank_vpn(0, 16 * round + 1 + k, 21), LEAF_CLEAN,
+                                    LEAF_CLEAN));
+      for (int k = 0; k < 4; k++)
+        single.push_back(add_page(16'h4B1, 20'h20 + round, bank_vpn(1, 16 * round + k, 21), LEAF_CLEAN, LEAF_CLEAN));
+      pages = {joined, opened, single};
+      foreach (pages[k]) loads.push_back(send(k % 4, pages[k], 1'b0));
+      foreach (loads[k]) expect_ppn(loads[k], loads[k].key);
+      apb_expect(REG_STATUS, 32'h0000_FF00, 32'h0, $sformatf("scoreboard before round %0d of writes", round));
+
+      // BANK 0'S UPDATE OPEN BEFORE THE WRITES MEET
+      start = $time;
+      bank0.push_back(send(0, joined, 1'b1));
+      limit = $time + 2_000_000;
+      while (cas_sequence(joined, start) == "" && $time < limit) @(posedge clk_core);
+      if (cas_sequence(joined, start) == "")
+        fail($sformatf("round %0d: the first write to %s sends no compare-and-swap", round, key_text(joined)));
+      clear_counters();
+
+      // BANK 0 FROM THREE PORTS, BANK 1 FROM THE FOURTH
+      // Port 0 already has one slot busy, so it sends one write less and no write waits for a slot.
+      offset = longint'(round) * 5000;
+      fork
+        for (int p = 0; p < 3; p++)
+          for (int k = (p == 0) ? 1 : 0; k < 8; k++)
+            bank0.push_back(send(p, (round % 2 && p > 0 && k == 3) ? opened[p - 1] : joined, 1'b1));
+        begin
+          #(offset);
+          foreach (single[k]) bank1.push_back(send(3, single[k], 1'b1));
+        end
+      join
+
+      // COUNTING STOPPED WITH EVERY UPDATE STILL OPEN
+      limit = $time + 2_000_000;
+      do begin
+        @(posedge clk_core);
+        started = all_accepted(bank0) && all_accepted(bank1);
+        foreach (opened[k]) if (cas_sequence(opened[k], start) == "") started = 1'b0;
+        foreach (single[k]) if (cas_sequence(single[k], start) == "") started = 1'b0;
+      end while (!started && $time < limit);
+      if (!started) fail($sformatf("round %0d: the writes are not all taken with their updates started in 2000 ns", round));
+      wait_ns(100);
+      stop_counting(lookups0, lookups1, stopped);
+      if (stage1_updates_sent(pages, stopped) != 0)
+        fail($sformatf("bench: an update of round %0d was finishing before counting stopped", round));
+      if (lookups0 != bank0.size() - 1)
+        fail($sformatf("round %0d: bank 0 counts %0d lookups for %0d write hits, expected no replay", round, lookups0,
+                       bank0.size() - 1));
+      if (lookups1 <= bank1.size())
+        fail($sformatf("round %0d: bank 1 counts %0d lookups for %0d writes needing new entries, expected replays",
+                       round, lookups1, bank1.size()));
+      note($sformatf("round %0d of writes, bank 1 offered %0d ns later: bank 1 lookups %0d for %0d writes, bank 0 %0d for %0d",
+                     round, offset / 1000, lookups1, bank1.size(), lookups0, bank0.size() - 1));
+      write_replays += int'(lookups1) - bank1.size();
+
+      // EVERY WRITE ANSWERED AFTER ITS PAGE'S ONE UPDATE
+      writes = {bank0, bank1};
+      foreach (writes[i]) begin
+        expect_ppn(writes[i], writes[i].key);
+        if (writes[i].done && writes[i].answered_at <= last_update_sent(writes[i].key))
+          fail($sformatf("%s answered before its page's stage-1 leaf was set dirty", writes[i].text()));
+      end
+      foreach (pages[k]) begin
+        if (cas_sequence(pages[k], start) != " s2-read s2-update s1-read s1-update")
+          fail($sformatf("round %0d: page %s updated with%s", round, key_text(pages[k]), cas_sequence(pages[k], start)));
+        if (!model.current(pages[k]).dirty_both())
+          fail($sformatf("round %0d: page %s is not dirty in both stages after its writes", round, key_text(pages[k])));
+      end
+    end
+
+    // MISSES WITH ONE MISS ENTRY FREE
+    wait_ns(50);
+    for (int round = 0; round < 2; round++) begin
+      held.delete();
+      loads.delete();
+      bank0.delete();
+      for (int k = 0; k < 7; k++) begin
+        held.push_back(add_page(16'h4B2, 20'h30 + round, bank_vpn(k < 4 ? 0 : 1, 100 + 16 * round + k, 22),
+                                LEAF_WRITTEN, LEAF_WRITTEN));
+        walker.latency_for[held[k]] = 700;
+        loads.push_back(send(3, held[k], k % 2));
+      end
+      late = add_page(16'h4B2, 20'h30 + round, bank_vpn(1, 100 + 16 * round + 8, 22), LEAF_WRITTEN, LEAF_WRITTEN);
+      ninth = add_page(16'h4B2, 20'h30 + round, bank_vpn(0, 100 + 16 * round + 9, 22), LEAF_WRITTEN, LEAF_WRITTEN);
+      walker.latency_for[late] = 700;
+      foreach (held[k]) wait_walk(held[k], 1);
+      clear_counters();
+
+      // BANK 0 JOINS ITS WAITING PAGES WHILE BANK 1 NEEDS THE FREE ENTRY
+      offset = 3000 + longint'(round) * 8000;
+      fork
+        for (int p = 0; p < 3; p++)
+          for (int k = 0; k < 7; k++) bank0.push_back(send(p, held[(p + k) % 4], k % 2));
+        begin
+          #(offset);
+          request = send(3, late, 1'b1);
+        end
+      join
+
+      // COUNTING STOPPED BEFORE ANY WALK RETURNS
+      limit = $time + 2_000_000;
+      do @(posedge clk_core);
+      while (!(all_accepted(bank0) && request.accepted && walker.walks(late) > 0) && $time < limit);
+      if (walker.walks(late) == 0) fail($sformatf("round %0d: no walk for %s in 2000 ns", round, key_text(late)));
+      wait_ns(100);
+      stop_counting(lookups0, lookups1, stopped);
+      filled = walker.fills(late) > 0;
+      foreach (held[k]) if (walker.fills(held[k]) > 0) filled = 1'b1;
+      if (filled) fail($sformatf("bench: a walk of round %0d of misses returned before counting stopped", round));
+      if (lookups0 != bank0.size())
+        fail($sformatf("round %0d: bank 0 counts %0d lookups for %0d misses joining open entries, expected no replay",
+                       round, lookups0, bank0.size()));
+      if (lookups1 <= 1)
+        fail($sformatf("round %0d: bank 1 counts %0d lookups for one miss needing the last free entry, expected replays",
+                       round, lookups1));
+      note($sformatf("round %0d of misses, bank 1 offered %0d ns later: bank 1 lookups %0d for 1 miss, bank 0 %0d for %0d",
+                     round, offset / 1000, lookups1, lookups0, bank0.size()));
+      miss_replays += int'(lookups1) - 1;
+
+      // A NINTH PAGE WAITS FOR A FREE ENTRY
+      loads.push_back(send(0, ninth, 1'b0));
+      limit = $time + 5_000_000;
+      while (walker.walks(ninth) == 0 && $time < limit) @(posedge clk_core);
+      filled = walker.fills(late) > 0;
+      foreach (held[k]) if (walker.fills(held[k]) > 0) filled = 1'b1;
+      if (walker.walks(ninth) == 0) fail($sformatf("round %0d: no walk for %s in 5000 ns", round, key_text(ninth)));
+      else if (!filled)
+        fail($sformatf("round %0d: %s is walked while eight miss entries wait for their walks", round, key_text(ninth)));
+
+      // EVERY MISS ANSWERED FROM ONE WALK OF ITS PAGE
+      loads.push_back(request);
+      loads = {loads, bank0};
+      foreach (loads[k]) expect_ppn(loads[k], loads[k].key);
+      held.push_back(late);
+      held.push_back(ninth);
+      foreach (held[k])
+        if (walker.walks(held[k]) != 1)
+          fail($sformatf("round %0d: page %s walked %0d times", round, key_text(held[k]), walker.walks(held[k])));
+    end
+    apb_write(REG_CTRL, 32'h1);
+    note($sformatf("replays in bank 1: %0d for 16 writes, %0d for 2 misses", write_replays, miss_replays));
+    end_test();
+  endtask
+
   // Each test runs in its own process, which keeps every test a separate function for the compiler.
   event test_start;
   bit   test_claimed = 1'b0;
@@ -4074,6 +4282,7 @@ module bagot_iotlb_tb;
   initial forever begin @(test_start); if (current_test == "fill_write_race") begin test_claimed = 1'b1; test_fill_write_race(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "dirty_fault_slots") begin test_claimed = 1'b1; test_dirty_fault_slots(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "fault_pair") begin test_claimed = 1'b1; test_fault_pair(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "both_banks_same_cycle") begin test_claimed = 1'b1; test_both_banks_same_cycle(); test_done = 1'b1; end end
 
   task automatic run_test(string name);
     begin_test(name);

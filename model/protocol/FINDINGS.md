@@ -233,7 +233,10 @@ We keep every one of these rules.
 
 - One set of one bank. The second bank, the crossbar's skid buffers, the rule that a replayed
   lookup counts as its port's issue and the return-path conflicts between answers are not
-  modelled, because each port has one request outstanding.
+  modelled, because each port has one request outstanding. With one bank, the rule that bank 1
+  replays a request needing a new scoreboard or miss entry while bank 0 has one in the same cycle
+  is not modelled either. A replay only delays a request, which the models already allow wherever
+  no entry is free.
 - The sweep of 256 sets. With one set, the drain step is never the step that holds back an answer.
 - Port resets, the link reset and the slot generation bit. One core reset is modelled, in
   `messages_reset` only.
