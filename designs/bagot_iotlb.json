@@ -99,7 +99,7 @@
       "+test=walk_faults,utlb_exact",
       "+test=apb_registers,bank_sets",
       "+test=reset_each_domain",
-      "+test=retry_limit,cas_software_bits,first_write_uncached,remap_during_dirty,dirty_fault_slots",
+      "+test=retry_limit,cas_software_bits,first_write_uncached,remap_during_dirty,dirty_fault_slots,dirty_fault_entries",
       "+test=inv_kinds,inv_walk_merge,inv_port_in_reset",
       "+test=fill_held_way,fill_lookup_race,replay_return_route",
       "+test=core_reset_walks,double_port_reset,short_reset_slow_port",

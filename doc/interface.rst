@@ -666,7 +666,10 @@ These rules hold at each partition's ``core_`` ports.
   answers in that window may have it set. An answer in the cycle of the
   acceptance itself may have it clear, which is safe because the partition
   marks every outstanding slot no-install when it takes the invalidation.
-* ``core_req_valid`` is 0 while ``core_link_up`` is 0.
+* ``core_req_valid`` rises only while ``core_link_up`` is 1. A request already
+  offered when the link falls stays offered until the top takes it. The top
+  serves it like any other request, and the partition drops its answer,
+  because its slot was outstanding at the port reset.
 
 Translation
 -----------

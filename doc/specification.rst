@@ -351,7 +351,10 @@ direction:
 #. The first side sees the acknowledge drop, and its side of the link opens.
 
 A side sends nothing until its side of the link is open, so neither half ever
-writes into a queue whose other half is in reset. A reset that comes again
+writes into a queue whose other half is in reset. The one exception is a
+request already offered to the top on ``core_req`` when the link closes. It
+stays offered until the top takes it, and its answer is dropped with the
+other answers for slots outstanding at the reset. A reset that comes again
 during the handshake sets the request again. ``core_link_up`` is high in
 ``clk_core`` only while the core side of the link is open, and ``req_ready``
 is low while the port side is closed.

@@ -545,6 +545,7 @@ module bagot_iotlb_tb;
     logic [HPA_W-1:0] address;
     bit               real_swap;
     longint           sent;
+    int               id;
   endclass
 
   class cas_state;
@@ -709,6 +710,7 @@ module bagot_iotlb_tb;
       entry.address = address;
       entry.real_swap = is_real;
       entry.sent = now;
+      entry.id = id;
       s.log.push_back(entry);
     end
 
@@ -3901,6 +3903,115 @@ module bagot_iotlb_tb;
     end_test();
   endtask
 
+  // TEST: FAULT 4 ANSWERS FROM EACH SCOREBOARD ENTRY
+  function automatic bit all_answered(port_request requests[$]);
+    foreach (requests[i]) if (!requests[i].done) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Round e holds e updates open on slow stage-2 leaves, so the update that fails takes entry e, the lowest free
+  // one. Every slot of every port waits on it except those of the holding updates, which rotate over the ports.
+  task automatic test_dirty_fault_entries();
+    page_key_t failing [8];
+    page_key_t held [8][$];
+    page_key_t fresh;
+    port_request loads[$];
+    port_request holds[$];
+    port_request writes[$];
+    port_request reads[$];
+    longint start;
+    longint limit;
+    bit started;
+    int holder_port;
+    int entry;
+    int faults;
+    int errors_before;
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    set_retry_limit(0);
+    clear_counters();
+    errors_before = error_count;
+
+    // CLEAN PAGES CACHED
+    for (int round = 0; round < 8; round++) begin
+      failing[round] = add_page(16'h3F6, 20'h50 + round, bank_vpn(round % 2, 8 * round, 13), LEAF_CLEAN, LEAF_CLEAN);
+      loads.push_back(send(round % 4, failing[round], 1'b0));
+      for (int k = 0; k < round; k++) begin
+        held[round].push_back(add_page(16'h3F6, 20'h50 + round, bank_vpn((round + k + 1) % 2, 8 * round + 1 + k, 13),
+                                       LEAF_CLEAN, LEAF_CLEAN));
+        loads.push_back(send(k % 4, held[round][k], 1'b0));
+      end
+    end
+    foreach (loads[i]) expect_ppn(loads[i], loads[i].key);
+
+    for (int round = 0; round < 8; round++) begin
+      holds.delete();
+      writes.delete();
+      reads.delete();
+      holder_port = (round + 1) % 4;
+
+      // UPDATES HELD OPEN BELOW THE FAILING ONE
+      start = $time;
+      foreach (held[round][k]) begin
+        fabric.latency_for[model.s2_address_of(held[round][k])] = 120;
+        holds.push_back(send(holder_port, held[round][k], 1'b1));
+      end
+      limit = $time + 2_000_000;
+      do begin
+        @(posedge clk_core);
+        started = 1'b1;
+        foreach (held[round][k]) if (cas_sequence(held[round][k], start) == "") started = 1'b0;
+      end while (!started && $time < limit);
+      if (!started) fail($sformatf("round %0d: the held updates do not all start in 2000 ns", round));
+
+      // EVERY FREE SLOT WAITS ON THE FAILING UPDATE
+      // The stage-2 leaf answers slowly, so every write joins before the one miscompare that the limit of 0 refuses.
+      start = $time;
+      fabric.latency_for[model.s2_address_of(failing[round])] = 100;
+      fabric.inject_for[model.s2_address_of(failing[round])] = 1;
+      for (int p = 0; p < 4; p++)
+        for (int s = (p == holder_port) ? round : 0; s < 8; s++) writes.push_back(send(p, failing[round], 1'b1));
+      limit = $time + 3_000_000;
+      while (!all_answered(writes) && $time < limit) @(posedge clk_core);
+      foreach (writes[i])
+        if (!writes[i].done)
+          fail($sformatf("round %0d: %s not answered in 3000 ns", round, writes[i].text()));
+        else if (writes[i].fault != FAULT_DIRTY)
+          fail($sformatf("round %0d: %s answered with fault %0d, expected %0d", round, writes[i].text(), writes[i].fault,
+                         FAULT_DIRTY));
+      entry = -1;
+      foreach (fabric.log[i])
+        if (entry < 0 && fabric.log[i].sent >= start && fabric.log[i].address == model.s2_address_of(failing[round]))
+          entry = fabric.log[i].id;
+      if (entry != round)
+        fail($sformatf("bench: the failing update of round %0d has compare-and-swap id %0d, so it misses entry %0d",
+                       round, entry, round));
+
+      // THE SLOTS TAKE NEW MISSES AT ONCE
+      // A slot whose fault answer came twice would give one of these the second.
+      for (int p = 0; p < 4; p++) begin
+        fresh = add_page(16'h3F6, 20'h60 + round, bank_vpn(p % 2, 100 + 4 * round + p, 13), LEAF_WRITTEN,
+                         LEAF_WRITTEN);
+        walker.latency_for[fresh] = 150;
+        reads.push_back(send(p, fresh, 1'b0));
+      end
+      foreach (reads[i]) expect_ppn(reads[i], reads[i].key, 3000);
+      foreach (holds[i]) expect_ppn(holds[i], holds[i].key, 3000);
+
+      // ONE FAULTED ANSWER PER WRITE, EVERY ENTRY FREE
+      wait_ns(50);
+      apb_expect(REG_STATUS, 32'h0000_FF00, 32'h0, $sformatf("scoreboard after the failed update in entry %0d", round));
+      faults = 0;
+      for (int p = 0; p < 4; p++) faults += cluster[p].fault_count;
+      expect_counter(REG_FAULT_COUNT, faults, $sformatf("FAULT_COUNT after the failed update in entry %0d", round));
+
+      // Later rounds need every entry free, so after a failed round they would only time out.
+      if (error_count > errors_before) break;
+    end
+    set_retry_limit(DEFAULT_RETRY_LIMIT);
+    end_test();
+  endtask
+
   // TEST: PERMISSION FAULTS FROM BOTH BANKS IN ONE CYCLE
   // Each is a shared-cache hit with neither bank busy with writes, so each is answered without a replay.
   task automatic test_fault_pair();
@@ -4281,6 +4392,7 @@ module bagot_iotlb_tb;
   initial forever begin @(test_start); if (current_test == "inv_scope") begin test_claimed = 1'b1; test_inv_scope(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "fill_write_race") begin test_claimed = 1'b1; test_fill_write_race(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "dirty_fault_slots") begin test_claimed = 1'b1; test_dirty_fault_slots(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "dirty_fault_entries") begin test_claimed = 1'b1; test_dirty_fault_entries(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "fault_pair") begin test_claimed = 1'b1; test_fault_pair(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "both_banks_same_cycle") begin test_claimed = 1'b1; test_both_banks_same_cycle(); test_done = 1'b1; end end
 
