@@ -22,7 +22,13 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
-export PLACE_DENSITY        = 0.55
+# At 0.55 the cells packed into the centre band, where detailed routing left most of its
+# violations on M2 (bagot_iotlb_route_02). 0.45 spreads them west and into the channels' mouths.
+export PLACE_DENSITY        = 0.45
+# The placer's routability loop reverted to its first snapshot 16 times at a weighted congestion
+# of 1.2, which it estimates with the platform's 25% reserve on M4 to M7. Global routing keeps
+# 5% there (grt_layers.tcl) and judges congestion itself.
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 

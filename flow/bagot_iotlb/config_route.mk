@@ -8,19 +8,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_por
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/iotlb_port_fast.lib
 export LAYER_PARASITICS_FILE = $(TOP_REPO)/flow/common/set_rc.tcl
 
-# Hold inside the top keeps the same margin as the partition. Setup repair after the tree stays
-# off in this pass. On the second trees it brought the worst slack from -179 to -79 ps in 150
-# passes and went on, with the count of failing endpoints unchanged at 1,972, which are paths
-# into the clock-gate enables and the scoreboard that need changes to the RTL (run
-# bagot_iotlb_cts_02). Hold repair on those trees took the total hold slack from -53.9 to
-# -30 ns with its first 2,200 buffers and only to -25.7 ns with the next 4,900, while the
-# cluster inputs stayed at -89 ps, so it may add buffers up to a twentieth of the instance
-# count, about 3,300.
+# Hold inside the top keeps the same margin as the partition. On the second trees setup repair
+# stalled with 1,972 endpoints failing, on paths into the page registers' clock-gate enables
+# that waited for the same-cycle allocation (run bagot_iotlb_cts_02). Those enables now come
+# from registers, so setup repair runs again. Hold repair with the cluster inputs left out
+# stopped at its cap of a twentieth of the instance count, 3,453 buffers and 2.71% of the cell
+# area, with -42.5 ps left on shift paths (bagot_iotlb_cts_03), so the cap is now 8%.
 export HOLD_SLACK_MARGIN       = 15
-export TOP_SETUP_REPAIR        = 0
+export TOP_SETUP_REPAIR        = 1
 export TOP_SETUP_PASSES        = 100
 export TOP_HOLD_REPAIR         = 1
-export TOP_HOLD_BUFFER_PERCENT = 5
+export TOP_HOLD_BUFFER_PERCENT = 8
 
 # CLOCK TREE
 # The tree is built for the registers and the partitions' pins. The SRAM clock pins come off

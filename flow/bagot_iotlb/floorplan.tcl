@@ -163,8 +163,11 @@ proc fence {block name left bottom right top patterns} {
   utl::info FLW 905 "fence $name holds $members instances"
 }
 
-# Each strip is a whole number of sites wide, so that legal cells lie inside.
+# Each strip is a whole number of sites wide, so that legal cells lie inside. Half of a strip
+# is taken by taps, rails and pins, and the buffers of timing-driven placement doubled its cell
+# area, so at 112 sites its fence sat at the placement density and global placement did not
+# converge in it (GPL-0307).
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set strip_width [expr {112 * $site_width}]
+set strip_width [expr {160 * $site_width}]
 fence $block rdn_west $core_left $core_bottom [expr {$core_left + $strip_width}] $core_top {*u_passthru.west_* *u_passthru.u_gate_west*}
 fence $block rdn_east [expr {$core_right - $strip_width}] $core_bottom $core_right $core_top {*u_passthru.out_* *u_passthru.u_gate_east*}

@@ -1,0 +1,129 @@
+bagot_iotlb: allocation from registers, third placement and trees
+=================================================================
+
+On the second trees (``bagot_iotlb_cts_02``) setup repair stalled with 1,972 endpoints failing,
+most of them the page registers of the scoreboard and of the miss table and their clock-gate
+enables (-261 ps at SS). Both the gate enable and the bank select of those registers waited for
+the same-cycle allocation decision, which needs the full page compare of every entry and the
+fill unit's set hold. The RTL now loads the page of the free entry next in line on every
+request, and a request in bank 1 that needs a new entry is replayed while bank 0 has one
+(Bagot-IOTLB specification, sections Scoreboard and Fill and invalidation unit). The enable and the select
+then come from registers. The bench's ``both_banks_same_cycle`` counts 43 write and 5 miss
+replays in bank 1 through the lookup counters.
+
+This run took the new RTL through synthesis, placement, the trees and repair in a build folder
+of its own with 3 threads, while detailed routing of the previous netlist ran with 12.
+
+Placement
+---------
+
+Global placement did not converge on the first three tries:
+
+.. code-block:: text
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing
+   relative to minimum,and the HPWL has significantly worsened.
+
+The divergence was in the east pass-through fence. Half of each 112-site strip is taken by
+taps, rails and pins, and timing-driven placement doubled the cells in it (171 to 384 um2), so
+the fence sat at the placement density of 0.55 and could not reach it at 0.45. The strips are
+now 160 sites wide. With them the routability loop then reverted to its first snapshot 16 times
+at a weighted congestion of 1.2, estimated with the platform's 25% reserve on M4 to M7, which
+global routing does not use. It is now off (``GPL_ROUTABILITY_DRIVEN = 0``). A site of padding in
+detailed placement, meant to ease pin access on M2, left 66 cells unpadded (DPL-0033) and was
+dropped.
+
+The placement at 0.55 packed the cells into the centre band. A second placement at 0.45
+(``bagot_iotlb_place_06``, 2 threads) spreads them west and into the channels' mouths with the
+same timing, and 0.45 is now the setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed (SS, ideal clocks)
+     - ``place_04`` (old RTL, 0.55)
+     - ``place_05`` (new RTL, 0.55)
+     - ``place_06`` (new RTL, 0.45)
+   * - worst setup
+     - -5.8 ps
+     - -2.5 ps (1 endpoint)
+     - -7.8 ps (2 endpoints)
+   * - utilization
+     - 52.4%
+     - 51.7%
+     - 51.8%
+
+Trees and repair
+----------------
+
+The trees were built as in ``bagot_iotlb_cts_02``, with three changes:
+
+- A gate whose registers arrive late on the mean moves its clock input one level up the tree.
+  A late gated branch had launched the scoreboard's response registers 100 ps after the
+  registers they feed.
+- Each SRAM tap is measured after its buffer is in. Four SRAMs that led their input registers
+  by less than 35 ps (-7.1 to 34.9 ps) moved up a level.
+- The flow no longer repairs the hold of the cluster inputs. At this level ``clk_portN`` reaches
+  registers only inside the partitions, so their budgets count from the ideal edge, about 330 ps
+  ahead of the partitions' port registers (``top_port_budget``).
+
+.. code-block:: text
+
+   [INFO FLW-0968] clk_core registers: 4 root buffers, 539.4 ps at SS (from 474.1).
+   [INFO FLW-0970] u_port0/clk_core: pin at 291.3 ps, registers at about 546.3 ps at SS (top registers 539.4 ps).
+   [INFO FLW-0970] u_port3/clk_core: pin at 280.9 ps, registers at about 535.9 ps at SS (top registers 539.4 ps).
+   [INFO FLW-0972] clk_apb: 22 root buffers, 451.4 ps at SS (from 118.2).
+   [INFO RSZ-0094] Found 336 endpoints with setup violations.
+   [INFO RSZ-0046] Found 5854 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3453 hold buffers.
+   [WARNING FLW-0977] Hold repair stopped: RSZ-0060
+   [INFO FLW-0976] 3453 hold buffers, 251.7 um2, 2.71% of the top's cell area of 9301.2 um2.
+   worst slack max -13.26
+   worst slack min -42.49
+   tns max -54.37
+
+Setup repair now ends in 158 s. It took the worst slack from -81.6 to -13.3 ps, and the 8
+endpoints left are cluster outputs (``port2_rsp_valid`` and the like), whose 450 ps budget counts
+from the ideal edge as above. Every ``clk_core`` path meets at SS with placement parasitics. Hold
+repair stopped at its cap of a twentieth of the instance count with -42.5 ps left, on shift
+paths into the crossbar's scan inputs. The SRAM clocks lead their input registers by 26.0 to
+128 ps at SS, two tag SRAMs of bank 0 still under 35 ps (26.0 and 30.8 ps) once repair had
+moved their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the trees and repair (SS, placement parasitics)
+     - ``bagot_iotlb_cts_02``
+     - this run
+   * - endpoints failing setup before repair
+     - 1,972
+     - 336
+   * - worst setup after repair
+     - -260.8 ps (setup repair off)
+     - -13.3 ps (cluster outputs only)
+   * - total setup after repair
+     - -47.8 ns
+     - -0.054 ns
+   * - hold endpoints found
+     - 6,510
+     - 5,854
+   * - hold buffers (cap)
+     - 3,745, 2.73%
+     - 3,453, 2.71%
+   * - worst hold after repair
+     - -89 ps (cluster inputs)
+     - -42.5 ps (shift paths)
+   * - ``clk_core`` registers, mean
+     - 555.9 ps
+     - 539.4 ps
+
+What is open
+------------
+
+- Hold repair needs a higher cap. The share is 2.71% against 10%, so the cap can rise without
+  reaching the budget.
+- Global routing and detailed routing of this netlist have not run. The 0.45 placement has not
+  been through the trees yet.
+- The run used 3 threads, not the flow's 8, so its figures are an estimate of what ``make``
+  gives.
