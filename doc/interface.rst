@@ -1151,10 +1151,11 @@ translation given by Translation above.
    * - a miss with the miss table full, or a write needing a dirty update
        with all 8 updates busy
      - the lookup is replayed until an entry is free.
-   * - write hits needing a dirty update in both banks in one cycle, or
-       misses in both banks with one miss entry free
+   * - a write hit needing a new dirty update in bank 1 while bank 0 has a
+       write lookup, or misses in both banks with one miss entry free
      - bank 0's request is served. Bank 1's is replayed if it needs a new
-       entry, even when bank 0's joins an existing one.
+       entry, even when bank 0's joins an existing one, misses or needs no
+       update.
    * - APB accesses during a core reset
      - they complete with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and writes
        change nothing. Accesses after the core is out of reset see the reset

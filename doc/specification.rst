@@ -510,10 +510,12 @@ data word and the list of waiting writes. Every lookup, walk issue, fill and
 invalidation compares against all 8 entries in one cycle. When all 8 entries
 are busy, a write that needs a new entry is replayed as a lookup until one is
 free. One entry opens per cycle. A write hit in bank 1 that needs a new entry
-is replayed in any cycle in which bank 0 also has a write hit that needs the
-dirty update, so the free entry's page registers select bank 0 whenever it
-has one, and load in every such cycle whether or not the entry opens. The
-join and fill checks settle too late in the cycle for a clock gate's enable.
+is replayed in any cycle in which bank 0 also has a write lookup in cycle 4,
+whether it hits or not. The free entry's page registers then select their
+bank from registers, and load on every write hit that needs the dirty update,
+whether or not the entry opens. The hit, join and fill checks settle too late
+in the cycle to drive the select of every page register or a clock gate's
+enable.
 
 The cache holds neither the stage-1 output address nor the descriptors'
 software bits, so no compare value can be built from the cache alone. The

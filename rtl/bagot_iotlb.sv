@@ -401,6 +401,7 @@ module bagot_iotlb
   logic [1:0][1:0]               look_port;
   logic [1:0][SLOT_ID_W-1:0]     look_slot;
   logic [1:0][3:0]               look_way;
+  logic [1:0]                    look_write;
   logic [1:0][40:0]              look_s1_leaf;
   logic [1:0][40:0]              look_s2_leaf;
   logic [1:0]                    look_s1_dirty;
@@ -585,6 +586,7 @@ module bagot_iotlb
       .look_port            (look_port[bank]),
       .look_slot            (look_slot[bank]),
       .look_way             (look_way[bank]),
+      .look_write           (look_write[bank]),
       .look_s1_leaf         (look_s1_leaf[bank]),
       .look_s2_leaf         (look_s2_leaf[bank]),
       .look_s1_dirty        (look_s1_dirty[bank]),
@@ -704,6 +706,7 @@ module bagot_iotlb
     .update_pasid       (look_pasid),
     .update_vmid        (look_vmid),
     .update_way         (look_way),
+    .update_write       (look_write),
     .update_s1_leaf     (look_s1_leaf),
     .update_s2_leaf     (look_s2_leaf),
     .update_s1_dirty    (look_s1_dirty),

@@ -56,6 +56,7 @@ module iotlb_bank
   output logic [1:0]             look_port,
   output logic [SLOT_ID_W-1:0]   look_slot,
   output logic [3:0]             look_way,
+  output logic                   look_write,      // write lookup in cycle 4, hit or not
   output logic [40:0]            look_s1_leaf,
   output logic [40:0]            look_s2_leaf,
   output logic                   look_s1_dirty,
@@ -421,6 +422,7 @@ module iotlb_bank
   assign look_port     = stage4_port;
   assign look_slot     = stage4_slot;
   assign look_way      = stage4_hit;
+  assign look_write    = stage4_valid && stage4_write;
   assign look_s1_leaf  = stage4_s1_leaf;
   assign look_s2_leaf  = stage4_s2_leaf;
   assign look_s1_dirty = stage4_s1_dirty;

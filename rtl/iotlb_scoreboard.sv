@@ -13,6 +13,7 @@ module iotlb_scoreboard
   input  logic [1:0][PASID_W-1:0]       update_pasid,
   input  logic [1:0][VMID_W-1:0]        update_vmid,
   input  logic [1:0][3:0]               update_way,
+  input  logic [1:0]                    update_write,         // write lookups, hit or not
   input  logic [1:0][40:0]              update_s1_leaf,
   input  logic [1:0][40:0]              update_s2_leaf,
   input  logic [1:0]                    update_s1_dirty,
@@ -173,8 +174,9 @@ module iotlb_scoreboard
   end
 
   // One new entry per cycle. A write hit in bank 1 that needs a new entry is replayed in
-  // any cycle in which bank 0 has a write hit, so that the free entry's page registers can
-  // select their bank from update_valid alone, ahead of the match results.
+  // any cycle in which bank 0 has a write lookup, so that the free entry's page registers
+  // select their bank from registers, ahead of the hit and match results. The select drives
+  // every page register of the scoreboard.
   // No new entry is opened in the set that the fill unit is about to write.
   logic [1:0] held_off;
 
@@ -182,9 +184,9 @@ module iotlb_scoreboard
   assign held_off[1] = fill_hold && update_vpn[1][8:0] == fill_check_vpn[8:0];
 
   assign allocate[0] = update_valid[0] && !join_entry[0] && !join_refused[0] && !held_off[0] && any_free;
-  assign allocate[1] = update_valid[1] && !join_entry[1] && !join_refused[1] && !held_off[1] && any_free && !update_valid[0];
+  assign allocate[1] = update_valid[1] && !join_entry[1] && !join_refused[1] && !held_off[1] && any_free && !update_write[0];
   assign allocating  = |allocate;
-  assign new_bank    = !update_valid[0];
+  assign new_bank    = !update_write[0];
 
   assign update_taken[0] = update_valid[0] && (join_entry[0] || allocate[0]);
   assign update_taken[1] = update_valid[1] && (join_entry[1] || allocate[1]);
