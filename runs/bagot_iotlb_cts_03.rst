@@ -12,7 +12,10 @@ then come from registers. The bench's ``both_banks_same_cycle`` counts 43 write 
 replays in bank 1 through the lookup counters.
 
 This run took the new RTL through synthesis, placement, the trees and repair in a build folder
-of its own with 3 threads, while detailed routing of the previous netlist ran with 12.
+of its own with 3 threads, while detailed routing of the previous netlist ran with 12. The
+placements are ``bagot_iotlb_place_05`` (density 0.55) and ``bagot_iotlb_place_06`` (0.45),
+their trees ``bagot_iotlb_cts_03`` and ``bagot_iotlb_cts_04``, and the first one's global route
+``bagot_iotlb_route_04``.
 
 Placement
 ---------
@@ -56,16 +59,19 @@ same timing, and 0.45 is now the setting.
 Trees and repair
 ----------------
 
-The trees were built as in ``bagot_iotlb_cts_02``, with three changes:
+The trees were built as in ``bagot_iotlb_cts_02``, with two changes:
 
-- A gate whose registers arrive late on the mean moves its clock input one level up the tree.
-  A late gated branch had launched the scoreboard's response registers 100 ps after the
-  registers they feed.
-- Each SRAM tap is measured after its buffer is in. Four SRAMs that led their input registers
-  by less than 35 ps (-7.1 to 34.9 ps) moved up a level.
+- Each SRAM tap was measured after its buffer was in, and four SRAMs that led their input
+  registers by less than 35 ps (-7.1 to 34.9 ps) moved their buffer's input up a level. This
+  was dropped again after ``bagot_iotlb_cts_04`` (below).
 - The flow no longer repairs the hold of the cluster inputs. At this level ``clk_portN`` reaches
   registers only inside the partitions, so their budgets count from the ideal edge, about 330 ps
   ahead of the partitions' port registers (``top_port_budget``).
+
+Moving a late gated branch's clock input up a level was written too, since a late gated branch
+had launched the scoreboard's response registers 100 ps after the registers they feed. It was
+taken out unrun, because an insert_buffer after such a move stopped the stage with EST-0104 on
+the tap moves.
 
 .. code-block:: text
 
@@ -118,12 +124,85 @@ moved their registers.
      - 555.9 ps
      - 539.4 ps
 
+Global route (``bagot_iotlb_route_04``)
+---------------------------------------
+
+Global routing of this database needed 13 extra rounds (20 min) to reach no overflow, against 5
+on the second trees, since the cells were packed in the centre band at 0.55. With global-route
+parasitics the worst setup slack fell to -176.0 ps and hold to -50.1 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0980] Global route: worst setup slack -176.0 ps, worst hold slack -50.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints (SS, global-route parasitics)
+     - count
+     - worst (ps)
+   * - bank stage 1 registers (VPN, PASID, VMID) from the crossbar
+     - 134
+     - -139.8
+   * - ``u_fill.walk_req_*`` behind the walk candidate's pending-update check
+     - 72
+     - -89.7
+   * - ``u_scoreboard.entry_s1_leaf``
+     - 14
+     - -176.0
+   * - crossbar skid and replay registers, ``core_req_ready``
+     - 49
+     - -83.8
+   * - ``u_fill.fill_check_*`` from ``walk_fill_id``
+     - 38
+     - -79.0
+
+The worst path ran from bank 0's hit register through the hit-and-dirty decision into the select
+of every page register of the scoreboard, about 1,200 loads behind a tree of three buffers, and
+the gated page registers were clocked 114 ps before the bank's register at this estimate. The
+select now comes from bank 0's registered write lookup (a write lookup in bank 0 replays bank 1's
+request for a new entry, hit or not), which leaves the hit only on the eight gate enables. That
+change has not been through the flow yet.
+
+The paths into the banks' first stage run from the partitions' ``core_req`` pins through the
+crossbar's arbitration in one cycle, the one the plan fills with the crossbar. The plan keeps a
+sixth cycle of latency in reserve for a wire stage, and that is where these paths would go if
+the next run cannot close them by repair.
+
+Trees on the spread placement (``bagot_iotlb_cts_04``)
+----------------------------------------------------
+
+The 0.45 placement went through the trees with 8 threads and the hold cap at 8%. The tap moves
+now ran last, after an insert_buffer behind them had stopped the first try with EST-0104:
+
+.. code-block:: text
+
+   [INFO FLW-0968] clk_core registers: 3 root buffers, 544.3 ps at SS (from 495.4).
+   [INFO RSZ-0094] Found 335 endpoints with setup violations.
+   [INFO RSZ-0046] Found 6048 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5587 hold buffers.
+   [WARNING FLW-0977] Hold repair stopped: RSZ-0060
+   [INFO FLW-0979] g_bank\[0\].u_bank.g_way\[3\].u_data.u_ram: lead -79.8 ps, tap moved up to clknet_1_0_0_clk_core_regs.
+   [INFO FLW-0964] g_bank\[0\].u_bank.g_way\[3\].u_data.u_ram: clock at 584.5 ps, 130 input registers at 541.5 to 561.9 ps at SS.
+   [INFO FLW-0976] 5587 hold buffers, 407.3 um2, 4.25% of the top's cell area of 9591.2 um2.
+   worst slack max -13.21
+   worst slack min -68.10
+
+Setup came out as on the first placement. Hold repair used the larger cap in full (4.25% of the
+cell area) and still stopped, with 6,048 endpoints found. All eight SRAMs of bank 0 had lost
+their lead by the end of the stage, to as little as -79.8 ps, while bank 1's SRAMs led by 110 to
+160 ps. Moving the buffer's input up a level did not help: the buffer stays where it was, and
+the wire from the higher net's driver left two SRAMs 30 and 43 ps behind their registers and
+the worst hold at -68.1 ps. The tap check is therefore out of the flow again, and the drift of
+bank 0's taps between the tap step and the end of the stage is open.
+
 What is open
 ------------
 
-- Hold repair needs a higher cap. The share is 2.71% against 10%, so the cap can rise without
-  reaching the budget.
-- Global routing and detailed routing of this netlist have not run. The 0.45 placement has not
-  been through the trees yet.
-- The run used 3 threads, not the flow's 8, so its figures are an estimate of what ``make``
-  gives.
+- Hold repair stops at its cap on both placements, mostly on shift paths (scan inputs), with
+  the SRAM taps of bank 0 adding to it on the second. The count of hold endpoints, not the area
+  share (4.25% against 10%), is what binds.
+- Bank 0's SRAM taps lose their lead during the stage.
+- Detailed routing of the allocation RTL has not run.
+- The runs used 3 and 8 threads in build folders of their own, and ``make`` has not rebuilt these
+  databases from a clean checkout.

@@ -18,3 +18,10 @@ bagot_iotlb_cts_01,bagot_iotlb,clock tree,-0.3076,-337.95,,,,,,first top trees; 
 bagot_iotlb_route_01,bagot_iotlb,global route,,,,9,,,,first pass with repair off; global route stopped with 9 overflows (M4 7 and M6 2) after 30 extra iterations; netlist sign-off: gatesim 12 of 13 (final netlist missing)
 bagot_iotlb_cts_02,bagot_iotlb,clock tree,-0.2608,-47.76,-0.0890,,,,,second trees: clk_core registers 556 ps and partitions 550 to 557 ps at SS (placement estimate); SRAMs tapped from their input registers' shared tree net; 3745 hold buffers (2.73%); setup repair off
 bagot_iotlb_route_02,bagot_iotlb,detailed route (stopped),-0.2803,,-0.0879,0,8830,,,global route without overflow after 5 rounds (5% kept above M3); WNS and hold at global route; detailed route 37355 violations after round 1 and 8830 after round 2 (2 h 22 min with 12 threads); stopped in round 3 at the session's end
+bagot_iotlb_route_03,bagot_iotlb,detailed route (stopped),,,,0,6455,,,same global-routed database as bagot_iotlb_route_02 with 12 threads beside other runs: round 1 37355 violations (76 min) and round 2 8830 (98 min) as before; stopped in round 3 at 80% with 6455 to free the cores for the new RTL
+bagot_iotlb_mutants_02,bagot_iotlb,mutants,,,,,,,,allocation RTL: 28/30 and 19/20 with survivors 24 28 111; test dirty_fault_entries added; 29/30 and 19/20 after (survivors: link open one cycle early per port reset and an equivalent drain counter)
+bagot_iotlb_place_05,bagot_iotlb,placement,-0.0025,,,,,8157.5,55464,allocation RTL; pass-through fences 160 sites; routability loop off; density 0.55; 3 threads; utilization 51.7%
+bagot_iotlb_cts_03,bagot_iotlb,clock tree,-0.0133,-0.054,-0.0425,,,,,on place_05; setup repair on after the tree: 336 endpoints and -81.6 ps before repair; 3453 hold buffers (2.71%) at the 5% cap; registers 539.4 ps at SS (placement estimate); 3 threads
+bagot_iotlb_route_04,bagot_iotlb,global route,-0.1760,,-0.0501,0,,,,on cts_03: no overflow after 13 extra rounds (20 min) at density 0.55; worst path bank 0 hit into the scoreboard page select (fixed in the RTL after this run)
+bagot_iotlb_place_06,bagot_iotlb,placement,-0.0078,,,,,,,allocation RTL at density 0.45; 2 threads; utilization 51.8%
+bagot_iotlb_cts_04,bagot_iotlb,clock tree,-0.0132,-0.053,-0.0681,,,,,on place_06 with 8 threads and a hold cap of 8%: 5587 hold buffers (4.25%); bank 0 SRAM taps lost their lead (to -79.8 ps) and the tap check that moved them up left two SRAMs 30 and 43 ps late; tap check dropped after this run

@@ -146,28 +146,6 @@ foreach {sram tap flops} $plans {
   lappend ::sram_taps $sram $flops
 }
 
-# TAP CHECK
-# Where the buffer and its wire took more than the 35 ps left for them (three SRAMs of run
-# bagot_iotlb_cts_02), the buffer moves up one level of the tree.
-estimate_parasitics -placement
-foreach {sram flops} $::sram_taps {
-  set times {}
-  foreach flop $flops { lappend times [clock_pin_arrival [$flop findITerm CLK]] }
-  set lead [expr {[tcl::mathfunc::min {*}$times] - [clock_pin_arrival [$sram findITerm clk]]}]
-  if {$lead >= 35.0} continue
-  set input [clock_input [[net_driver [[$sram findITerm clk] getNet]] getInst]]
-  set tap_driver [net_driver [$input getNet]]
-  if {$tap_driver eq "NULL" || ![string match BUF* [[[$tap_driver getInst] getMaster] getName]]} {
-    utl::warn FLW 978 [format "%s: lead %.1f ps, and no buffered tree net above its tap." [$sram getName] $lead]
-    continue
-  }
-  set upper [clock_input [$tap_driver getInst]]
-  $input disconnect
-  $input connect [$upper getNet]
-  utl::info FLW 979 [format "%s: lead %.1f ps, tap moved up to %s." [$sram getName] $lead [[$upper getNet] getName]]
-}
-estimate_parasitics -placement
-
 # PARTITION FEED
 # The partitions' clk_core pins sit at the west ends of their inner edges, 33 um above and
 # below the centre band. A trunk of buffers runs west along the band from the clk_core port,
@@ -233,10 +211,7 @@ foreach inst $partitions {
 # GATED BRANCHES
 # The tree builder balances the gated branches against the free tree only coarsely, and
 # their registers came out from 50 ps early to 50 ps late. Each gate whose registers are early
-# on the mean gets buffers at its clock input, which also gives its enable more time. A gate
-# whose registers are late moves its clock input one level up the tree, once, since a late
-# gated branch launched the scoreboard's response registers 100 ps after the registers they
-# feed (run bagot_iotlb_route_02).
+# on the mean gets buffers at its clock input, which also gives its enable more time.
 proc register_groups {} {
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   set groups {}
@@ -279,27 +254,16 @@ for {set round 0} {$round < 3} {incr round} {
     set early [expr {$free - [mean $times]}]
     lappend spread $early
     set add [expr {int($early / $gate_step + 0.3)}]
+    if {$add <= 0} continue
     set inst [$block findInst $gate]
     set clock_pin [$inst findITerm CLK]
-    if {$early < -$gate_step && ![info exists moved($gate)]} {
-      set driver [net_driver [$clock_pin getNet]]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-      set upper [clock_input [$driver getInst]]
-      if {$upper eq "NULL" || [$upper getNet] eq "NULL"} continue
-      $clock_pin disconnect
-      $clock_pin connect [$upper getNet]
-      set moved($gate) 1
-      incr changed
-      continue
-    }
-    if {$add <= 0} continue
     for {set i 0} {$i < $add} {incr i} {
       insert_buffer -buffer_cell $gate_buffer -net [[$clock_pin getNet] getName] -load_pins [list $gate/CLK] \
         -location [pin_location $clock_pin] -buffer_name ${gate}_clock_delay -net_name ${gate}_clock_delay
     }
     incr changed $add
   }
-  utl::info FLW 975 [format "gated branches, round %d: free registers at %.1f ps, gates early by %.1f to %.1f ps, %d buffers added or gates moved up." \
+  utl::info FLW 975 [format "gated branches, round %d: free registers at %.1f ps, gates early by %.1f to %.1f ps, %d buffers added." \
     $round $free [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $changed]
   if {$changed == 0} break
   estimate_parasitics -placement

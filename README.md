@@ -12,20 +12,22 @@ read-data network's 512-bit bus from west to east with a fixed latency of two co
 
 <img src="runs/bagot_iotlb_placed.png" width="480" alt="placed top">
 
-The picture is the placed top of run `bagot_iotlb_place_04`: partitions at the north and south
+The picture is the placed top of run `bagot_iotlb_place_06`: partitions at the north and south
 edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip.
 
 **Status.** The design is not signed off, and the RTL is not frozen. The partition is routed
-to GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). The top is
-placed at 52.4% with its 40 scan chains, and its second clock trees bring its registers and
-the partitions' registers to 556 ps at SS against 600 ps (run `bagot_iotlb_cts_02`). Its
-setup misses by up to 261 ps at SS, mostly on paths into clock-gate enables and the scoreboard
-that need RTL changes, and hold repair stops at 3,745 buffers (2.73% of the top's cell area)
-with the cluster inputs still short by 89 ps. Global routing finishes with no overflow, but
-detailed routing had not finished when the session ended: its second round left 8,830
-violations (run `bagot_iotlb_route_02`). There is no top GDS or full top sign-off yet. The
-bench passes at both levels with both throughput figures at 1.0. What is open stands in
-`signoff/pending` with its figure.
+to GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). No top has
+been detail-routed yet, so there is no top GDS or full top sign-off. The scoreboard's and the
+miss table's page registers now load from registered enables, which took the top's setup
+after the trees and repair from -261 ps to -13.3 ps at SS with placement parasitics (only the
+cluster outputs miss, run `bagot_iotlb_cts_03`). With global-route parasitics the top still
+misses by 176 ps, on the scoreboard's page select (changed in the RTL since) and on the paths
+from the partitions through the crossbar into the banks (run `bagot_iotlb_route_04`). Hold
+repair at the top stops at its buffer cap with 42 to 68 ps left, on shift paths and on bank 0's
+SRAM inputs, whose clock taps lose their lead during the tree stage (run `bagot_iotlb_cts_04`). Detailed
+routing of the previous netlist was run again and stopped in its third round (run
+`bagot_iotlb_route_03`). The bench passes at both levels with both throughput figures at 1.0.
+What is open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -42,15 +44,15 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition cells | about 22,000 | 22,568 synthesized, 25,242 routed | `iotlb_port_route_01` |
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_01` |
-| top utilization | 52% | 52.4% placed in 435.2 x 217.6 um | `bagot_iotlb_place_04` |
+| top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_06` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_01` |
-| top placed WNS, clk_core | -62 ps | -5.8 ps | `bagot_iotlb_place_04` |
+| top placed WNS, clk_core | -62 ps | -2.5 ps at density 0.55, -7.8 ps at 0.45 (allocation RTL) | `bagot_iotlb_place_05`, `bagot_iotlb_place_06` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | 100% / 100% at both levels | sign-off `coverage` |
-| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off `mutants` |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 19 of 20 (1 proved equivalent) | `bagot_iotlb_mutants_02` |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 2.73% after the tree, repair capped (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_02` |
-| clk_core insertion and skew | 600 ps / 100 ps | partition tree 262 ps; top registers 556 ps mean, partitions' registers 550 to 557 ps at SS (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_02` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 4.25% after the tree, repair capped at 8% of the instances with hold still failing (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_04` |
+| clk_core insertion and skew | 600 ps / 100 ps | partition tree 262 ps; top registers 539 ps mean, partitions' registers 536 to 546 ps at SS (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_03` |
 | port clock insertion and skew | 350 ps / 80 ps | 325 ps in the partition, 7 ps more at the top; skew 11 ps | `iotlb_port_route_01` |
 | SLVT share | at most 35% | 0.1% in the routed partition | `iotlb_port_route_01` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; top not measured yet | `iotlb_port_route_01` |
