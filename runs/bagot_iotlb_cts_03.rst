@@ -196,6 +196,10 @@ the wire from the higher net's driver left two SRAMs 30 and 43 ps behind their r
 the worst hold at -68.1 ps. The tap check is therefore out of the flow again, and the drift of
 bank 0's taps between the tap step and the end of the stage is open.
 
+Its global route (``bagot_iotlb_route_05``) reached no overflow after 11 extra rounds in 11.7
+minutes, and read -114.9 ps of setup and -72.8 ps of hold, against -176.0 ps of setup on the
+packed placement. The RTL was still the one before the registered page select.
+
 What is open
 ------------
 
