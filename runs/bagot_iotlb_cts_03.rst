@@ -200,6 +200,30 @@ Its global route (``bagot_iotlb_route_05``) reached no overflow after 11 extra r
 minutes, and read -114.9 ps of setup and -72.8 ps of hold, against -176.0 ps of setup on the
 packed placement. The RTL was still the one before the registered page select.
 
+Registered page select (``bagot_iotlb_cts_05``)
+-----------------------------------------------
+
+The RTL with the registered page select went through synthesis, placement at 0.45 and the trees
+with 4 threads and the committed stage (no tap check). Setup repair took 20 minutes: it sat at
+-62.5 ps for about 800 passes, on ``u_fill.fill_check_vmid`` from the ``walk_fill_id`` input and
+on the crossbar's replay registers, before it reached the cluster outputs alone:
+
+.. code-block:: text
+
+   [INFO FLW-0968] clk_core registers: 4 root buffers, 545.9 ps at SS (from 480.5).
+   [INFO RSZ-0094] Found 554 endpoints with setup violations.
+       60* | ... |  -80.930 | ... |    554 | g_bank\[0\].u_bank.stage1_vmid\[4\]$_DFF_P_/D
+      900* | ... |  -62.538 | ... |    554 | u_fill.fill_check_vmid\[3\]$_DFF_P_/D
+     final | ... |  -13.235 | ... |      8 | port2_rsp_valid
+   [INFO RSZ-0046] Found 5706 endpoints with hold violations.
+   [INFO FLW-0976] 5603 hold buffers, 408.5 um2, 4.26% of the top's cell area of 9588.5 um2.
+   worst slack max -13.24
+   worst slack min -66.66
+
+Without the tap check the SRAM clocks lead their input registers by 17.1 to 126.4 ps at SS,
+two data SRAMs of bank 0 under 35 ps (17.1 and 29.4 ps), so bank 0's taps did not drift as far
+on this placement as on ``bagot_iotlb_cts_04``.
+
 What is open
 ------------
 
