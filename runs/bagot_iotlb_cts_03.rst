@@ -224,6 +224,10 @@ Without the tap check the SRAM clocks lead their input registers by 17.1 to 126.
 two data SRAMs of bank 0 under 35 ps (17.1 and 29.4 ps), so bank 0's taps did not drift as far
 on this placement as on ``bagot_iotlb_cts_04``.
 
+Its global route (``bagot_iotlb_route_06``) ended without overflow in 10 minutes and read
+-144.0 ps of setup and -84.7 ps of hold, worse than ``bagot_iotlb_route_05``'s -114.9 ps. The
+registered select alone did not bring the global-route slack down.
+
 What is open
 ------------
 

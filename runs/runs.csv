@@ -27,3 +27,4 @@ bagot_iotlb_place_06,bagot_iotlb,placement,-0.0078,,,,,,,allocation RTL at densi
 bagot_iotlb_cts_04,bagot_iotlb,clock tree,-0.0132,-0.053,-0.0681,,,,,on place_06 with 8 threads and a hold cap of 8%: 5587 hold buffers (4.25%); bank 0 SRAM taps lost their lead (to -79.8 ps) and the tap check that moved them up left two SRAMs 30 and 43 ps late; tap check dropped after this run
 bagot_iotlb_route_05,bagot_iotlb,global route,-0.1149,,-0.0728,0,,,,on cts_04 (density 0.45): no overflow after 11 extra rounds (11.7 min with 8 threads); RTL before the registered page select
 bagot_iotlb_cts_05,bagot_iotlb,clock tree,-0.0132,-0.059,-0.0667,,,,,registered page select on a placement at 0.45 with 4 threads: 554 setup endpoints before repair and 20 min of repair (800 passes at -62.5 ps); 5603 hold buffers (4.26%) at the 8% cap; SRAM leads 17.1 to 126.4 ps without the tap check
+bagot_iotlb_route_06,bagot_iotlb,global route,-0.1440,,-0.0847,0,,,,on cts_05 (registered page select): no overflow after 10 min with 4 threads

@@ -21,9 +21,9 @@ been detail-routed yet, so there is no top GDS or full top sign-off. The scorebo
 miss table's page registers now load from registered enables, which took the top's setup
 after the trees and repair from -261 ps to -13.3 ps at SS with placement parasitics (only the
 cluster outputs miss, run `bagot_iotlb_cts_03`). With global-route parasitics the top still
-misses by 115 ps on the spread placement (run `bagot_iotlb_route_05`) and by 176 ps on the
-packed one (run `bagot_iotlb_route_04`), on the scoreboard's page select (changed in the RTL
-since) and on the paths from the partitions through the crossbar into the banks. Hold
+misses by 115 to 176 ps (runs `bagot_iotlb_route_04` to `bagot_iotlb_route_06`, the last with
+the scoreboard's page select taken from registers at -144 ps), on the paths from the partitions
+through the crossbar into the banks, the walk issue and the crossbar's replay registers. Hold
 repair at the top stops at its buffer cap with 42 to 68 ps left, on shift paths and on bank 0's
 SRAM inputs, whose clock taps lose their lead during the tree stage (run `bagot_iotlb_cts_04`). Detailed
 routing of the previous netlist was run again and stopped in its third round (run
