@@ -226,7 +226,17 @@ on this placement as on ``bagot_iotlb_cts_04``.
 
 Its global route (``bagot_iotlb_route_06``) ended without overflow in 10 minutes and read
 -144.0 ps of setup and -84.7 ps of hold, worse than ``bagot_iotlb_route_05``'s -114.9 ps. The
-registered select alone did not bring the global-route slack down.
+scoreboard's page registers left the list of failing groups, and the worst paths are now those
+the select change did not touch:
+
+.. code-block:: text
+
+   GRP    69   -144.0 clk_core -> g_bank[*].u_bank.stage1_vpn
+   GRP    32   -140.9 clk_core -> g_bank[*].u_bank.stage1_vmid
+   GRP    36   -114.1 clk_core -> u_fill.walk_req_vpn[*]$_DFFE_PP_/D
+   GRP    24   -106.9 clk_core -> u_fill.answer_vpn[*]$_DFF_P_/D
+   GRP    32    -95.5 clk_core -> u_xbar.replay_pending[*]$_SDFF_PN0_/D
+   GRP    82    -66.0 clk_core -> u_fill.entry_waiting[*]$_SDFF_PN0_/D
 
 What is open
 ------------
