@@ -381,10 +381,21 @@ The top
 Crossbar
 ~~~~~~~~
 
-``iotlb_xbar`` routes each partition's ``core_req_`` to bank ``vpn[0]``. Each
-partition input has a two-entry skid buffer whose ready is a register, so no
-combinational ready crosses the partition boundary. A port issues at most one
-lookup per cycle.
+``iotlb_xbar`` routes each partition's ``core_req_`` to bank ``vpn[0]``. A
+request that is taken is written into its context, and its slot number into
+the two-entry skid buffer of its port. It is offered to the banks from there
+in the next cycle at the earliest, never in the cycle of its transfer. The
+partition's outputs therefore load only registers. The candidates, the bank
+pick, the lookup fields, the replay state and ``core_req_ready`` never depend
+on ``core_req_`` of the same cycle. This keeps the long wires from the
+partitions' pins off the arbitration, at the cost of one cycle of hit latency
+(see Lookup pipeline).
+
+``core_req_ready`` is a register. It is high in a cycle when the skid buffer
+holds at most one request after the previous cycle's issue and transfer, so
+no combinational ready crosses the partition boundary. At full rate one
+request waits and one arrives in every cycle, and two entries sustain one
+request per port per core cycle. A port issues at most one lookup per cycle.
 
 A replayed lookup counts as its port's issue in the cycle it re-enters, and
 holds back that port's new request. The two banks therefore never answer one
@@ -674,37 +685,57 @@ Lookup pipeline
 ---------------
 
 The requirement is a shared-cache hit back at the partition boundary within
-6 core cycles. We plan for 5, which leaves room for one wire stage.
+6 core cycles, and we use all six. The bank pipeline takes five of them, and
+the sixth is the wire stage between the partitions' pins and the crossbar's
+arbitration. Cycles are counted from the ``core_req`` transfer. Elsewhere in
+this document a lookup's cycles are counted from its bank slot, so bank cycle
+``c`` is cycle ``c + 1`` below.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
+     - bank cycle
      - work
      - register at the end
    * - 0
-     - request leaves the partition's flop, crossbar arbitrates
-     - bank address register beside the SRAMs
+     -
+     - request leaves the partition's flop and crosses to the crossbar
+     - request context, skid buffer, ``core_req_ready``
    * - 1
+     - 0
+     - crossbar offers the request from its registers and arbitrates
+     - bank address register beside the SRAMs
+   * - 2
+     - 1
      - tag SRAM address and enable set up
      - tag SRAM input register
-   * - 2
+   * - 3
+     - 2
      - tag SRAM read (240 ps at SS with the 10% derate), four tag compares,
        data SRAM address set up
      - hit vector register, data SRAM input register
-   * - 3
+   * - 4
+     - 3
      - data SRAM read, way select
      - selected data word register
-   * - 4
+   * - 5
+     - 4
      - permission and dirty check, miss table and scoreboard match, return
        route to the partition
      - return register at the partition's pins
-   * - 5
+   * - 6
+     -
      - ``core_rsp_valid`` at the partition boundary
      -
 
-No SRAM output passes more than the way select before a register, and every
-decision on a lookup is taken from registers in cycle 4.
+Between ``core_req_`` and the registers of cycle 0 there are only the
+transfer, the slot decode, and the skid buffer's write select and count. No
+SRAM output passes more than the way select before a register, and every
+decision on a lookup is taken from registers in bank cycle 4.
+
+The latency has no cycle to spare. Any further stage on the lookup path,
+such as a register on the return route, would break the requirement.
 
 Reset of each clock domain
 --------------------------

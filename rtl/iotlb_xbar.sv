@@ -124,41 +124,40 @@ module iotlb_xbar
   end
 
   // SKID BUFFERS
-  // Two slot numbers per port in arrival order. The ready is a register.
+  // A new request is offered from here in the cycle after it is taken, to keep the
+  // partition's outputs and their long wires off the bank pick. Two entries sustain one
+  // request per cycle behind a registered ready.
   logic [3:0][1:0]             skid_count;
   logic [3:0][1:0][SLOT_W-1:0] skid_slot;
+  logic [3:0]                  skid_read;
+  logic [3:0]                  skid_write;
   logic [3:0]                  skid_ready;
   logic [3:0]                  issued_new;
 
   assign core_req_ready = skid_ready;
 
   for (genvar port = 0; port < 4; port++) begin : g_skid
-    logic       pop;
-    logic       push;
-    logic [1:0] count_after_pop;
     logic [1:0] count_next;
 
-    assign pop             = issued_new[port] && skid_count[port] != 2'd0;
-    assign push            = incoming[port] && !(issued_new[port] && skid_count[port] == 2'd0);
-    assign count_after_pop = skid_count[port] - 2'(pop);
-    assign count_next      = count_after_pop + 2'(push);
+    assign count_next = skid_count[port] - 2'(issued_new[port]) + 2'(incoming[port]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         skid_count[port] <= 2'd0;
+        skid_read[port]  <= 1'b0;
+        skid_write[port] <= 1'b0;
         skid_ready[port] <= 1'b0;
       end else begin
         skid_count[port] <= count_next;
-        skid_ready[port] <= count_next < 2'd2;
+        skid_read[port]  <= skid_read[port] ^ issued_new[port];
+        skid_write[port] <= skid_write[port] ^ incoming[port];
+        skid_ready[port] <= count_next != 2'd2;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
-        skid_slot[port][0] <= skid_slot[port][1];
-      end
-      if (push) begin
-        skid_slot[port][count_after_pop[0]] <= core_req_slot[port][SLOT_W-1:0];
+      if (incoming[port]) begin
+        skid_slot[port][skid_write[port]] <= core_req_slot[port][SLOT_W-1:0];
       end
     end
   end
@@ -185,27 +184,13 @@ module iotlb_xbar
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       candidate_replay[port] = replay_ready[port];
-      if (replay_ready[port]) begin
-        candidate_index[port] = replay_choice[port];
-      end else if (skid_count[port] != 2'd0) begin
-        candidate_index[port] = skid_slot[port][0];
-      end else begin
-        candidate_index[port] = core_req_slot[port][SLOT_W-1:0];
-      end
-      candidate_valid[port] = !blocked[port] && (candidate_replay[port] || skid_count[port] != 2'd0 || incoming[port]);
-      if (candidate_replay[port] || skid_count[port] != 2'd0) begin
-        candidate_vpn[port]   = context_vpn[port][candidate_index[port]];
-        candidate_pasid[port] = context_pasid[port][candidate_index[port]];
-        candidate_vmid[port]  = context_vmid[port][candidate_index[port]];
-        candidate_write[port] = request_write[port * SLOTS + 32'(candidate_index[port])];
-        candidate_slot[port]  = {request_generation[port * SLOTS + 32'(candidate_index[port])], candidate_index[port]};
-      end else begin
-        candidate_vpn[port]   = core_req_vpn[port];
-        candidate_pasid[port] = core_req_pasid[port];
-        candidate_vmid[port]  = core_req_vmid[port];
-        candidate_write[port] = core_req_write[port];
-        candidate_slot[port]  = core_req_slot[port];
-      end
+      candidate_index[port]  = replay_ready[port] ? replay_choice[port] : skid_slot[port][skid_read[port]];
+      candidate_valid[port]  = !blocked[port] && (replay_ready[port] || skid_count[port] != 2'd0);
+      candidate_vpn[port]    = context_vpn[port][candidate_index[port]];
+      candidate_pasid[port]  = context_pasid[port][candidate_index[port]];
+      candidate_vmid[port]   = context_vmid[port][candidate_index[port]];
+      candidate_write[port]  = request_write[port * SLOTS + 32'(candidate_index[port])];
+      candidate_slot[port]   = {request_generation[port * SLOTS + 32'(candidate_index[port])], candidate_index[port]};
     end
   end
 

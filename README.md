@@ -40,7 +40,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 |---|---|---|---|
 | micro-TLB hits per port clock | 1.0 | 1.0 | bench `test=workload` |
 | shared-cache lookups per bank per core cycle | 1.0 | 1.0 | bench `test=workload` |
-| shared-cache hit at the partition boundary | 6 core cycles | 5 | bench, lookup pipeline |
+| shared-cache hit at the partition boundary | 6 core cycles | 6 by design (lookup pipeline); the bench does not measure it | specification, Lookup pipeline |
 | pass-through latency | 2 core cycles | 2 | bench `passthru_latency` |
 | partition cells | about 22,000 | 22,568 synthesized, 25,242 routed | `iotlb_port_route_01` |
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
@@ -49,7 +49,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_01` |
 | top placed WNS, clk_core | -62 ps | -2.5 ps at density 0.55, -7.8 ps at 0.45 (allocation RTL) | `bagot_iotlb_place_05`, `bagot_iotlb_place_06` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
-| RTL line and branch coverage | 90% | 100% / 100% at both levels | sign-off `coverage` |
+| RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 19 of 20 (1 proved equivalent) | `bagot_iotlb_mutants_02` |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
 | hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 4.25% after the tree, repair capped at 8% of the instances with hold still failing (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_04` |
