@@ -472,8 +472,19 @@ Each bank can open an entry in the same cycle, bank 0 the lowest free entry
 and bank 1 the highest. With one entry free, a miss in bank 1 that needs a
 new entry is replayed in any cycle in which bank 0 has a miss, whether or not
 that miss opens the entry. A miss in bank 1 that joins an open entry is
-taken. The free entry's page registers then select their bank before the
-page match has settled, and load on every miss while the entry is free.
+taken. The free entry's page registers and its list of waiting requests then
+select their bank before the page match has settled, and load on every miss
+while the entry is free. Only the list of an open entry is read.
+
+Walks leave through three registers. An entry without a walk is picked in
+round-robin order, its page is registered in the next cycle, and that
+registered page is compared with the pending scoreboard entries in the cycle
+after. If none matches, ``walk_req_valid`` rises at the end of that cycle, so
+a walk is offered four cycles after the miss that opened its entry at the
+earliest. An entry whose page matches is skipped and picked again on a later
+turn. The request's fields load whenever the walk slot is free and the
+compare stage holds an entry, match or not, so only ``walk_req_valid`` waits
+for the compare.
 
 A fill whose fault field is not zero answers every waiting request with that
 fault and writes nothing. Otherwise the fill reads the set's tags in a bank
@@ -501,13 +512,16 @@ The miss entry takes joiners until the fill's write slot is granted, and
 closes in that cycle. In the next cycle, its waiting writes to a page that
 grants write but is not dirty in both stages are replayed as lookups, hit,
 and go to the scoreboard. From the cycle after that, the fill answers its
-other waiting requests, one answer per cycle for the whole unit. An answer
-is picked in one cycle and loaded into its port's answer register in the
-next, so the first answer reaches ``core_rsp_valid`` five cycles after the
-grant at the earliest. Reads of a page with read, and writes of a page that
-grants write and is dirty in both stages, are answered with the page. A
-read of a page without read, or a write of a page without write, gets
-fault 3.
+other waiting requests, one answer per cycle for the whole unit. An answer is
+picked in one cycle. In the next, its entry's fields are registered in one
+answer stage that the four ports share, and in the cycle after that the stage
+loads the port's answer register. An answer whose entry has turned stale by
+then is dropped, and its request replays. A port is not picked while it holds
+an answer or one is on its way to it. The first answer reaches
+``core_rsp_valid`` six cycles after the grant at the earliest. Reads of a
+page with read, and writes of a page that grants write and is dirty in both
+stages, are answered with the page. A read of a page without read, or a write
+of a page without write, gets fault 3.
 
 After a core reset the unit clears every tag of both banks, one set of each
 bank per cycle for 256 cycles, before the banks take a lookup.
@@ -970,7 +984,8 @@ each.
   its own is out.
 * A fill's miss entry closes when its write slot is granted. Its writes that
   need the dirty update replay a cycle later, and its other waiters are
-  answered one per cycle from the third cycle.
+  answered one per cycle from the fourth cycle, after the pick and the shared
+  answer stage.
 * A fill chooses its way in the cycle after its tag read result and again in
   every cycle until its write is granted. While a pending entry has its page,
   it waits in its write step and does not read the tags again.
@@ -1002,6 +1017,10 @@ The models leave out the following.
   runs.
 * Three pages in two ways, where a fill chooses between two valid ways. At
   two pages the LFSR choice is reached in one way only.
+* The moment of the walk's check against the scoreboard. The RTL makes it
+  when the walk request is loaded and the model when the walker takes it, so
+  a pending entry that opens between the two does not hold the walk back. No
+  bench test builds that case.
 
 .. list-table::
    :header-rows: 1

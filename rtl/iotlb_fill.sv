@@ -331,17 +331,22 @@ module iotlb_fill
   assign miss_taken[1] = miss_valid[1] && (join_entry[1] || allocate[1]);
 
   // WALK ISSUE
-  // A candidate entry is picked a cycle ahead, and its page is checked against the pending
-  // dirty updates in the next cycle. A candidate with a pending update is skipped for now
-  // and tried again on a later turn of the pointer.
+  // A candidate entry is picked, its page is registered in the next cycle, and the
+  // registered page is checked against the pending dirty updates in the cycle after. A
+  // candidate with a pending update is skipped for now and tried again on a later turn of
+  // the pointer. The request's fields load whenever an entry under check finds the walk
+  // slot free, so only the valid bit and the walked mark wait for the check.
   logic [2:0] walk_pointer;
   logic       walk_pick;
   logic [2:0] walk_entry;
   logic       candidate_valid;
   logic [2:0] candidate_entry;
+  logic       candidate_done;
+  logic       check_valid;
+  logic [2:0] check_entry;
+  logic       check_done;
   logic       walk_slot_free;
   logic       walk_load;
-  logic       candidate_done;
 
   always_comb begin
     walk_pick  = 1'b0;
@@ -350,25 +355,25 @@ module iotlb_fill
       logic [2:0] entry;
       entry = walk_pointer + 3'(step);
       if (!walk_pick && entry_valid[entry] && !entry_walked[entry]
-          && !(candidate_valid && candidate_entry == entry)) begin
+          && !(candidate_valid && candidate_entry == entry)
+          && !(check_valid && check_entry == entry)) begin
         walk_pick  = 1'b1;
         walk_entry = entry;
       end
     end
   end
 
-  assign walk_check_vpn   = entry_vpn[candidate_entry];
-  assign walk_check_pasid = entry_pasid[candidate_entry];
-  assign walk_check_vmid  = entry_vmid[candidate_entry];
-  assign walk_slot_free   = !walk_req_valid || walk_req_ready;
-  assign walk_load        = candidate_valid && walk_slot_free && !walk_check_match;
-  assign candidate_done   = candidate_valid && walk_slot_free;
+  assign walk_slot_free = !walk_req_valid || walk_req_ready;
+  assign check_done     = check_valid && walk_slot_free;
+  assign walk_load      = check_done && !walk_check_match;
+  assign candidate_done = candidate_valid && (!check_valid || walk_slot_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_req_valid  <= 1'b0;
       walk_pointer    <= 3'd0;
       candidate_valid <= 1'b0;
+      check_valid     <= 1'b0;
       evt_walk        <= 1'b0;
     end else begin
       evt_walk <= walk_req_valid && walk_req_ready;
@@ -376,6 +381,9 @@ module iotlb_fill
         walk_req_valid <= 1'b1;
       end else if (walk_req_ready) begin
         walk_req_valid <= 1'b0;
+      end
+      if (!check_valid || walk_slot_free) begin
+        check_valid <= candidate_valid;
       end
       if (!candidate_valid || candidate_done) begin
         candidate_valid <= walk_pick;
@@ -392,12 +400,22 @@ module iotlb_fill
     end
   end
 
+  // Page of the entry under check
   always_ff @(posedge clk) begin
-    if (walk_load) begin
-      walk_req_vpn   <= entry_vpn[candidate_entry];
-      walk_req_pasid <= entry_pasid[candidate_entry];
-      walk_req_vmid  <= entry_vmid[candidate_entry];
-      walk_req_id    <= candidate_entry;
+    if (candidate_done) begin
+      check_entry      <= candidate_entry;
+      walk_check_vpn   <= entry_vpn[candidate_entry];
+      walk_check_pasid <= entry_pasid[candidate_entry];
+      walk_check_vmid  <= entry_vmid[candidate_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_done) begin
+      walk_req_vpn   <= walk_check_vpn;
+      walk_req_pasid <= walk_check_pasid;
+      walk_req_vmid  <= walk_check_vmid;
+      walk_req_id    <= check_entry;
     end
   end
 
@@ -658,7 +676,8 @@ module iotlb_fill
     for (int entry = 0; entry < ENTRIES; entry++) begin
       releasing[entry]     = entry_valid[entry] && entry_filled[entry] && !entry_stale[entry] && !entry_answering[entry];
       writes_replay[entry] = entry_fault[entry] == FAULT_NONE && entry_write[entry] && !entry_dirty[entry];
-      answer_bits[entry]   = entry_answering[entry] && !entry_stale[entry] ? entry_waiting[entry] : 32'd0;
+      answer_bits[entry]   = entry_valid[entry] && entry_answering[entry] && !entry_stale[entry]
+                             ? entry_waiting[entry] : 32'd0;
       if (entry_valid[entry] && entry_stale[entry]) begin
         replay_bits[entry] = entry_waiting[entry];
       end else if (releasing[entry] && writes_replay[entry]) begin
@@ -677,49 +696,64 @@ module iotlb_fill
   end
 
   // ANSWER PICK
-  // One answer is picked per cycle for the next port in turn with room, and loaded from
-  // its entry in the following cycle. The pick in flight is masked from the next pick.
-  logic [3:0]  answer_room;
-  logic [3:0]  answer_waiting;
-  logic [1:0]  answer_pointer;
-  logic        answer_pick;
-  logic [1:0]  pick_port;
-  logic [2:0]  pick_entry;
-  logic [2:0]  pick_slot;
-  logic        chosen;
-  logic [1:0]  chosen_port;
-  logic [2:0]  chosen_entry;
-  logic [2:0]  chosen_slot;
-  logic [4:0]  chosen_index;
-  logic [3:0]  answer_load;
-  logic        chosen_write;
-  logic        chosen_denied;
-  logic [ENTRIES-1:0][31:0] pickable;
+  // One answer is picked per cycle for the next port in turn with room. The picked entry's
+  // fields are muxed into one shared answer stage in the next cycle, and the stage loads the
+  // port's answer register in the cycle after. A port has no room while it holds an answer or
+  // one is in flight for it, so a request in flight is never picked twice.
+  logic [3:0]           answer_room;
+  logic [3:0]           answer_waiting;
+  logic [1:0]           answer_pointer;
+  logic                 answer_pick;
+  logic [1:0]           pick_port;
+  logic [2:0]           pick_entry;
+  logic [2:0]           pick_slot;
+  logic                 chosen;
+  logic [1:0]           chosen_port;
+  logic [ENTRIES-1:0]   chosen_select;    // one-hot entry
+  logic [2:0]           chosen_slot;
+  logic [4:0]           chosen_index;
+  logic                 chosen_write;     // the request is a write
+  logic                 chosen_denied;
+  logic [PPN_W-1:0]     chosen_ppn;
+  logic                 chosen_read;
+  logic                 chosen_page_write;
+  logic                 chosen_dirty;
+  logic [FAULT_W-1:0]   chosen_fault;
+  logic [VPN_W-1:0]     chosen_vpn;
+  logic                 staged;
+  logic [1:0]           staged_port;
+  logic [ENTRIES-1:0]   staged_select;
+  logic [4:0]           staged_index;
+  logic [SLOT_ID_W-1:0] staged_slot;
+  logic [PPN_W-1:0]     staged_ppn;
+  logic                 staged_read;
+  logic                 staged_write;
+  logic                 staged_dirty;
+  logic [FAULT_W-1:0]   staged_fault;
+  logic [VPN_W-1:0]     staged_vpn;
+  logic                 staged_request_write;
+  logic                 staged_stale;
+  logic [3:0]           answer_load;
 
   // Each port's entry and slot are found alongside the port choice.
   logic [3:0][2:0] port_entry;
   logic [3:0][2:0] port_slot;
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      pickable[entry] = answer_bits[entry];
-      if (chosen && chosen_entry == 3'(entry)) begin
-        pickable[entry][chosen_index] = 1'b0;
-      end
-    end
     for (int port = 0; port < 4; port++) begin
-      answer_room[port]    = !answer_valid[port] && !(chosen && chosen_port == 2'(port));
+      answer_room[port]    = !answer_valid[port] && !(chosen && chosen_port == 2'(port))
+                          && !(staged && staged_port == 2'(port));
       answer_waiting[port] = 1'b0;
       port_entry[port]     = 3'd0;
       for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-        if (pickable[entry][port * SLOTS +: SLOTS] != 8'd0) begin
+        if (answer_bits[entry][port * SLOTS +: SLOTS] != 8'd0) begin
           answer_waiting[port] = answer_room[port];
           port_entry[port]     = 3'(entry);
         end
       end
       port_slot[port] = 3'd0;
       for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        if (pickable[port_entry[port]][port * SLOTS + slot]) begin
+        if (answer_bits[port_entry[port]][port * SLOTS + slot]) begin
           port_slot[port] = 3'(slot);
         end
       end
@@ -741,9 +775,11 @@ module iotlb_fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chosen         <= 1'b0;
+      staged         <= 1'b0;
       answer_pointer <= 2'd0;
     end else begin
       chosen <= answer_pick;
+      staged <= chosen;
       if (answer_pick) begin
         answer_pointer <= pick_port + 2'd1;
       end
@@ -751,16 +787,66 @@ module iotlb_fill
   end
 
   always_ff @(posedge clk) begin
-    chosen_port  <= pick_port;
-    chosen_entry <= pick_entry;
-    chosen_slot  <= pick_slot;
+    chosen_port   <= pick_port;
+    chosen_select <= ENTRIES'(1) << pick_entry;
+    chosen_slot   <= pick_slot;
   end
 
-  // A pick whose entry turned stale meanwhile is dropped, and its request replays.
-  assign chosen_index  = {chosen_port, chosen_slot};
-  assign chosen_write  = request_write[chosen_index];
-  assign chosen_denied = chosen_write ? !entry_write[chosen_entry] : !entry_read[chosen_entry];
-  assign answer_load   = chosen && !entry_stale[chosen_entry] ? 4'b0001 << chosen_port : 4'b0000;
+  // SHARED ANSWER STAGE
+  assign chosen_index = {chosen_port, chosen_slot};
+  assign chosen_write = request_write[chosen_index];
+
+  always_comb begin
+    chosen_ppn        = '0;
+    chosen_read       = 1'b0;
+    chosen_page_write = 1'b0;
+    chosen_dirty      = 1'b0;
+    chosen_fault      = '0;
+    chosen_vpn        = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      chosen_ppn        = chosen_ppn | (entry_ppn[entry] & {PPN_W{chosen_select[entry]}});
+      chosen_read       = chosen_read | (entry_read[entry] && chosen_select[entry]);
+      chosen_page_write = chosen_page_write | (entry_write[entry] && chosen_select[entry]);
+      chosen_dirty      = chosen_dirty | (entry_dirty[entry] && chosen_select[entry]);
+      chosen_fault      = chosen_fault | (entry_fault[entry] & {FAULT_W{chosen_select[entry]}});
+      chosen_vpn        = chosen_vpn | (entry_vpn[entry] & {VPN_W{chosen_select[entry]}});
+    end
+  end
+
+  assign chosen_denied = chosen_write ? !chosen_page_write : !chosen_read;
+
+  logic stage_clk;
+
+  iotlb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (chosen),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_port          <= chosen_port;
+    staged_select        <= chosen_select;
+    staged_index         <= chosen_index;
+    staged_slot          <= {request_generation[chosen_index], chosen_slot};
+    staged_ppn           <= chosen_ppn;
+    staged_read          <= chosen_read;
+    staged_write         <= chosen_page_write;
+    staged_dirty         <= chosen_dirty;
+    staged_vpn           <= chosen_vpn;
+    staged_request_write <= chosen_write;
+    if (chosen_fault != FAULT_NONE) begin
+      staged_fault <= chosen_fault;
+    end else if (chosen_denied) begin
+      staged_fault <= FAULT_PERMISSION;
+    end else begin
+      staged_fault <= FAULT_NONE;
+    end
+  end
+
+  // A staged answer whose entry turned stale meanwhile is dropped, and its request replays.
+  assign staged_stale = (staged_select & entry_stale) != '0;
+  assign answer_load  = staged && !staged_stale ? 4'b0001 << staged_port : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -793,50 +879,56 @@ module iotlb_fill
     );
 
     always_ff @(posedge answer_clk) begin
-      answer_slot[port]          <= {request_generation[chosen_index], chosen_slot};
-      answer_ppn[port]           <= entry_ppn[chosen_entry];
-      answer_read[port]          <= entry_read[chosen_entry];
-      answer_write[port]         <= entry_write[chosen_entry];
-      answer_dirty[port]         <= entry_dirty[chosen_entry];
-      answer_vpn[port]           <= entry_vpn[chosen_entry];
-      answer_request_write[port] <= chosen_write;
-      if (entry_fault[chosen_entry] != FAULT_NONE) begin
-        answer_fault[port] <= entry_fault[chosen_entry];
-      end else if (chosen_denied) begin
-        answer_fault[port] <= FAULT_PERMISSION;
-      end else begin
-        answer_fault[port] <= FAULT_NONE;
-      end
+      answer_slot[port]          <= staged_slot;
+      answer_ppn[port]           <= staged_ppn;
+      answer_read[port]          <= staged_read;
+      answer_write[port]         <= staged_write;
+      answer_dirty[port]         <= staged_dirty;
+      answer_fault[port]         <= staged_fault;
+      answer_vpn[port]           <= staged_vpn;
+      answer_request_write[port] <= staged_request_write;
     end
   end
 
   // ENTRY UPDATE
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        allocated;
-    logic [1:0]  allocated_bank;
     logic [31:0] joined;
+    logic [31:0] opening;
     logic [31:0] removed;
     logic [31:0] waiting_next;
     logic        filled_now;
+    logic        low_candidate;
+    logic        high_candidate;
 
+    assign low_candidate  = !entry_valid[entry] && low_free == 3'(entry) && miss_valid[0];
+    assign high_candidate = !entry_valid[entry] && high_free == 3'(entry) && miss_valid[1];
+
+    // A free entry takes the waiting request of the miss that would open it, as its page
+    // registers do, whether or not the entry opens. The page match settles too late for
+    // the open decision to select 32 waiting bits.
     always_comb begin
-      allocated      = 1'b0;
-      allocated_bank = 2'b00;
-      joined         = 32'd0;
+      allocated = 1'b0;
+      joined    = 32'd0;
+      opening   = 32'd0;
       for (int bank = 0; bank < 2; bank++) begin
         if (allocate[bank] && (bank == 0 ? low_free : high_free) == 3'(entry)) begin
-          allocated            = 1'b1;
-          allocated_bank[bank] = 1'b1;
+          allocated = 1'b1;
         end
-        if ((miss_valid[bank] && page_match[bank][entry]) || allocated_bank[bank]) begin
+        if (miss_valid[bank] && page_match[bank][entry]) begin
           joined[{miss_port[bank], miss_slot[bank][SLOT_W-1:0]}] = 1'b1;
         end
       end
-      removed = replay_bits[entry];
-      if (answer_load != 4'b0000 && chosen_entry == 3'(entry)) begin
-        removed[chosen_index] = 1'b1;
+      if (low_candidate) begin
+        opening[{miss_port[0], miss_slot[0][SLOT_W-1:0]}] = 1'b1;
+      end else if (high_candidate) begin
+        opening[{miss_port[1], miss_slot[1][SLOT_W-1:0]}] = 1'b1;
       end
-      waiting_next = (entry_waiting[entry] | joined) & ~removed;
+      removed = replay_bits[entry];
+      if (answer_load != 4'b0000 && staged_select[entry]) begin
+        removed[staged_index] = 1'b1;
+      end
+      waiting_next = entry_valid[entry] ? (entry_waiting[entry] | joined) & ~removed : opening;
     end
 
     // Filled on its bank write, or when its fill is discarded or carries a fault.
@@ -871,7 +963,7 @@ module iotlb_fill
         if (inv_state == INV_STALE && entry_valid[entry] && entry_sent[entry] && inv_match[entry]) begin
           entry_stale[entry] <= 1'b1;
         end
-        if (walk_load && candidate_entry == 3'(entry)) begin
+        if (walk_load && check_entry == 3'(entry)) begin
           entry_walked[entry] <= 1'b1;
         end
         if (walk_req_valid && walk_req_ready && walk_req_id == 3'(entry)) begin
@@ -892,15 +984,11 @@ module iotlb_fill
     // the cycle for the gate's enable. Nothing reads the page of a free entry.
     logic page_clk;
     logic result_clk;
-    logic low_candidate;
-    logic high_candidate;
     logic loading;
     logic from_bank1;
 
-    assign low_candidate  = !entry_valid[entry] && low_free == 3'(entry) && miss_valid[0];
-    assign high_candidate = !entry_valid[entry] && high_free == 3'(entry) && miss_valid[1];
-    assign loading        = low_candidate || high_candidate;
-    assign from_bank1     = !low_candidate;
+    assign loading    = low_candidate || high_candidate;
+    assign from_bank1 = !low_candidate;
 
     iotlb_clock_gate u_page_gate (
       .clk         (clk),

@@ -67,7 +67,7 @@ type
     stale: boolean;
     old: boolean;             -- walk sent before an accepted invalidation of its page
     dirty: boolean;           -- from the walker
-    age: 0..2;                -- cycles since the bank write, answers from 2 on
+    age: 0..3;                -- cycles since the bank write, answers from 3 on
     waiters: array [port_t] of boolean;
   end;
 
@@ -242,7 +242,7 @@ end;
 function answerable(p: port_t): boolean;
 begin
   return exists m: miss_t do
-    miss[m].state = MISS_FILLED & !miss[m].stale & miss[m].age = 2 & miss[m].waiters[p]
+    miss[m].state = MISS_FILLED & !miss[m].stale & miss[m].age = 3 & miss[m].waiters[p]
   end;
 end;
 
@@ -732,8 +732,10 @@ procedure cycle(lookup: boolean; pick: port_t; victim: way_t; ordered: boolean; 
             end;
           end;
           miss[n].age := 1;
-        else
+        elsif miss_was[n].age = 1 then
           miss[n].age := 2;
+        else
+          miss[n].age := 3;
         end;
       elsif miss_was[n].state != MISS_FREE & miss_was[n].stale & STALE_WAITERS_REPLAY then
         replay_waiters(miss[n].waiters);
@@ -749,7 +751,7 @@ procedure cycle(lookup: boolean; pick: port_t; victim: way_t; ordered: boolean; 
     -- FILL ANSWER, ONE PER CYCLE
     if answering then
       for n: miss_t do
-        if miss_was[n].state = MISS_FILLED & !miss_was[n].stale & miss_was[n].age = 2
+        if miss_was[n].state = MISS_FILLED & !miss_was[n].stale & miss_was[n].age = 3
            & miss_was[n].waiters[answer_port] then
           answer(answer_port, miss_was[n].dirty, miss_was[n].old);
           miss[n].waiters[answer_port] := false;

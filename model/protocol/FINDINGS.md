@@ -24,7 +24,8 @@ RTL of these units, and were brought to the RTL's timing and rules after the ban
   - The miss table marks matching entries stale in the cycle after the invalidation is taken and
     replays their waiters in the next cycle. After a fill's write, the writes that need the dirty
     update replay one cycle later, and the other waiters are answered one per cycle from the
-    third cycle.
+    fourth cycle. An answer here is the load of the port's answer register, the last point at
+    which the RTL drops an answer whose entry has turned stale.
   - The scoreboard cancels matching entries from the cycle after the invalidation is taken to the
     end of the sweep, and picks its way clear a cycle ahead.
   - A replay reported in one cycle is offered three cycles later. The invalidation leaves its
@@ -109,7 +110,8 @@ models, the models now follow the RTL, and the entry says what changed.
 - A bank write lands at the end of its cycle 1, and the lookups behind it replay from cycle 4. The
   miss entry of a fill closes in the cycle its write slot is granted. Its writes that need the
   dirty update replay one cycle later, and its other waiters are answered one per cycle from the
-  third cycle. The first models answered in the grant cycle.
+  fourth cycle, after a pick and a shared answer stage. The first models answered in the grant
+  cycle, and the RTL before the shared stage from the third cycle.
 - A fill chooses its way in the cycle after its tag read result, against the holds of that cycle,
   and chooses again in every cycle until its write is granted. While a pending entry has the
   fill's page, the fill waits in its write step and does not read the tags again, as the first
@@ -205,7 +207,7 @@ RTL's stale rule no such fill exists, and the runs pass with the check switched 
 | a bank write replays the lookups in cycles 1 to 3 | `r8_write_replay`, pipeline at 2 pages, 2 ways | a fill write lands on a way that a write hit has just taken |
 | no scoreboard entry opens in the set during a fill's write step | `r9_fill_holds_set`, pipeline at 2 pages, 1 way, 1 miss entry | a write hit decided in the fill's choice cycle opens an entry on the chosen way |
 
-`make counterexamples` finds all seven in 105 s. These removals have no switch and were one-off
+`make counterexamples` finds all seven in about 120 s. These removals have no switch and were one-off
 edits of the pipeline model at 2 pages and 2 ways, each of which failed as expected:
 
 - entries never marked stale: a way older than the invalidation is left after its sweep;
@@ -263,16 +265,17 @@ We keep every one of these rules.
 
 | run | sizes | states | rules fired | time | result |
 |---|---|---|---|---|---|
-| `messages` | 2 ports, 1 page, 2 intermediate pages, 1 way, 1 scoreboard entry, 1 miss entry, retry limit 1, 2 table changes, no reset | 3,922,656 | 14,819,893 | 132 s | pass |
-| `messages_reset` | as `messages`, with 1 table change and one core reset | 903,873 | 3,474,896 | 24 s | pass |
-| `pipeline_two_ways` | 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 1 miss entry | 723,598 | 1,351,946 | 35 s | pass |
-| `pipeline_one_way` | 2 ports, 2 pages, 1 way, 1 scoreboard entry, 2 miss entries, INV_PAGE only, walker takes walks at once | 3,070,687 | 7,601,948 | 155 s | pass |
-| `pipeline_one_page` | 2 ports, 1 page, 2 ways, 1 scoreboard entry, 2 miss entries | 253,756 | 587,610 | 10 s | pass |
+| `messages` | 2 ports, 1 page, 2 intermediate pages, 1 way, 1 scoreboard entry, 1 miss entry, retry limit 1, 2 table changes, no reset | 3,922,656 | 14,819,893 | 139 s | pass |
+| `messages_reset` | as `messages`, with 1 table change and one core reset | 903,873 | 3,474,896 | 25 s | pass |
+| `pipeline_two_ways` | 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 1 miss entry | 727,632 | 1,354,940 | 39 s | pass |
+| `pipeline_one_way` | 2 ports, 2 pages, 1 way, 1 scoreboard entry, 2 miss entries, INV_PAGE only, walker takes walks at once | 3,095,762 | 7,643,899 | 166 s | pass |
+| `pipeline_one_page` | 2 ports, 1 page, 2 ways, 1 scoreboard entry, 2 miss entries | 254,777 | 588,183 | 13 s | pass |
 
 Times are wall-clock with 2 threads, liveness proof included, on a machine shared with other work
-(load average between 5 and 13 on 15 cores). The message model takes 156 s in all and the pipeline
-model 200 s. An earlier run of the same files at a load average of 12 took 172 s and 217 s. The liveness proof
-runs on one thread and takes more than half of each time. With one way, or with one page, at
+(load average between 13 and 16 on 15 cores). The message model takes 164 s in all and the pipeline
+model 218 s. The pipeline runs are those of the model with fill answers from the fourth cycle after
+the write grant. Before that change they gave 723,598, 3,070,687 and 253,756 states. The liveness
+proof runs on one thread and takes more than half of each time. With one way, or with one page, at
 most one scoreboard entry can be pending, so `pipeline_one_way` and `pipeline_one_page` use one
 (at 2 pages and 1 way, two entries gave exactly the same states).
 
@@ -281,10 +284,12 @@ Runs outside `make model`, on the same models:
 | run | sizes | states | rules fired | time | result |
 |---|---|---|---|---|---|
 | messages, both | 2 table changes and one core reset | 8,670,540 | 36,706,610 | 312 s | pass |
-| pipeline one way, no cuts | as `pipeline_one_way`, with INV_ALL and a walker that waits | 5,442,327 | 14,150,519 | 322 s | pass |
-| pipeline three pages | 2 ports, 3 pages, 2 ways, 2 scoreboard entries, 1 miss entry | 3,283,650 | 6,273,840 | 197 s | pass |
+| pipeline one way, no cuts | as `pipeline_one_way`, with INV_ALL and a walker that waits | 5,464,726 | 14,180,426 | 341 s, 1 thread | pass |
+| pipeline three pages | 2 ports, 3 pages, 2 ways, 2 scoreboard entries, 1 miss entry | 3,305,104 | 6,297,389 | 244 s, 1 thread | pass |
 
 The first two run past five minutes at this load and the third leaves too little margin, so none of
-them is part of `make model`. With CLEARS_BEFORE_FILLS or FILL_CHECKS_SCOREBOARD switched off, each
-of the three pipeline runs of `make model` passes with the states given above or within 0.2% of
-them.
+them is part of `make model`. The two pipeline runs were repeated with one thread on the model with
+fill answers from the fourth cycle. Before that change they gave 5,442,327 and 3,283,650 states.
+With CLEARS_BEFORE_FILLS or FILL_CHECKS_SCOREBOARD switched off, each of the three pipeline runs of
+`make model` passed with the states of the model before that change or within 0.2% of them. That was
+not repeated on the present model.
