@@ -5,7 +5,11 @@ The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan. Each fault below was shown with a concrete
 failing case, and the plan was fixed before the RTL. Rows R1 to R11 come from
 the first review. Rows S1 to S6 come from a second review of the fixed plan,
-and each of them held, so each has its own fix.
+and each of them held, so each has its own fix. Rows T1 to T6 come from a
+review of a later change, which spent the sixth cycle of hit latency on a
+register stage at the crossbar's input and staged the fill unit's walks and
+answers. Its faults were gaps in the written plan, and the RTL already
+behaved as the fixes state.
 
 Tests are runs of the top-level testbench, selected by name, and the status
 is that of the bench on the current RTL under the sign-off command. Runs are
@@ -183,3 +187,58 @@ as each one runs.
        handshake until that pin has risen.
      - four-state simulation, resets of 4 and 32 cycles
      - passes
+   * - T1
+     - The plan did not say when an entry stops counting as unwalked, or what
+       the walk's page and compare stages do while the walker holds its ready
+       low. Read one way, one entry is sent twice with one id; read the
+       other, an entry is lost and its requests never answered.
+     - high
+     - An entry in either stage is not picked, it counts as walked once its
+       request is loaded, a matching entry stays unwalked, and both stages
+       hold while the walk slot is busy.
+     - ``walker_backpressure``
+     - open: the bench's walker never holds its ready low
+   * - T2
+     - A fill answer picked in the cycle in which an invalidation marks its
+       entry stale sits in the shared answer stage, outside both the stale
+       replay and the answers that the invalidation waits for.
+     - medium
+     - A request leaves its entry's waiting list only when its answer is
+       loaded for the port, so a stale entry replays it, and the stale mark
+       holds until the entry opens again, so the load is dropped.
+     - ``inv_queued_answer``
+     - passes, though it does not aim at the marking cycle itself
+   * - T3
+     - The request contexts' clock-gate enables still hang on ``core_req_``
+       in the transfer cycle, against the plan's claim that the partitions'
+       outputs load only registers.
+     - medium
+     - The plan names the gate enables as the tightest cycle-0 endpoints of
+       the partitions' wires, and they are timed as such.
+     - top global-route timing on the new RTL
+     - open
+   * - T4
+     - The model section's run table predated the change and did not say
+       which of the new rules the model holds.
+     - low
+     - The table gives the runs of the changed model, and the section says
+       that the walk stages, the separate pick and stage, and return-path
+       conflicts are left out.
+     - ``make model``
+     - passes
+   * - T5
+     - "Answered one per cycle" is wrong for waiters on one port, which
+       takes a fill answer only every four cycles.
+     - low
+     - Both places give one per cycle for the unit and one every four cycles
+       for a port.
+     - none, a wording fault
+     - fixed in the plan
+   * - T6
+     - The interface's 6-cycle hit rule left out a lost bank arbitration and
+       a pending replay, so a bench written from it would flag a correct
+       answer in cycle 7.
+     - low
+     - The rule states every condition of "without contention".
+     - ``hit_latency``
+     - open

@@ -650,9 +650,10 @@ These rules hold at each partition's ``core_`` ports.
   a partition, and the partition drops an answer for a slot that is not
   outstanding.
 * A hit in the shared cache whose ``core_req`` transfer is in cycle 0 is
-  answered with ``core_rsp_valid`` in cycle 6, when neither bank is busy with
-  writes and no earlier answer holds the return path. This is the
-  requirement's bound.
+  answered with ``core_rsp_valid`` in cycle 6 without contention: no other
+  port's lookup or pending replay takes its bank slot first, the port has no
+  replay pending, neither bank is busy with writes, and no earlier answer
+  holds the return path. This is the requirement's bound.
 * An answer with ``core_rsp_noinstall`` 1 is delivered to the cluster and not
   installed in the micro-TLB.
 * The top holds ``core_inv_valid`` and its fields until ``core_inv_ack``,

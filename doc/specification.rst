@@ -385,7 +385,8 @@ Crossbar
 request that is taken is written into its context, and its slot number into
 the two-entry skid buffer of its port. It is offered to the banks from there
 in the next cycle at the earliest, never in the cycle of its transfer. The
-partition's outputs therefore load only registers. The candidates, the bank
+partition's outputs load only registers and the contexts' clock-gate
+enables. The candidates, the bank
 pick, the lookup fields, the replay state and ``core_req_ready`` never depend
 on ``core_req_`` of the same cycle. This keeps the long wires from the
 partitions' pins off the arbitration, at the cost of one cycle of hit latency
@@ -481,10 +482,14 @@ round-robin order, its page is registered in the next cycle, and that
 registered page is compared with the pending scoreboard entries in the cycle
 after. If none matches, ``walk_req_valid`` rises at the end of that cycle, so
 a walk is offered four cycles after the miss that opened its entry at the
-earliest. An entry whose page matches is skipped and picked again on a later
-turn. The request's fields load whenever the walk slot is free and the
-compare stage holds an entry, match or not, so only ``walk_req_valid`` waits
-for the compare.
+earliest. An entry is not picked while it stands in the page or compare
+stage, and it counts as walked from the cycle its request is loaded. An
+entry whose page matches is not loaded, stays unwalked and is picked again
+on a later turn. While the walk slot is held, the compare stage keeps its
+entry and the page stage keeps its own, so no entry is lost under the
+walker's back-pressure. The request's fields load whenever the walk slot is
+free and the compare stage holds an entry, match or not, so only
+``walk_req_valid`` waits for the compare.
 
 A fill whose fault field is not zero answers every waiting request with that
 fault and writes nothing. Otherwise the fill reads the set's tags in a bank
@@ -512,13 +517,16 @@ The miss entry takes joiners until the fill's write slot is granted, and
 closes in that cycle. In the next cycle, its waiting writes to a page that
 grants write but is not dirty in both stages are replayed as lookups, hit,
 and go to the scoreboard. From the cycle after that, the fill answers its
-other waiting requests, one answer per cycle for the whole unit. An answer is
-picked in one cycle. In the next, its entry's fields are registered in one
-answer stage that the four ports share, and in the cycle after that the stage
-loads the port's answer register. An answer whose entry has turned stale by
-then is dropped, and its request replays. A port is not picked while it holds
-an answer or one is on its way to it. The first answer reaches
-``core_rsp_valid`` six cycles after the grant at the earliest. Reads of a
+other waiting requests, at most one answer per cycle for the whole unit and
+one every four cycles for a port. An answer is picked in one cycle. In the
+next, its entry's fields are registered in one answer stage that the four
+ports share, and in the cycle after that the stage loads the port's answer
+register. The request leaves the entry's waiting list only with that load.
+An entry marked stale before it therefore replays the request with the rest
+of its list, and the load is dropped, because an entry's stale mark holds
+until the entry opens again. A port is not picked while it holds an answer
+or one is on its way to it. The first answer reaches ``core_rsp_valid`` six
+cycles after the grant at the earliest. Reads of a
 page with read, and writes of a page that grants write and is dirty in both
 stages, are answered with the page. A read of a page without read, or a write
 of a page without write, gets fault 3.
@@ -625,7 +633,8 @@ until ``inv_done`` is taken. An invalidation runs these steps in order.
    issued before the last sweep clear has left the bank (pipeline drain). It
    also waits until every cancelled scoreboard entry is free and every fill
    answer that was already loaded for its port when the miss entries were
-   marked stale has been taken.
+   marked stale has been taken. An answer that was picked or staged then is
+   dropped at its load, as its entry is stale.
 #. ``core_inv_`` goes to every port whose ``core_link_up`` is high. A port
    counts as acknowledged when it acknowledges, or when its link goes down.
 #. ``inv_done_valid`` rises and stays high until ``inv_done_ready``.
@@ -744,7 +753,11 @@ this document a lookup's cycles are counted from its bank slot, so bank cycle
      -
 
 Between ``core_req_`` and the registers of cycle 0 there are only the
-transfer, the slot decode, and the skid buffer's write select and count. No
+transfer, the slot decode, and the skid buffer's write select and count. The
+same transfer and slot decode also enable the clock gates of the port's
+eight request contexts, which take their enable ahead of the registers
+behind them. These enables are the tightest cycle-0 endpoints of the
+partitions' wires and are timed as such. No
 SRAM output passes more than the way select before a register, and every
 decision on a lookup is taken from registers in bank cycle 4.
 
@@ -984,8 +997,8 @@ each.
   its own is out.
 * A fill's miss entry closes when its write slot is granted. Its writes that
   need the dirty update replay a cycle later, and its other waiters are
-  answered one per cycle from the fourth cycle, after the pick and the shared
-  answer stage.
+  answered from the fourth cycle, after the pick and the shared answer stage,
+  at most one per cycle and one every four cycles for a port.
 * A fill chooses its way in the cycle after its tag read result and again in
   every cycle until its write is granted. While a pending entry has its page,
   it waits in its write step and does not read the tags again.
@@ -1043,27 +1056,33 @@ The models leave out the following.
      - 24 s
    * - ``pipeline_two_ways``
      - 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 1 miss entry
-     - 723,598
-     - 1,351,946
-     - 35 s
+     - 727,632
+     - 1,354,940
+     - 39 s
    * - ``pipeline_one_way``
      - 2 ports, 2 pages, 1 way, 1 scoreboard entry, 2 miss entries,
        ``INV_PAGE`` only, walks taken at once
-     - 3,070,687
-     - 7,601,948
-     - 155 s
+     - 3,095,762
+     - 7,643,899
+     - 166 s
    * - ``pipeline_one_page``
      - 2 ports, 1 page, 2 ways, 1 scoreboard entry, 2 miss entries
-     - 253,756
-     - 587,610
-     - 10 s
+     - 254,777
+     - 588,183
+     - 13 s
 
 Times are wall-clock with two threads on a loaded machine, liveness
-included. The message model takes 156 s in all and the pipeline model 200 s.
+included. The message model takes 164 s in all and the pipeline model 218 s.
+The pipeline figures are those of the model with fill answers from the
+fourth cycle. The model answers in one step in that cycle and checks the
+stale mark there, as the RTL does at the load, but has no separate pick and
+shared stage. It also leaves out the walk's page and compare stages, whose
+walks it takes as one untimed step, and conflicts on a port's return path.
 Three larger runs passed once outside ``make model``: the message model with
 two table changes and a core reset (8,670,540 states, 312 s), the one-way
-pipeline run without its two cuts (5,442,327 states, 322 s), and the pipeline
-model at three pages and two ways (3,283,650 states, 197 s). They run past
+pipeline run without its two cuts (5,464,726 states, 341 s with one thread),
+and the pipeline model at three pages and two ways (3,305,104 states, 244 s
+with one thread). They run past
 five minutes, or too close to it, to be part of ``make model``.
 
 ``make counterexamples`` finds the cases of C1 to C3, and those of the replay

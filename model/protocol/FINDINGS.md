@@ -23,8 +23,8 @@ RTL of these units, and were brought to the RTL's timing and rules after the ban
     write is requested from a register.
   - The miss table marks matching entries stale in the cycle after the invalidation is taken and
     replays their waiters in the next cycle. After a fill's write, the writes that need the dirty
-    update replay one cycle later, and the other waiters are answered one per cycle from the
-    fourth cycle. An answer here is the load of the port's answer register, the last point at
+    update replay one cycle later, and the other waiters are answered from the fourth cycle, at
+    most one per cycle. An answer here is the load of the port's answer register, the last point at
     which the RTL drops an answer whose entry has turned stale.
   - The scoreboard cancels matching entries from the cycle after the invalidation is taken to the
     end of the sweep, and picks its way clear a cycle ahead.
