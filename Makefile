@@ -5,7 +5,7 @@ SHELL       := /bin/bash
 BUILD       := build
 SIGNOFF_J   ?= 8
 
-.PHONY: all lock bench coverage mutants ci ci-function ci-port ci-top xcheck model signoff
+.PHONY: all lock bench coverage mutants ci ci-function ci-port ci-top xcheck hit-latency model signoff
 
 all: ci
 
@@ -28,6 +28,12 @@ mutants:
 xcheck:
 	scripts/own_check xcheck scripts/xcheck_sim.sh
 
+# The shared-cache hit latency is judged at the partitions' core pins, which the sign-off's bench
+# may not reach, by a probe bound into the top. It must also fail on its bad input.
+hit-latency:
+	scripts/own_check hit_latency scripts/core_hit_latency.sh
+	scripts/core_hit_latency.sh --self-test
+
 # LANDING CHECK
 # Function, the partition to global placement and the top's synthesis run side by side.
 # The partition's views come from its placed database here, so that the top can be synthesized
@@ -35,7 +41,7 @@ xcheck:
 ci: lock
 	$(MAKE) -j 3 --output-sync=target PORT_VIEW_STAGE=3_place SIGNOFF_J=4 ci-function ci-port ci-top
 
-ci-function: bench coverage mutants xcheck
+ci-function: bench coverage mutants xcheck hit-latency
 
 ci-port: port-place port-checks port-early
 

@@ -55,7 +55,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=utlb_hits,passthru_latency,dirty_update,both_banks_same_cycle",
+      "+test=utlb_hits,passthru_latency,dirty_update,both_banks_same_cycle,core_hit_latency",
       "+test=walk_faults,utlb_exact",
       "+test=apb_registers,bank_sets",
       "+test=reset_each_domain",

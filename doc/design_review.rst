@@ -240,5 +240,5 @@ as each one runs.
        answer in cycle 7.
      - low
      - The rule states every condition of "without contention".
-     - ``hit_latency``
-     - open
+     - ``core_hit_latency`` with the latency probe of ``make hit-latency``
+     - passes: 64 uncontended hits at exactly 6 cycles

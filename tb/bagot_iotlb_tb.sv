@@ -4358,6 +4358,75 @@ module bagot_iotlb_tb;
     end_test();
   endtask
 
+  // TEST: SHARED-CACHE HITS SENT ALONE
+  // The latency bound stands at the partitions' core pins, which this bench does not reach. The test reports the time
+  // at the cluster pins, and tb/core_hit_latency_probe.sv judges the same requests at the partition pins.
+  localparam logic [VMID_W-1:0] ALONE_VMID = 16'h7A10;   // the probe judges only this VMID
+
+  task automatic test_core_hit_latency();
+    page_key_t pages [16];
+    port_request warm[$];
+    port_request request;
+    logic [APB_DATA_W-1:0] hits;
+    logic [APB_DATA_W-1:0] walks;
+    longint lookups;
+    longint taken;
+    longint fastest [4];
+    longint slowest [4];
+    real core_period;
+    int sent;
+    set_port_periods(1000, 1300, 2100, 5000);
+    reset_all();
+    for (int n = 0; n < 16; n++)
+      pages[n] = add_page(ALONE_VMID, 20'h7A, bank_vpn(n % 2, 16 * n + 5, 600 + n), LEAF_WRITTEN, LEAF_WRITTEN);
+
+    // PAGES CACHED THROUGH PORT 0
+    foreach (pages[n]) warm.push_back(send(0, pages[n], 1'b0));
+    foreach (warm[i]) expect_ppn(warm[i], warm[i].key);
+    foreach (pages[n])
+      if (walker.walks(pages[n]) != 1) fail($sformatf("%s is walked %0d times", key_text(pages[n]), walker.walks(pages[n])));
+
+    // PORT 0 FORGETS THEM
+    pulse_port_reset(0, 6);
+    wait_ns(400);
+    clear_counters();
+
+    // EVERY PAGE FROM EVERY PORT, ONE REQUEST AT A TIME
+    sent = 0;
+    for (int p = 0; p < 4; p++) begin
+      fastest[p] = -1;
+      slowest[p] = -1;
+      foreach (pages[n]) begin
+        if (!bench_quiet()) fail("traffic is still in flight before a request that must go alone");
+        request = send(p, pages[n], 1'b0);
+        expect_ppn(request, pages[n]);
+        if (request.done) begin
+          taken = request.answered_at - request.accepted_at;
+          if (fastest[p] < 0 || taken < fastest[p]) fastest[p] = taken;
+          if (taken > slowest[p]) slowest[p] = taken;
+          sent++;
+        end
+        wait_ns(40);
+      end
+    end
+
+    // ONE LOOKUP EACH, AND EACH A HIT
+    apb_value(REG_HITS, hits);
+    apb_value(REG_WALKS, walks);
+    read_lookups(lookups);
+    if (hits != sent || lookups != sent || walks != 0)
+      fail($sformatf("%0d requests sent alone give %0d hits in %0d lookups and %0d walks, not one lookup that hits each",
+                     sent, hits, lookups, walks));
+
+    core_period = 2.0 * core_half_ps;
+    note($sformatf("%0d shared-cache hits sent alone", sent));
+    for (int p = 0; p < 4; p++)
+      note($sformatf("port %0d at the cluster pins: %0.1f to %0.1f ns (%0.1f to %0.1f core cycles) from request taken to response",
+                     p, fastest[p] / 1000.0, slowest[p] / 1000.0, fastest[p] / core_period, slowest[p] / core_period));
+    note("the bound of 6 core cycles at the partition pins is not judged in this bench, only in a run with the latency probe bound in");
+    end_test();
+  endtask
+
   // Each test runs in its own process, which keeps every test a separate function for the compiler.
   event test_start;
   bit   test_claimed = 1'b0;
@@ -4395,6 +4464,7 @@ module bagot_iotlb_tb;
   initial forever begin @(test_start); if (current_test == "dirty_fault_entries") begin test_claimed = 1'b1; test_dirty_fault_entries(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "fault_pair") begin test_claimed = 1'b1; test_fault_pair(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "both_banks_same_cycle") begin test_claimed = 1'b1; test_both_banks_same_cycle(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "core_hit_latency") begin test_claimed = 1'b1; test_core_hit_latency(); test_done = 1'b1; end end
 
   task automatic run_test(string name);
     begin_test(name);
