@@ -62,7 +62,7 @@
       "+test=retry_limit,cas_software_bits,first_write_uncached,remap_during_dirty,dirty_fault_slots,dirty_fault_entries",
       "+test=inv_kinds,inv_walk_merge,inv_port_in_reset",
       "+test=fill_held_way,fill_lookup_race,replay_return_route",
-      "+test=core_reset_walks,double_port_reset,short_reset_slow_port",
+      "+test=core_reset_walks,double_port_reset,short_reset_slow_port,walker_backpressure",
       "+test=tables_full,sweep_held_way,inv_queued_answer,inv_scope,fill_write_race,fault_pair",
       "+test=random_mix +seed=1",
       "+test=random_mix +seed=2"

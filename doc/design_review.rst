@@ -197,7 +197,10 @@ as each one runs.
        request is loaded, a matching entry stays unwalked, and both stages
        hold while the walk slot is busy.
      - ``walker_backpressure``
-     - open: the bench's walker never holds its ready low
+     - passes. It fails on the two design copies kept as patches in
+       ``tests/cases/walker_backpressure`` (compare stage not held, entry
+       marked only when the walker takes it). A copy that drops the compare
+       stage's entry passes, because the entry is picked again
    * - T2
      - A fill answer picked in the cycle in which an invalidation marks its
        entry stale sits in the shared answer stage, outside both the stale

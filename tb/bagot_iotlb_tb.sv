@@ -810,6 +810,12 @@ module bagot_iotlb_tb;
     int          walks_of [page_key_t];
     int          fills_of [page_key_t];
     longint      filled_at [page_key_t];
+    int          id_of [page_key_t];      // id of the last walk of each page
+    bit          request_held;
+    logic [VPN_W-1:0]     held_vpn;
+    logic [PASID_W-1:0]   held_pasid;
+    logic [VMID_W-1:0]    held_vmid;
+    logic [WALK_ID_W-1:0] held_id;
     int unsigned cycle;
     int          reset_cycles;
     int unsigned walk_count;
@@ -837,6 +843,12 @@ module bagot_iotlb_tb;
       walks_of.delete();
       fills_of.delete();
       filled_at.delete();
+      id_of.delete();
+      request_held = 1'b0;
+      held_vpn = '0;
+      held_pasid = '0;
+      held_vmid = '0;
+      held_id = '0;
       reset_cycles = 0;
       walk_count = 0;
       drive_ready = 1'b0;
@@ -886,11 +898,23 @@ module bagot_iotlb_tb;
       w.jobs.delete();
       w.presenting = null;
       foreach (w.busy[i]) w.busy[i] = 1'b0;
+      w.request_held = 1'b0;
       w.drive_ready = 1'b0;
       w.drive_valid = 1'b0;
       return;
     end
     w.reset_cycles = 0;
+
+    // REQUEST HELD UNTIL TAKEN
+    if (w.request_held && (request_valid !== 1'b1 || vpn !== w.held_vpn || pasid !== w.held_pasid
+                           || vmid !== w.held_vmid || id !== w.held_id))
+      fail($sformatf("walk request id %0d %s changed or withdrawn before it was taken", w.held_id,
+                     key_text(make_key(w.held_vmid, w.held_pasid, w.held_vpn))));
+    w.request_held = request_valid === 1'b1 && !w.drive_ready;
+    w.held_vpn = vpn;
+    w.held_pasid = pasid;
+    w.held_vmid = vmid;
+    w.held_id = id;
 
     // WALK REQUEST
     if (request_valid === 1'b1 && w.drive_ready) begin
@@ -940,6 +964,7 @@ module bagot_iotlb_tb;
       w.jobs.push_back(job);
       w.walk_count++;
       w.walks_of[key] = w.walks(key) + 1;
+      w.id_of[key] = id;
     end
 
     // FILL TAKEN
@@ -4427,6 +4452,112 @@ module bagot_iotlb_tb;
     end_test();
   endtask
 
+  // TEST: WALK ISSUE UNDER THE WALKER'S BACK-PRESSURE
+  task automatic test_walker_backpressure();
+    page_key_t opened [8];
+    page_key_t late [2];
+    page_key_t offered;
+    page_list pool = new;
+    port_request first[$];
+    port_request second[$];
+    logic [APB_DATA_W-1:0] walks;
+    bit id_taken [1 << WALK_ID_W];
+    int id;
+    int offered_cycles;
+    int walked_pages;
+    int unsigned released_at;
+    longint limit;
+    set_port_periods(1000, 1700, 1300, 2900);
+    reset_all();
+    clear_counters();
+    walker.ready_percent = 0;
+    walker.latency_min = 2;
+    walker.latency_max = 60;
+    for (int i = 0; i < 8; i++)
+      opened[i] = add_page(16'h2B1, 20'h31, bank_vpn(i % 2, 20 + i, 40), LEAF_WRITTEN, LEAF_WRITTEN);
+    foreach (late[i]) late[i] = add_page(16'h2B1, 20'h31, bank_vpn(i, 30, 40), LEAF_WRITTEN, LEAF_WRITTEN);
+
+    // EIGHT MISSES, TWO FROM EACH PORT, ONE TO EACH BANK
+    for (int i = 0; i < 8; i++) first.push_back(send(i / 2, opened[i], i % 3 == 1));
+    limit = $time + 2_000_000;
+    while (!all_accepted(first) && $time < limit) @(posedge clk_core);
+    if (!all_accepted(first)) fail("the eight first misses are not all taken");
+    wait_ns(100);
+
+    // JOINERS, THEN MISSES THAT FIND THE TABLE FULL
+    second.push_back(send(3, opened[0], 1'b0));
+    second.push_back(send(2, opened[3], 1'b1));
+    second.push_back(send(1, opened[6], 1'b0));
+    wait_ns(100);
+    foreach (late[i]) second.push_back(send(2 * i, late[i], 1'b0));
+
+    // READY HELD LOW FOR 400 CORE CYCLES
+    offered_cycles = 0;
+    repeat (400) begin
+      @(negedge clk_core);
+      if (walk_req_valid === 1'b1) offered_cycles++;
+    end
+    if (walk_req_valid !== 1'b1) fail("no walk is offered while the walker holds its ready low");
+    offered = make_key(walk_req_vmid, walk_req_pasid, walk_req_vpn);
+    id = walk_req_id;
+    if (!model.has_page(offered) || key_vpn(offered)[0] != (id >= 4))
+      fail($sformatf("walk id %0d offered for %s, which is not a miss of its bank", id, key_text(offered)));
+    apb_value(REG_WALKS, walks);
+    if (walks != 0) fail($sformatf("EVT_WALKS reads %0d while no walk has been taken", walks));
+    foreach (first[i]) if (first[i].done) fail($sformatf("%s answered with no walk taken", first[i].text()));
+    foreach (second[i]) if (second[i].done) fail($sformatf("%s answered with no walk taken", second[i].text()));
+    note($sformatf("a walk offered in %0d of 400 core cycles with the ready low", offered_cycles));
+
+    // RELEASE
+    released_at = walker.cycle;
+    walker.ready_percent = 100;
+    limit = $time + 1_000_000;
+    while (walker.walk_count < 8 && $time < limit) @(posedge clk_core);
+    note($sformatf("%0d walks taken in the %0d core cycles after the ready rose", walker.walk_count,
+                   walker.cycle - released_at));
+    if (walker.id_of.exists(offered) && walker.id_of[offered] != id)
+      fail($sformatf("%s offered with walk id %0d is taken with id %0d", key_text(offered), id, walker.id_of[offered]));
+    foreach (first[i]) expect_ppn(first[i], first[i].key);
+    foreach (second[i]) expect_ppn(second[i], second[i].key);
+
+    // ONE WALK FOR EACH PAGE, BANK 0 FROM THE LOW ENTRIES AND BANK 1 FROM THE HIGH ONES
+    foreach (opened[i]) begin
+      if (walker.walks(opened[i]) != 1) begin
+        fail($sformatf("%s walked %0d times", key_text(opened[i]), walker.walks(opened[i])));
+      end else begin
+        id = walker.id_of[opened[i]];
+        if (id_taken[id] || (i % 2 == 0 && id >= 4) || (i % 2 == 1 && id < 4))
+          fail($sformatf("%s walked with id %0d, which is taken or not of its bank", key_text(opened[i]), id));
+        id_taken[id] = 1'b1;
+      end
+    end
+    foreach (late[i])
+      if (walker.walks(late[i]) != 1) fail($sformatf("%s walked %0d times", key_text(late[i]), walker.walks(late[i])));
+
+    // RANDOM TRAFFIC WITH THE READY LOW OR AT A LOW PERCENTAGE
+    for (int i = 0; i < 48; i++)
+      pool.keys.push_back(add_page(16'h2B2, 20'h32 + i % 3, bank_vpn(i % 2, 40 + i, 41), LEAF_WRITTEN, LEAF_WRITTEN));
+    walker.latency_max = 120;
+    for (int p = 0; p < 4; p++) start_traffic(p, pool.keys, 30);
+    for (int round = 0; round < 6; round++) begin
+      walker.ready_percent = 0;
+      wait_ns(between(100, 400));
+      walker.ready_percent = between(5, 20);
+      wait_ns(between(200, 500));
+    end
+    end_test();
+
+    // EVERY PAGE WALKED ONCE, EVERY WALK COUNTED
+    walked_pages = 0;
+    foreach (pool.keys[i]) begin
+      if (walker.walks(pool.keys[i]) > 1)
+        fail($sformatf("%s walked %0d times", key_text(pool.keys[i]), walker.walks(pool.keys[i])));
+      if (walker.walks(pool.keys[i]) > 0) walked_pages++;
+    end
+    note($sformatf("%0d of 48 pages walked under random back-pressure", walked_pages));
+    expect_counter(REG_WALKS, walker.walk_count, "walks taken");
+  endtask
+
   // Each test runs in its own process, which keeps every test a separate function for the compiler.
   event test_start;
   bit   test_claimed = 1'b0;
@@ -4465,6 +4596,7 @@ module bagot_iotlb_tb;
   initial forever begin @(test_start); if (current_test == "fault_pair") begin test_claimed = 1'b1; test_fault_pair(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "both_banks_same_cycle") begin test_claimed = 1'b1; test_both_banks_same_cycle(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "core_hit_latency") begin test_claimed = 1'b1; test_core_hit_latency(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "walker_backpressure") begin test_claimed = 1'b1; test_walker_backpressure(); test_done = 1'b1; end end
 
   task automatic run_test(string name);
     begin_test(name);
