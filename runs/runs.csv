@@ -28,3 +28,4 @@ bagot_iotlb_cts_04,bagot_iotlb,clock tree,-0.0132,-0.053,-0.0681,,,,,on place_06
 bagot_iotlb_route_05,bagot_iotlb,global route,-0.1149,,-0.0728,0,,,,on cts_04 (density 0.45): no overflow after 11 extra rounds (11.7 min with 8 threads); RTL before the registered page select
 bagot_iotlb_cts_05,bagot_iotlb,clock tree,-0.0132,-0.059,-0.0667,,,,,registered page select on a placement at 0.45 with 4 threads: 554 setup endpoints before repair and 20 min of repair (800 passes at -62.5 ps); 5603 hold buffers (4.26%) at the 8% cap; SRAM leads 17.1 to 126.4 ps without the tap check
 bagot_iotlb_route_06,bagot_iotlb,global route,-0.1440,,-0.0847,0,,,,on cts_05 (registered page select): no overflow after 10 min with 4 threads
+bagot_iotlb_route_07,bagot_iotlb,detailed route and sign-off,-0.2232,-80.8,-0.1034,0,17777,9588.5,63895,route_06's database (RTL of 02c287b) routed with the router stopped after two rounds (49084 then 17777 violations; 2 h 39 min with 12 threads); GDS; sign-off: setup -223 ps at SS; hold -92 ps at FF and -103 ps in shift; 994 slew pins; LVS 502 shorts and 528 untapped n-wells; flat timing and clock report run and fail; hold buffers 4.42%; IR 1.40%

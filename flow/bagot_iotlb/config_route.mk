@@ -50,6 +50,16 @@ export TOP_GRT_HOLD_FLOOR    = -1000
 # The first pass also skips the flow's repair after global routing.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# DETAILED ROUTE
+# The first pass stops the router after its rounds 0 and 1 (the limit counts from 0), so that
+# the top reaches GDS and sign-off within a working session. Two repeats of the old netlist's
+# route took 59 to 98 min a round with 12 threads and still had 6,455 violations in the third
+# round (bagot_iotlb_route_03). The violations left stand in the sign-off's DRC report, and
+# closure lifts the limit. The antenna repair after routing would route the whole top again, so
+# it is skipped in this pass and the antenna check reports what is left.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the final report's grid analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -10,25 +10,25 @@ page-table walker outside. A first write to a clean page sets the dirty bit of b
 descriptors by compare-and-swap before the write is answered. The block also carries the
 read-data network's 512-bit bus from west to east with a fixed latency of two core cycles.
 
-<img src="runs/bagot_iotlb_placed.png" width="480" alt="placed top">
+<img src="runs/bagot_iotlb_routed.png" width="480" alt="routed top">
 
-The picture is the placed top of run `bagot_iotlb_place_06`: partitions at the north and south
-edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip.
+The picture is the routed top of run `bagot_iotlb_route_07`: partitions at the north and south
+edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip,
+and the pass-through's wires across the die on M6.
 
 **Status.** The design is not signed off, and the RTL is not frozen. The partition is routed
-to GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). No top has
-been detail-routed yet, so there is no top GDS or full top sign-off. The scoreboard's and the
-miss table's page registers now load from registered enables, which took the top's setup
-after the trees and repair from -261 ps to -13.3 ps at SS with placement parasitics (only the
-cluster outputs miss, run `bagot_iotlb_cts_03`). With global-route parasitics the top still
-misses by 115 to 176 ps (runs `bagot_iotlb_route_04` to `bagot_iotlb_route_06`, the last with
-the scoreboard's page select taken from registers at -144 ps), on the paths from the partitions
-through the crossbar into the banks, the walk issue and the crossbar's replay registers. Hold
-repair at the top stops at its buffer cap with 42 to 68 ps left, on shift paths and on bank 0's
-SRAM inputs, whose clock taps lose their lead during the tree stage (run `bagot_iotlb_cts_04`). Detailed
-routing of the previous netlist was run again and stopped in its third round (run
-`bagot_iotlb_route_03`). The bench passes at both levels with both throughput figures at 1.0.
-What is open stands in `signoff/pending` with its figure.
+to GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). The top is
+now routed to GDS for the first time (run `bagot_iotlb_route_07`, the RTL of commit 02c287b)
+with the detailed router stopped after two rounds (17,777 violations left), and the sign-off
+and the own scripts have run on it. Logic, equivalence, gate-level simulation, crossings,
+placement, grid, power, static IR drop, macros, bench, coverage and mutants pass there.
+Setup misses by 223 ps at SS, hold by 92 ps at FF and by 103 ps in shift, 994 pins break
+the slew limit, and LVS finds 502 shorts and 528 n-wells without a tap. Flat timing across
+both levels ran in every mode at both corners, and the clock report fails clk_core (latest
+flop at 614 ps, SRAMs 93 to 191 ps ahead). Since that run the RTL takes the partitions'
+outputs off the crossbar's arbitration, which makes a shared-cache hit take exactly the
+specification's 6 core cycles, and stages the fill unit's walk issue and answers. What is
+open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -40,23 +40,25 @@ with 5% derate and the setup uncertainty, before the clock tree.
 |---|---|---|---|
 | micro-TLB hits per port clock | 1.0 | 1.0 | bench `test=workload` |
 | shared-cache lookups per bank per core cycle | 1.0 | 1.0 | bench `test=workload` |
-| shared-cache hit at the partition boundary | 6 core cycles | 6 by design (lookup pipeline); the bench does not measure it | specification, Lookup pipeline |
+| shared-cache hit at the partition boundary | 6 core cycles | 6 (64 uncontended hits at the partition pins) | `make hit-latency` |
 | pass-through latency | 2 core cycles | 2 | bench `passthru_latency` |
 | partition cells | about 22,000 | 22,568 synthesized, 25,242 routed | `iotlb_port_route_01` |
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_01` |
 | top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_06` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_01` |
+| top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
 | top placed WNS, clk_core | -62 ps | -2.5 ps at density 0.55, -7.8 ps at 0.45 (allocation RTL) | `bagot_iotlb_place_05`, `bagot_iotlb_place_06` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
-| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 19 of 20 (1 proved equivalent) | `bagot_iotlb_mutants_02` |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the staged fill unit | sign-off `mutants`, commit 14dd743 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 4.25% after the tree, repair capped at 8% of the instances with hold still failing (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_04` |
-| clk_core insertion and skew | 600 ps / 100 ps | partition tree 262 ps; top registers 539 ps mean, partitions' registers 536 to 546 ps at SS (placement estimate) | `iotlb_port_route_01`, `bagot_iotlb_cts_03` |
-| port clock insertion and skew | 350 ps / 80 ps | 325 ps in the partition, 7 ps more at the top; skew 11 ps | `iotlb_port_route_01` |
-| SLVT share | at most 35% | 0.1% in the routed partition | `iotlb_port_route_01` |
-| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; top not measured yet | `iotlb_port_route_01` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 4.42% routed (5,603 buffers, repair capped at 8% of the instances with hold still failing) | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
+| clk_core insertion and skew | 600 ps / 100 ps | flat at SS: flops 527 to 614 ps (87 ps apart), SRAMs 93 to 191 ps ahead of their registers, 226 ps with SRAMs | `bagot_iotlb_route_07` |
+| port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
+| SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
+| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
+| DRC / LVS of the top | clean | 17,777 router violations after two rounds; LVS: 502 shorts, 528 n-wells without a tap | `bagot_iotlb_route_07` |
 
 Building and testing
 --------------------
