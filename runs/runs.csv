@@ -29,3 +29,6 @@ bagot_iotlb_route_05,bagot_iotlb,global route,-0.1149,,-0.0728,0,,,,on cts_04 (d
 bagot_iotlb_cts_05,bagot_iotlb,clock tree,-0.0132,-0.059,-0.0667,,,,,registered page select on a placement at 0.45 with 4 threads: 554 setup endpoints before repair and 20 min of repair (800 passes at -62.5 ps); 5603 hold buffers (4.26%) at the 8% cap; SRAM leads 17.1 to 126.4 ps without the tap check
 bagot_iotlb_route_06,bagot_iotlb,global route,-0.1440,,-0.0847,0,,,,on cts_05 (registered page select): no overflow after 10 min with 4 threads
 bagot_iotlb_route_07,bagot_iotlb,detailed route and sign-off,-0.2232,-80.8,-0.1034,0,17777,9588.5,63895,route_06's database (RTL of 02c287b) routed with the router stopped after two rounds (49084 then 17777 violations; 2 h 39 min with 12 threads); GDS; sign-off: setup -223 ps at SS; hold -92 ps at FF and -103 ps in shift; 994 slew pins; LVS 502 shorts and 528 untapped n-wells; flat timing and clock report run and fail; hold buffers 4.42%; IR 1.40%
+bagot_iotlb_place_07,bagot_iotlb,placement,0.0023,0.0,,,,8387.3,56699,staged crossbar input and fill unit (commit d837486); density 0.45; 8 threads; utilization 51.9%
+bagot_iotlb_cts_06,bagot_iotlb,clock tree,-0.0131,-0.055,-0.0756,,,,,on place_07: 251 setup endpoints and 239 s of setup repair; 5632 hold buffers at the 8% cap (6174 endpoints); SRAM lead trim tried (27 buffers; four tag SRAMs ended 3 to 41 ps behind their registers) and taken out
+bagot_iotlb_route_08,bagot_iotlb,global route,-0.3490,,-0.2344,0,,,,on cts_06: no overflow after 23 extra rounds (1259 mm); bank answer fan-out to the fault record, scoreboard and fill entries fails by 250 to 349 ps; a hold repair at global route was tried and stopped (25 buffers a minute)

@@ -27,8 +27,11 @@ the slew limit, and LVS finds 502 shorts and 528 n-wells without a tap. Flat tim
 both levels ran in every mode at both corners, and the clock report fails clk_core (latest
 flop at 614 ps, SRAMs 93 to 191 ps ahead). Since that run the RTL takes the partitions'
 outputs off the crossbar's arbitration, which makes a shared-cache hit take exactly the
-specification's 6 core cycles, and stages the fill unit's walk issue and answers. What is
-open stands in `signoff/pending` with its figure.
+specification's 6 core cycles, and stages the fill unit's walk issue and answers. On that
+RTL the walk issue and the answers no longer fail at global route, but the bank's answer
+fan-out to the crossbar's fault record, the scoreboard and the fill entries does, and setup
+reads -349 ps there (run `bagot_iotlb_route_08`), so the RTL is not frozen yet. What is open
+stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
