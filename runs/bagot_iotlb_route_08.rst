@@ -79,8 +79,10 @@ longer fail, but new groups fail by more than 200 ps, all on long wires across t
 
 The bank's answer fields fan out from bank 0 to the crossbar's fault record, the scoreboard and
 the fill unit's free entries. Global routing needed 23 extra rounds and 6% more wire than on
-the previous RTL, which points at detours on those nets. The congestion map of this run has
-not been read yet. The crossbar's first stage still fails by 183 ps
+the previous RTL, which points at detours on those nets. The placement spreads further too: a tenth of the
+scoreboard's cells now sit above y = 184 um, in the north band between bank 0's SRAMs, against
+120 um on the previous RTL, while the fill unit and the crossbar stay in the centre band. The
+congestion map of this run has not been read yet. The crossbar's first stage still fails by 183 ps
 through the 8-to-1 context multiplexer that finds each candidate's bank bit.
 
 Open after this run
