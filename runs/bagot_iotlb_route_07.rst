@@ -71,12 +71,25 @@ Timing and electrical rules fail:
      fail hold/shift/FF: -0.10338 ns, rdn_in_data[111] to u_passthru.west_data[111]/D;
           1176 of 22628 endpoints miss
 
+Layout and LVS fail on what the stopped router left:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 38 items passed
+     fail rules/Cut_Short/V2: 62 ... (16,718 router violations in all)
+   FAIL  lvs          5 of 7 items passed
+     fail wells: 528 n-wells reach no tap (fill every row): 299.538,144.99 um, ...
+     fail shorts: 502 shorts: net27159 to rst_core_n, VDD to VSS to _00012_ to _00015_, ...
+
 The setup misses are the groups of ``bagot_iotlb_route_06`` (walk issue, fill answers, the
 banks' first stage behind the crossbar), which the RTL has since changed. The slew misses sit
 on placement buffers that drive long nets, since this pass skips the flow's repair after
-global routing. ``levels`` failed because the partition's own sign-off report predates the
-top RTL files that its bench reads, and ``record`` because ``runs/signoff.csv`` has no row for
-the top yet. DRC and LVS are listed in the run table once they have finished.
+global routing. The untapped n-wells all lie at x = 299.5 um inside the outline of
+``u_port1``, in the partition's own cells (read from the GDS), while the partition's own LVS
+passes; their cause is not found. ``levels`` first failed because the partition's sign-off
+report predated the top RTL files that its bench reads. The partition's full sign-off was run
+again on the same commit and gives SIGNOFF PASS (27 checks), and ``levels`` then passes.
+``record`` fails because ``runs/signoff.csv`` has no row for the top yet.
 
 Own scripts
 -----------
