@@ -70,6 +70,9 @@ Timing and electrical rules fail:
           871 of 22520 endpoints miss
      fail hold/shift/FF: -0.10338 ns, rdn_in_data[111] to u_passthru.west_data[111]/D;
           1176 of 22628 endpoints miss
+   FAIL  clocks       15 of 18 items passed
+     fail slew/func/TT: 204.85 ps (at most 60), u_passthru.west_data[158]/CLK; 157 of 10005 pins over
+   PASS  sdc, constrained, exceptions, corners, parasitics
 
 Layout and LVS fail on what the stopped router left:
 
