@@ -118,7 +118,7 @@ as each one runs.
        branches balanced, the APB root is delayed to about 450 ps and the
        port trees are built to 300 to 350 ps.
      - clock report after first clock tree
-     - partly run: routed partition at 325 ps (``clk_port``, skew 11 ps) and 262 ps (``clk_core``, skew 7 ps) at SS (``iotlb_port_route_01``). Second top trees (``bagot_iotlb_cts_02``, placement estimate): top registers at 556 ps mean against 600, partitions' registers at 550 to 557 ps, ``clk_apb`` at 457 ps, gated branches within 23 ps early to 11 ps late of the free tree. Each SRAM is tapped from the shared tree net of its input registers and leads them by 18 to 200 ps; hold repair added 3,745 buffers (2.73% of the top's cell area). Flat report on the routed top not run yet
+     - partly run: routed partition at 325 ps (``clk_port``, skew 11 ps) and 262 ps (``clk_core``, skew 7 ps) at SS (``iotlb_port_route_01``). Second top trees (``bagot_iotlb_cts_02``, placement estimate): top registers at 556 ps mean against 600, partitions' registers at 550 to 557 ps, ``clk_apb`` at 457 ps, gated branches within 23 ps early to 11 ps late of the free tree. Each SRAM is tapped from the shared tree net of its input registers and leads them by 18 to 200 ps; hold repair added 3,745 buffers (2.73% of the top's cell area). Run on the routed top (``bagot_iotlb_route_07``): the flat clock report fails clk_core at SS (flops 527 to 614 ps, 87 ps apart, SRAMs 93 to 191 ps ahead of their registers) and passes the port trees (323 to 334 ps, skew 11 ps) and ``clk_apb`` (465 ps); hold buffers 4.84% in the partition and 4.42% at the top
    * - R11
      - Three figures were wrong. The derated SRAM read is 240 ps, an SRAM pin
        without the tap needs about one hold buffer and not five, and only M6
@@ -175,7 +175,7 @@ as each one runs.
      - A third timing mode, ``capture``, with ``scan_en`` 0, ``test_mode`` 1
        and the test clock on all six clock ports.
      - sign-off timing in capture mode
-     - partly run: capture mode constrained at both levels and read by early sign-off. Hold is repaired in capture mode on the partition tree (``iotlb_port_cts_01``) and not timed at the top yet
+     - run: capture mode is repaired and signs off in the partition (``iotlb_port_route_01``). On the routed top it is timed by sign-off (hold -103.8 ps at SS) and by flat timing (-199.7 ps at SS), as in shift (``bagot_iotlb_route_07``)
    * - X1
      - Found by the four-state simulation. With every reset held for only
        the minimum 4 cycles at power-up, the link handshake of each partition

@@ -23,7 +23,8 @@ with the detailed router stopped after two rounds (17,777 violations left), and 
 and the own scripts have run on it. Logic, equivalence, gate-level simulation, crossings,
 placement, grid, power, static IR drop, macros, bench, coverage and mutants pass there.
 Setup misses by 223 ps at SS, hold by 92 ps at FF and by 103 ps in shift, 994 pins break
-the slew limit, and LVS finds 502 shorts and 528 n-wells without a tap. Flat timing across
+the slew limit, the pass-through's gated registers see 205 ps of clock slew, and LVS finds
+502 shorts and 528 n-wells without a tap. Flat timing across
 both levels ran in every mode at both corners, and the clock report fails clk_core (latest
 flop at 614 ps, SRAMs 93 to 191 ps ahead). Since that run the RTL takes the partitions'
 outputs off the crossbar's arbitration, which makes a shared-cache hit take exactly the
