@@ -155,4 +155,6 @@ What followed
   that stopped at its cap after the trees.
 
 Not run or not judged here: ``make`` from a clean checkout to this database, the detailed
-router's later rounds, the post-route antenna repair, and an ECO round.
+router's later rounds, the post-route antenna repair, an ECO round, and the sign-off's DRC,
+whose deck had finished 78 of its 194 windows after 90 min with 2 threads when the session
+ended.
