@@ -70,14 +70,16 @@ Building and testing
 The test command is `make ci`. It needs the machine's OpenROAD, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with its slang front end, Verilator, Icarus Verilog and the `signoff`
 command, which is the project's sign-off and is required. It runs the locked-limits check, the
-bench and coverage at both levels, the top's mutants, the four-state simulation, the partition's flow through
-global placement with its floorplan, scan and constraint checks and early sign-off, and the
-top's synthesis with early sign-off.
+bench and coverage at both levels, the top's mutants, the four-state simulation, the
+shared-cache hit latency probe, the partition's flow through global placement with its
+floorplan, scan and constraint checks and early sign-off, and the top's synthesis with early
+sign-off.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing check above |
 | `make bench` | `signoff` function checks of both levels on the RTL |
+| `make hit-latency` | the shared-cache hit latency judged at the partitions' core pins, and its bad input |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`, outside CI) |
 | `make port-place`, `make port-route`, `make port-views` | the partition to placement, to GDS, and its abstract views |
 | `make top-synth`, `make top-place`, `make top-route` | the top level |
