@@ -404,8 +404,10 @@ port in the same cycle. Each port has one return path per cycle. Answers from
 fills and from the scoreboard take free return cycles, and one that waits
 blocks its port's next issue to get a free cycle.
 
-Replays from the banks, the fill unit and the scoreboard are registered before
-they join a port's pending replays. The replay that each port offers next is
+Each skid entry keeps its request's bank bit (``vpn[0]``), and the bank bit of
+each port's next replay is looked up when that replay is chosen, so the bank
+pick never waits for a context read. Replays from the banks, the fill unit and
+the scoreboard are registered before they join a port's pending replays. The replay that each port offers next is
 chosen a cycle ahead, so a replay reported in one cycle is offered three
 cycles later.
 
@@ -740,12 +742,11 @@ this document a lookup's cycles are counted from its bank slot, so bank cycle
      - hit vector register, data SRAM input register
    * - 4
      - 3
-     - data SRAM read, way select
-     - selected data word register
+     - data SRAM read, way select, permission and dirty check
+     - selected data word and outcome registers
    * - 5
      - 4
-     - permission and dirty check, miss table and scoreboard match, return
-       route to the partition
+     - miss table and scoreboard match, return route to the partition
      - return register at the partition's pins
    * - 6
      -
@@ -758,8 +759,13 @@ same transfer and slot decode also enable the clock gates of the port's
 eight request contexts, which take their enable ahead of the registers
 behind them. These enables are the tightest cycle-0 endpoints of the
 partitions' wires and are timed as such. No
-SRAM output passes more than the way select before a register, and every
-decision on a lookup is taken from registers in bank cycle 4.
+SRAM output passes more than the way select and the outcome decision before a
+register. The bank decides in cycle 3 whether a lookup is answered, misses,
+goes to the scoreboard or is replayed, and the answer, the miss and the update
+leave the bank as registers in cycle 4. Their consumers (the crossbar's
+return route and fault record, the miss table and the scoreboard) stand
+across the centre band from the SRAMs, and a decision formed in cycle 4 left
+no time for those wires.
 
 The latency has no cycle to spare. Any further stage on the lookup path,
 such as a register on the return route, would break the requirement.

@@ -350,10 +350,31 @@ module iotlb_bank
     end
   end
 
+  // OUTCOME
+  // The outcome is decided in cycle 3 from the selected word, so that the answer, the miss
+  // and the update leave the bank as register outputs. Their consumers sit across the centre
+  // band, and a decision taken in cycle 4 left no time for those wires (run
+  // bagot_iotlb_route_08).
+  logic stage3_any_hit;
+  logic stage3_killed;
+  logic stage3_live;
+  logic stage3_dirty;
+  logic stage3_needs_update;
+  logic stage3_permission_fault;
+
+  assign stage3_any_hit          = |stage3_hit;
+  assign stage3_killed           = stage3_replay || (write_go && stage3_vpn[8:1] == write_set);
+  assign stage3_live             = stage3_valid && stage3_lookup && !stage3_killed;
+  assign stage3_dirty            = hit_data[DATA_S1_DIRTY] && hit_data[DATA_S2_DIRTY];
+  assign stage3_needs_update     = stage3_write && hit_data[DATA_WRITE] && !stage3_dirty;
+  assign stage3_permission_fault = stage3_write ? !hit_data[DATA_WRITE] : !hit_data[DATA_READ];
+
   // STAGE 4
-  // The selected data word is registered before any decision is taken on it.
   logic                 stage4_valid;
-  logic                 stage4_replay;
+  logic                 stage4_killed;
+  logic                 stage4_miss;
+  logic                 stage4_update;
+  logic                 stage4_answer;
   logic [3:0]           stage4_hit;
   logic [VPN_W-1:0]     stage4_vpn;
   logic [PASID_W-1:0]   stage4_pasid;
@@ -364,6 +385,8 @@ module iotlb_bank
   logic [PPN_W-1:0]     stage4_ppn;
   logic                 stage4_read_allowed;
   logic                 stage4_write_allowed;
+  logic                 stage4_dirty;
+  logic                 stage4_permission_fault;
   logic                 stage4_s1_dirty;
   logic                 stage4_s2_dirty;
   logic [40:0]          stage4_s1_leaf;
@@ -371,50 +394,44 @@ module iotlb_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage4_valid <= 1'b0;
+      stage4_valid  <= 1'b0;
+      stage4_killed <= 1'b0;
+      stage4_miss   <= 1'b0;
+      stage4_update <= 1'b0;
+      stage4_answer <= 1'b0;
     end else begin
-      stage4_valid <= stage3_valid && stage3_lookup;
+      stage4_valid  <= stage3_valid && stage3_lookup;
+      stage4_killed <= stage3_valid && stage3_lookup && stage3_killed;
+      stage4_miss   <= stage3_live && !stage3_any_hit;
+      stage4_update <= stage3_live && stage3_any_hit && stage3_needs_update;
+      stage4_answer <= stage3_live && stage3_any_hit && !stage3_needs_update;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage4_replay        <= stage3_replay || (write_go && stage3_vpn[8:1] == write_set);
-    stage4_hit           <= stage3_hit;
-    stage4_vpn           <= stage3_vpn;
-    stage4_pasid         <= stage3_pasid;
-    stage4_vmid          <= stage3_vmid;
-    stage4_write         <= stage3_write;
-    stage4_port          <= stage3_port;
-    stage4_slot          <= stage3_slot;
-    stage4_ppn           <= hit_data[PPN_W-1:0];
-    stage4_read_allowed  <= hit_data[DATA_READ];
-    stage4_write_allowed <= hit_data[DATA_WRITE];
-    stage4_s1_dirty      <= hit_data[DATA_S1_DIRTY];
-    stage4_s2_dirty      <= hit_data[DATA_S2_DIRTY];
-    stage4_s1_leaf       <= hit_data[DATA_S1_LEAF +: 41];
-    stage4_s2_leaf       <= hit_data[DATA_S2_LEAF +: 41];
+    stage4_hit              <= stage3_hit;
+    stage4_vpn              <= stage3_vpn;
+    stage4_pasid            <= stage3_pasid;
+    stage4_vmid             <= stage3_vmid;
+    stage4_write            <= stage3_write;
+    stage4_port             <= stage3_port;
+    stage4_slot             <= stage3_slot;
+    stage4_ppn              <= hit_data[PPN_W-1:0];
+    stage4_read_allowed     <= hit_data[DATA_READ];
+    stage4_write_allowed    <= hit_data[DATA_WRITE];
+    stage4_dirty            <= stage3_dirty;
+    stage4_permission_fault <= stage3_permission_fault;
+    stage4_s1_dirty         <= hit_data[DATA_S1_DIRTY];
+    stage4_s2_dirty         <= hit_data[DATA_S2_DIRTY];
+    stage4_s1_leaf          <= hit_data[DATA_S1_LEAF +: 41];
+    stage4_s2_leaf          <= hit_data[DATA_S2_LEAF +: 41];
   end
 
-  // OUTCOME
-  logic hit;
-  logic killed;
-  logic live;
-  logic permission_fault;
-  logic needs_update;
-  logic answer_now;
-
-  assign hit              = |stage4_hit;
-  assign killed           = stage4_replay;
-  assign live             = stage4_valid && !killed;
-  assign permission_fault = stage4_write ? !stage4_write_allowed : !stage4_read_allowed;
-  assign needs_update     = stage4_write && stage4_write_allowed && !(stage4_s1_dirty && stage4_s2_dirty);
-
-  assign miss_valid   = live && !hit;
-  assign update_valid = live && hit && needs_update;
-  assign answer_now   = live && hit && !needs_update;
-  assign replay_valid = stage4_valid && (killed
-                                         || (miss_valid && !miss_taken)
-                                         || (update_valid && !update_taken));
+  assign miss_valid   = stage4_miss;
+  assign update_valid = stage4_update;
+  assign replay_valid = stage4_killed
+                     || (stage4_miss && !miss_taken)
+                     || (stage4_update && !update_taken);
 
   assign look_vpn      = stage4_vpn;
   assign look_pasid    = stage4_pasid;
@@ -431,14 +448,14 @@ module iotlb_bank
   // ANSWER
   // The answer goes straight to the crossbar, whose return register is the only one
   // between the decision and the partition.
-  assign answer_valid         = answer_now;
+  assign answer_valid         = stage4_answer;
   assign answer_port          = stage4_port;
   assign answer_slot          = stage4_slot;
   assign answer_ppn           = stage4_ppn;
   assign answer_read          = stage4_read_allowed;
   assign answer_write         = stage4_write_allowed;
-  assign answer_dirty         = stage4_s1_dirty && stage4_s2_dirty;
-  assign answer_fault         = permission_fault ? FAULT_PERMISSION : FAULT_NONE;
+  assign answer_dirty         = stage4_dirty;
+  assign answer_fault         = stage4_permission_fault ? FAULT_PERMISSION : FAULT_NONE;
   assign answer_vpn           = stage4_vpn;
   assign answer_request_write = stage4_write;
 
@@ -456,7 +473,7 @@ module iotlb_bank
       evt_hit    <= 1'b0;
     end else begin
       evt_lookup <= lookup_go;
-      evt_hit    <= live && hit;
+      evt_hit    <= stage4_answer || stage4_update;
     end
   end
 

@@ -129,6 +129,7 @@ module iotlb_xbar
   // request per cycle behind a registered ready.
   logic [3:0][1:0]             skid_count;
   logic [3:0][1:0][SLOT_W-1:0] skid_slot;
+  logic [3:0][1:0]             skid_bank;         // vpn[0] of each entry
   logic [3:0]                  skid_read;
   logic [3:0]                  skid_write;
   logic [3:0]                  skid_ready;
@@ -158,6 +159,7 @@ module iotlb_xbar
     always_ff @(posedge clk) begin
       if (incoming[port]) begin
         skid_slot[port][skid_write[port]] <= core_req_slot[port][SLOT_W-1:0];
+        skid_bank[port][skid_write[port]] <= core_req_vpn[port][0];
       end
     end
   end
@@ -174,18 +176,21 @@ module iotlb_xbar
   logic [3:0][PASID_W-1:0]    candidate_pasid;
   logic [3:0][VMID_W-1:0]     candidate_vmid;
   logic [3:0]                 candidate_write;
+  logic [3:0]                 candidate_bank;
   logic [3:0][SLOT_ID_W-1:0]  candidate_slot;
 
   // The replay each port offers next is chosen a cycle ahead from the pending bits, so a
   // replay reported in this cycle is offered three cycles later.
   logic [3:0]              replay_ready;
   logic [3:0][SLOT_W-1:0]  replay_choice;
+  logic [3:0]              replay_bank;          // vpn[0] of the chosen replay
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       candidate_replay[port] = replay_ready[port];
       candidate_index[port]  = replay_ready[port] ? replay_choice[port] : skid_slot[port][skid_read[port]];
       candidate_valid[port]  = !blocked[port] && (replay_ready[port] || skid_count[port] != 2'd0);
+      candidate_bank[port]   = replay_ready[port] ? replay_bank[port] : skid_bank[port][skid_read[port]];
       candidate_vpn[port]    = context_vpn[port][candidate_index[port]];
       candidate_pasid[port]  = context_pasid[port][candidate_index[port]];
       candidate_vmid[port]   = context_vmid[port][candidate_index[port]];
@@ -207,7 +212,7 @@ module iotlb_xbar
       for (int step = 0; step < 4; step++) begin
         logic [1:0] port;
         port = bank_pointer[bank] + 2'(step);
-        if (!bank_pick[bank] && candidate_valid[port] && candidate_vpn[port][0] == 1'(bank)) begin
+        if (!bank_pick[bank] && candidate_valid[port] && candidate_bank[port] == 1'(bank)) begin
           bank_pick[bank]      = 1'b1;
           bank_pick_port[bank] = port;
         end
@@ -350,9 +355,14 @@ module iotlb_xbar
     end
   end
 
+  // The chosen replay's bank bit is looked up here, a cycle ahead of the bank pick.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      replay_choice[port] <= replay_issued[port] ? choice_after[port] : choice_kept[port];
+      logic [SLOT_W-1:0] choice_next;
+
+      choice_next         = replay_issued[port] ? choice_after[port] : choice_kept[port];
+      replay_choice[port] <= choice_next;
+      replay_bank[port]   <= context_vpn[port][choice_next][0];
     end
   end
 
