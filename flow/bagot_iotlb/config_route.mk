@@ -47,8 +47,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
 export TOP_GRT_SETUP_FLOOR   = -1000
 export TOP_GRT_HOLD_FLOOR    = -1000
 
-# The first pass also skips the flow's repair after global routing.
+# The flow's own repair after global routing also repairs hold, which is too slow here, so it is
+# skipped and grt.tcl repairs slew, capacitance and setup alone.
 export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_GRT_REPAIR          = 1
+export TOP_GRT_SETUP_PASSES    = 200
 
 # DETAILED ROUTE
 # The first pass stops the router after its rounds 0 and 1 (the limit counts from 0), so that

@@ -1,3 +1,18 @@
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Placement buffered the long nets for the wires that it estimated, and the routes of the centre
+# band's fan-out nets came out longer (one AND4 saw 488 ps of wire in run bagot_iotlb_route_08).
+# Slew, capacitance and setup are repaired here on the routed estimate. Hold stays as the tree
+# stage left it, since its repair here added only about 25 buffers a minute.
+if {$::env(TOP_GRT_REPAIR)} {
+  utl::info FLW 982 [format "Before repair: worst setup slack %.1f ps, worst hold slack %.1f ps." \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0 -max_passes $::env(TOP_GRT_SETUP_PASSES) -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+}
+
 # ROUTING GATE
 # Detailed routing starts only once timing with global-route parasitics is nearly met, since
 # repair after it costs a new detailed route.
