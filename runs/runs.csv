@@ -32,3 +32,7 @@ bagot_iotlb_route_07,bagot_iotlb,detailed route and sign-off,-0.2232,-80.8,-0.10
 bagot_iotlb_place_07,bagot_iotlb,placement,0.0023,0.0,,,,8387.3,56699,staged crossbar input and fill unit (commit d837486); density 0.45; 8 threads; utilization 51.9%
 bagot_iotlb_cts_06,bagot_iotlb,clock tree,-0.0131,-0.055,-0.0756,,,,,on place_07: 251 setup endpoints and 239 s of setup repair; 5632 hold buffers at the 8% cap (6174 endpoints); SRAM lead trim tried (27 buffers; four tag SRAMs ended 3 to 41 ps behind their registers) and taken out
 bagot_iotlb_route_08,bagot_iotlb,global route,-0.3490,,-0.2344,0,,,,on cts_06: no overflow after 23 extra rounds (1259 mm); bank answer fan-out to the fault record, scoreboard and fill entries fails by 250 to 349 ps; a hold repair at global route was tried and stopped (25 buffers a minute)
+iotlb_port_route_02,iotlb_port,detailed route and views,0.0128,0.0,,0,0,3614,,rebuilt from a clean build folder on a new machine by make port-route port-views with 6 threads: 8753 to 0 router violations in 5 rounds (47 min); worst setup +12.8 ps as in route_01; 1 h 35 min beside other runs
+bagot_iotlb_place_08,bagot_iotlb,placement,0.0013,0.0,,,,8498.3,65796,bank outcome registers and crossbar bank bits (commit 9b686a3) on the rebuilt partition's routed views; make top-grt with 8 threads; utilization 51.7%
+bagot_iotlb_cts_07,bagot_iotlb,clock tree,-0.0132,-0.0549,-0.0733,,,,,on place_08: 304 setup endpoints and 93 s of setup repair; 5421 hold buffers (4.18%) at the 8% cap with 5924 endpoints under the margin; pass-through leaves span 214 um
+bagot_iotlb_route_09,bagot_iotlb,global route,-0.0147,,-0.0813,0,,9594.7,73666,on cts_07: 16 extra rounds (1194 mm); -97.3 ps before the new repair in the global-route hook and -14.7 ps after it (cluster outputs only); 809 hold endpoints at FF; utilization 52.9%

@@ -3,11 +3,14 @@
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 
+set ::image_resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
 set units {}
+# A flat netlist keeps the hierarchy in its names, with '.' after a unit's instance name.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string first / $name] < 0} continue
-  dict lappend units [lindex [split $name /] 0] $name
+  if {[regexp {^([^/]+)/} $name -> unit] || [regexp {^((?:u|g)_[^.]+)\.} $name -> unit]} {
+    dict lappend units $unit $name
+  }
 }
 
 # Units by size, the largest in the first highlight colour.
@@ -35,5 +38,5 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution 0.1 $::env(IMAGE)
+  save_image -resolution $::image_resolution $::env(IMAGE)
 } false

@@ -13,12 +13,15 @@ export LAYER_PARASITICS_FILE = $(TOP_REPO)/flow/common/set_rc.tcl
 # that waited for the same-cycle allocation (run bagot_iotlb_cts_02). Those enables now come
 # from registers, so setup repair runs again. Hold repair with the cluster inputs left out
 # stopped at its cap of a twentieth of the instance count, 3,453 buffers and 2.71% of the cell
-# area, with -42.5 ps left on shift paths (bagot_iotlb_cts_03), so the cap is now 8%.
+# area, with -42.5 ps left on shift paths (bagot_iotlb_cts_03), so the cap went to 8%.
+# At 8% it stopped again at 5,421 buffers (4.18% of the cell area) with 5,924 endpoints under the
+# margin (bagot_iotlb_route_09). The budget is 10% of the cell area, and 14% of the instances
+# is about 7% of it.
 export HOLD_SLACK_MARGIN       = 15
 export TOP_SETUP_REPAIR        = 1
 export TOP_SETUP_PASSES        = 100
 export TOP_HOLD_REPAIR         = 1
-export TOP_HOLD_BUFFER_PERCENT = 8
+export TOP_HOLD_BUFFER_PERCENT = 14
 
 # CLOCK TREE
 # The tree is built for the registers and the partitions' pins. The SRAM clock pins come off

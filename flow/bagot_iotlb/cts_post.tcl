@@ -208,6 +208,130 @@ foreach inst $partitions {
   }
 }
 
+# SPREAD LEAVES
+# The tree builder's last cluster under a gate can join registers at both ends of a long row,
+# as at the pass-through's west and east strips, where one leaf net ran 214 um and gave
+# 205 ps of clock slew (run bagot_iotlb_route_07). Such a leaf is cut at its widest gap, and the
+# far part gets a buffer of its own, fed from the leaf buffer of the same tree nearest to it.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc tree_root {net} {
+  foreach ancestor [clock_ancestors $net] {
+    set driver [net_driver $ancestor]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [$ancestor getName]
+    }
+  }
+  return [[lindex [clock_ancestors $net] end] getName]
+}
+
+proc sink_spread {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+set leaf_limit 60.0
+set leaf_gap 20.0
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^(BUF|CKINV)} [[[$driver getInst] getMaster] getName]]} continue
+  if {[llength [leaf_sinks $net]] == 0} continue
+  dict lappend leaves [tree_root $net] $net
+}
+
+set split_count 0
+dict for {root nets} $leaves {
+  foreach net $nets {
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 2} continue
+    lassign [sink_spread $sinks] width height
+    if {$width + $height <= $leaf_limit} continue
+
+    # Cut along the longer side at the widest gap between neighbouring registers
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [pin_location $iterm] $axis]}]]
+    set cut 1
+    set gap 0.0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set step [expr {[lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    if {$gap < $leaf_gap} continue
+    set low [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}]
+    set high [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]
+
+    # The part farther from the leaf buffer moves
+    set driver [net_driver $net]
+    set here [lindex [pin_location $driver] $axis]
+    set low_mid [lindex $sorted [expr {$cut / 2}] 1]
+    set high_mid [lindex $sorted [expr {($cut + [llength $sorted]) / 2}] 1]
+    set far [expr {abs($high_mid - $here) > abs($here - $low_mid) ? $high : $low}]
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $far {
+      lassign [pin_location $iterm] x y
+      set cx [expr {$cx + $x / [llength $far]}]
+      set cy [expr {$cy + $y / [llength $far]}]
+    }
+
+    # Feed from the nearest other leaf buffer of the same tree, else from this leaf's own input
+    set feed [[clock_input [$driver getInst]] getNet]
+    set best -1
+    foreach other $nets {
+      if {$other eq $net} continue
+      lassign [pin_location [net_driver $other]] ox oy
+      set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set feed [[clock_input [[net_driver $other] getInst]] getNet]
+      }
+    }
+
+    set master [[$driver getInst] getMaster]
+    set name "[[$driver getInst] getName]_split"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($cx * $::dbu)}] [expr {round($cy * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block "[$net getName]_split"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $split_net }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    incr split_count
+    utl::info FLW 978 [format "%s: %d registers over %.1f by %.1f um, %d moved to %s at %.1f %.1f." \
+      [$net getName] [llength $sinks] $width $height [llength $far] $name $cx $cy]
+  }
+}
+global_connect
+utl::info FLW 979 "$split_count spread clock leaves split."
+estimate_parasitics -placement
+
 # GATED BRANCHES
 # The tree builder balances the gated branches against the free tree only coarsely, and
 # their registers came out from 50 ps early to 50 ps late. Each gate whose registers are early
