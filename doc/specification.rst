@@ -1098,6 +1098,38 @@ model. Without stale entries, or with a sweep that clears nothing, a way older
 than the invalidation is left after its sweep, and with compare-and-swaps that
 never complete the liveness check fails.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9b686a3. On it the partition signs off (run
+``iotlb_port_route_02``), and global route of the top reads -14.7 ps of setup
+slack at SS on the cluster outputs alone (run ``bagot_iotlb_route_09``). A
+later change to the RTL needs a reason from a report, a review or a failing
+test, and its commit names that reason.
+
+The outlines at freeze are the ones below. They give the specification's 58%
+in the partition and 52% at the top on the placed design, counted as
+described under Floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - placed
+     - after routing
+   * - ``iotlb_port``
+     - 80.676 by 73.17 um
+     - 79.596 by 71.01 um (1,474 sites by 263 rows)
+     - 57.5% (run ``iotlb_port_place_03``)
+     - 63.9% routed (run ``iotlb_port_route_02``)
+   * - ``bagot_iotlb``
+     - 437.40 by 219.78 um
+     - 435.24 by 217.62 um
+     - 51.7% (run ``bagot_iotlb_place_08``)
+     - 52.9% after global route (run ``bagot_iotlb_route_09``)
+
 Floorplan
 ---------
 

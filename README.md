@@ -16,23 +16,18 @@ The picture is the routed top of run `bagot_iotlb_route_07`: partitions at the n
 edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip,
 and the pass-through's wires across the die on M6.
 
-**Status.** The design is not signed off, and the RTL is not frozen. The partition is routed
-to GDS and its full sign-off run gives SIGNOFF PASS (run `iotlb_port_route_01`). The top is
-now routed to GDS for the first time (run `bagot_iotlb_route_07`, the RTL of commit 02c287b)
-with the detailed router stopped after two rounds (17,777 violations left), and the sign-off
-and the own scripts have run on it. Logic, equivalence, gate-level simulation, crossings,
-placement, grid, power, static IR drop, macros, bench, coverage and mutants pass there.
-Setup misses by 223 ps at SS, hold by 92 ps at FF and by 103 ps in shift, 994 pins break
-the slew limit, the pass-through's gated registers see 205 ps of clock slew, and LVS finds
-502 shorts and 528 n-wells without a tap. Flat timing across
-both levels ran in every mode at both corners, and the clock report fails clk_core (latest
-flop at 614 ps, SRAMs 93 to 191 ps ahead). Since that run the RTL takes the partitions'
-outputs off the crossbar's arbitration, which makes a shared-cache hit take exactly the
-specification's 6 core cycles, and stages the fill unit's walk issue and answers. On that
-RTL the walk issue and the answers no longer fail at global route, but the bank's answer
-fan-out to the crossbar's fault record, the scoreboard and the fill entries does, and setup
-reads -349 ps there (run `bagot_iotlb_route_08`), so the RTL is not frozen yet. What is open
-stands in `signoff/pending` with its figure.
+**Status.** The design is not signed off. The RTL is frozen at commit 9b686a3, with the
+outlines given in the specification (section RTL freeze): the partition's core is
+79.596 x 71.01 um and the top's 435.24 x 217.62 um. The partition is routed to GDS and its full
+sign-off gives SIGNOFF PASS (run `iotlb_port_route_02`, rebuilt by `make` from a clean build
+folder). On the frozen RTL the top reaches global route with -14.7 ps of setup slack at SS, on
+the cluster outputs alone, and -81.3 ps of hold at FF (run `bagot_iotlb_route_09`); its
+detailed route has not been run yet. The last routed top is `bagot_iotlb_route_07`, on the RTL
+of commit 02c287b, with the detailed router stopped after two rounds (17,777 violations left).
+Sign-off there passes logic, equivalence, gate-level simulation, crossings, placement, grid,
+power, static IR drop, macros, bench, coverage and mutants, and fails setup (-223 ps at SS),
+hold (-92 ps at FF, -103 ps in shift), slew (994 pins), clock slew on the pass-through's
+registers (205 ps), routing and LVS. What is open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -48,14 +43,15 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | pass-through latency | 2 core cycles | 2 | bench `passthru_latency` |
 | partition cells | about 22,000 | 22,568 synthesized, 25,242 routed | `iotlb_port_route_01` |
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
-| partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_01` |
-| top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_06` |
-| partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_01` |
+| partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
+| top utilization | 52% | 51.7% placed in 435.2 x 217.6 um, 52.9% after global route | `bagot_iotlb_place_08`, `bagot_iotlb_route_09` |
+| partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02` |
 | top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
-| top placed WNS, clk_core | -62 ps | -2.5 ps at density 0.55, -7.8 ps at 0.45 (allocation RTL) | `bagot_iotlb_place_05`, `bagot_iotlb_place_06` |
+| top placed WNS, clk_core | -62 ps | +1.3 ps (frozen RTL) | `bagot_iotlb_place_08` |
+| top setup / hold at global route | 0 | -14.7 ps at SS (cluster outputs only) / -81.3 ps at FF, frozen RTL | `bagot_iotlb_route_09` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
-| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the staged fill unit | sign-off `mutants`, commit 14dd743 |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
 | hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 4.42% routed (5,603 buffers, repair capped at 8% of the instances with hold still failing) | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
 | clk_core insertion and skew | 600 ps / 100 ps | flat at SS: flops 527 to 614 ps (87 ps apart), SRAMs 93 to 191 ps ahead of their registers, 226 ps with SRAMs | `bagot_iotlb_route_07` |
