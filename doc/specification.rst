@@ -1128,7 +1128,7 @@ described under Floorplan.
      - 437.40 by 219.78 um
      - 435.24 by 217.62 um
      - 51.7% (run ``bagot_iotlb_place_08``)
-     - 52.9% after global route (run ``bagot_iotlb_route_09``)
+     - 53.2% after global route (run ``bagot_iotlb_route_10``)
 
 Floorplan
 ---------

@@ -21,8 +21,8 @@ outlines given in the specification (section RTL freeze): the partition's core i
 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The partition is routed to GDS and its full
 sign-off gives SIGNOFF PASS (run `iotlb_port_route_02`, rebuilt by `make` from a clean build
 folder). On the frozen RTL the top reaches global route with -14.7 ps of setup slack at SS, on
-the cluster outputs alone, and -81.3 ps of hold at FF (run `bagot_iotlb_route_09`); its
-detailed route has not been run yet. The last routed top is `bagot_iotlb_route_07`, on the RTL
+the cluster outputs alone, and -58.2 ps of hold at FF on 98 endpoints (run
+`bagot_iotlb_route_10`); its detailed route has not been run yet. The last routed top is `bagot_iotlb_route_07`, on the RTL
 of commit 02c287b, with the detailed router stopped after two rounds (17,777 violations left).
 Sign-off there passes logic, equivalence, gate-level simulation, crossings, placement, grid,
 power, static IR drop, macros, bench, coverage and mutants, and fails setup (-223 ps at SS),
@@ -44,16 +44,16 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition cells | about 22,000 | 22,568 synthesized, 25,242 routed | `iotlb_port_route_01` |
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
-| top utilization | 52% | 51.7% placed in 435.2 x 217.6 um, 52.9% after global route | `bagot_iotlb_place_08`, `bagot_iotlb_route_09` |
+| top utilization | 52% | 51.7% placed in 435.2 x 217.6 um, 53.2% after global route | `bagot_iotlb_place_08`, `bagot_iotlb_route_10` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02` |
 | top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
 | top placed WNS, clk_core | -62 ps | +1.3 ps (frozen RTL) | `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -14.7 ps at SS (cluster outputs only) / -81.3 ps at FF, frozen RTL | `bagot_iotlb_route_09` |
+| top setup / hold at global route | 0 | -14.7 ps at SS (cluster outputs only) / -58.2 ps at FF on 98 endpoints, frozen RTL | `bagot_iotlb_route_10` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 4.42% routed (5,603 buffers, repair capped at 8% of the instances with hold still failing) | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 7.08% after the top's trees (9,488 buffers, repair capped at 14% of the instances with hold still failing) | `iotlb_port_route_01`, `bagot_iotlb_route_10` |
 | clk_core insertion and skew | 600 ps / 100 ps | flat at SS: flops 527 to 614 ps (87 ps apart), SRAMs 93 to 191 ps ahead of their registers, 226 ps with SRAMs | `bagot_iotlb_route_07` |
 | port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
