@@ -218,8 +218,9 @@ as each one runs.
      - medium
      - The plan names the gate enables as the tightest cycle-0 endpoints of
        the partitions' wires, and they are timed as such.
-     - top global-route timing on the new RTL
-     - open
+     - top global-route timing on the new RTL: the 32 gate enables have
+       +472.7 ps of setup slack at SS (run ``bagot_iotlb_route_10``)
+     - closed
    * - T4
      - The model section's run table predated the change and did not say
        which of the new rules the model holds.
