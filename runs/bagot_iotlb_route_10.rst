@@ -82,8 +82,20 @@ What is open
   of 10%.
 - The SRAM clock tap buffers can be placed at the SRAM's clock pin, which shortens the wire
   after them. Their lead then needs to be measured again.
-- Detailed routing, sign-off, flat timing and the clock report of the frozen RTL were not run.
-  At 70 to 90 min a round with 12 threads, detailed routing did not fit after this global route.
+- Detailed routing was started on a copy of this run's database with 10 threads, beside a CI
+  run, and stopped after its round 0 at the end of the session. Round 0 left 50,628 violations
+  in 78 min (``route_07``: 49,084 in 71 min with 12 threads), most of them end-of-line keep-out
+  and shorts on M2 and M4, so the hold buffers added here did not change the router's load
+  much. Sign-off, flat timing and the clock report of the frozen RTL were not run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 50628.
+   Viol/Layer      M2     M3     M4     M5
+   Short         4507   2174   3743    683
+   eolKeepOut    9840   2571   4848    614
+   Metal Spacing 1168   2725   2478    298
+   [INFO DRT-0267] cpu time = 11:52:27, elapsed time = 01:17:47, peak = 27973.41 (MB)
 
 The picture (``runs/bagot_iotlb_grt_10.png``, from ``scripts/save_layout_image.tcl``) shows the
 top's named registers by unit after global route.
