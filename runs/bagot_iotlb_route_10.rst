@@ -85,8 +85,7 @@ What is open
 - Detailed routing was started on a copy of this run's database with 10 threads, beside a CI
   run, and stopped after its round 0 at the end of the session. Round 0 left 50,628 violations
   in 78 min (``route_07``: 49,084 in 71 min with 12 threads), most of them end-of-line keep-out
-  and shorts on M2 and M4, so the hold buffers added here did not change the router's load
-  much. Sign-off, flat timing and the clock report of the frozen RTL were not run.
+  and shorts on M2 and M4, about as many as before with 4,000 more hold buffers. Sign-off, flat timing and the clock report of the frozen RTL were not run.
 
 .. code-block:: text
 
