@@ -421,25 +421,77 @@ and the address tag is ``vpn[35:9]``. Each way has a 256x64 tag SRAM and a
 .. list-table::
    :header-rows: 1
 
-   * - word
-     - fields, low bit first
-     - bits
-   * - tag, 64 bits
-     - valid, VMID[15:0], PASID[19:0], tag[26:0]
-     - 1 + 16 + 20 + 27 = 64
-   * - data, 128 bits
-     - PPN[31:0], read, write, stage-1 accessed, stage-1 dirty, stage-2
-       accessed, stage-2 dirty, stage-1 leaf address [43:3], stage-2 leaf
-       address [43:3], 4 spare bits at 0
-     - 32 + 6 + 41 + 41 + 4 = 124 used
+   * - tag bits
+     - field
+   * - 0
+     - valid
+   * - [16:1]
+     - VMID
+   * - [36:17]
+     - PASID
+   * - [63:37]
+     - tag, ``vpn[35:9]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - data bits
+     - field
+     - written from fill word
+     - read by
+   * - [31:0]
+     - PPN
+     - [113:82]
+     - answer
+   * - 32
+     - read
+     - 114
+     - hit decision, answer
+   * - 33
+     - write
+     - 115
+     - hit decision, answer
+   * - 34
+     - stage-1 accessed
+     - 116
+     - nothing
+   * - 35
+     - stage-1 dirty
+     - 117
+     - hit decision, answer, scoreboard
+   * - 36
+     - stage-2 accessed
+     - 118
+     - nothing
+   * - 37
+     - stage-2 dirty
+     - 119
+     - hit decision, answer, scoreboard
+   * - [78:38]
+     - stage-1 leaf address [43:3]
+     - [40:0]
+     - scoreboard
+   * - [119:79]
+     - stage-2 leaf address [43:3]
+     - [81:41]
+     - scoreboard
+   * - [127:120]
+     - spare
+     - written 0
+     - nothing
 
 The SRAM registers its read data inside the macro, and a write is a whole
-word, since there is no write mask. Each bank starts one lookup per core
-cycle. A bank slot goes first to a sweep clear or to the tag clear after a
-core reset, then to a scoreboard write, a fill write, a fill's tag read, a
-sweep read, and a lookup last. Lookups are taken in round-robin order over
-the ports, and each port offers its pending replays ahead of its new
-requests.
+word, since there is no write mask. Only a fill writes the data word. The
+two accessed bits are stored with it but never read, because a hit and the
+scoreboard's choice of stages depend on the dirty bits alone. Read bits 34,
+36 and [127:120] of every data SRAM therefore have no load, and the resizer
+reports them as nets with one pin (RSZ-0104).
+
+Each bank starts one lookup per core cycle. A bank slot goes first to a
+sweep clear or to the tag clear after a core reset, then to a scoreboard
+write, a fill write, a fill's tag read, a sweep read, and a lookup last.
+Lookups are taken in round-robin order over the ports, and each port offers
+its pending replays ahead of its new requests.
 
 A hit is decided as follows.
 
