@@ -66,7 +66,7 @@ the fill unit and the crossbar were re-pipelined. Before that they measured
 state. The crossbar keeps a request context (VMID, PASID and VPN) for every
 port and slot, 32 in all, the miss table keeps 8 entries with their page
 and result fields, and the scoreboard keeps 8 entries with their page fields,
-128-bit data word, compare value and waiting writes. The top holds 9,992
+leaf addresses, compare value and waiting writes. The top holds 9,992
 flops (run ``bagot_iotlb_synth_03``), against 3,937 in each partition (run
 ``iotlb_port_place_03``).
 
@@ -592,8 +592,9 @@ Scoreboard
 ~~~~~~~~~~
 
 ``iotlb_scoreboard`` holds 8 pending dirty updates. The entry index is the
-compare-and-swap id. An entry keeps VMID, PASID, VPN, set, way, the 128-bit
-data word and the list of waiting writes. Every lookup, walk issue, fill and
+compare-and-swap id. An entry keeps VMID, PASID, VPN, set, way, the two leaf
+addresses and the two dirty bits of the data word, and the list of waiting
+writes. Every lookup, walk issue, fill and
 invalidation compares against all 8 entries in one cycle. When all 8 entries
 are busy, a write that needs a new entry is replayed as a lookup until one is
 free. One entry opens per cycle. A write hit in bank 1 that needs a new entry
