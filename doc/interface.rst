@@ -772,17 +772,20 @@ stages combined.
    * - 115
      - write permission
    * - 116
-     - stage-1 accessed
+     - stage-1 accessed, not used
    * - 117
      - stage-1 dirty
    * - 118
-     - stage-2 accessed
+     - stage-2 accessed, not used
    * - 119
      - stage-2 dirty
    * - [122:120]
      - fault, 0, 1, 2 or 5
    * - [191:123]
      - reserved, ignored
+
+The block decides from the dirty bits alone, so the accessed bits and bits
+[191:123] change no answer and no compare-and-swap, whatever their values.
 
 Leaf descriptor
 ~~~~~~~~~~~~~~~
@@ -898,11 +901,16 @@ The APB registers are 32 bits wide at word addresses. An access completes
 in the cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` high.
 ``apb_pready`` is low in the access phase until the core side has answered,
 and every access completes within 16 ``clk_apb`` cycles of its access phase.
-The address is decoded on ``apb_paddr[11:2]``, and bits [1:0] are ignored.
+The address is decoded on ``apb_paddr[11:2]`` and bits [1:0] are ignored,
+so an access at any byte address inside a register's word reads or writes
+the whole register (0x00F reaches ``RETRY_LIMIT``). There are no byte
+strobes. Byte addresses 0x040 to 0xFFF are unmapped.
 
 An unmapped address completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0,
 and a write to it changes nothing. A write to a read-only register or field
-is ignored without an error. Bits not listed read 0.
+is ignored without an error. Bits not listed read 0 and ignore writes. Only
+``CTRL[1:0]``, ``RETRY_LIMIT[7:0]`` and ``FAULT_INFO[31]`` take write data,
+so ``apb_pwdata[30:8]`` is ignored at every address.
 
 .. list-table::
    :header-rows: 1
