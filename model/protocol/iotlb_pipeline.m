@@ -39,11 +39,14 @@ type
   op_kind_t: enum { OP_NONE, OP_LOOKUP, OP_PROBE, OP_SWEEP_READ,
                     OP_FILL_WRITE, OP_SB_CLEAR, OP_SWEEP_CLEAR };
 
+  outcome_t: enum { OUT_ANSWER, OUT_MISS, OUT_UPDATE, OUT_REPLAY };
+
   -- one bank slot on its way down the pipeline, reads keep only what they found
   op_t: record
     kind: op_kind_t;
     port: port_t;             -- lookup
-    killed: boolean;          -- lookup behind a bank write, replayed in cycle 4
+    killed: boolean;          -- lookup behind a bank write
+    outcome: outcome_t;       -- lookup in cycle 4, decided in cycle 3
     hit: boolean;             -- lookup and fill tag read: the page is in the set
     way: way_t;               -- hit way, or the way a fill writes
     word: word_t;             -- word of the hit way, or the word a fill writes
@@ -59,7 +62,7 @@ type
     delay: 1..REPLAY_CYCLES;  -- cycles until a replay is offered
   end;
 
-  miss_state_t: enum { MISS_FREE, MISS_WALK, MISS_SENT, MISS_FILLING, MISS_FILLED };
+  miss_state_t: enum { MISS_FREE, MISS_WALK, MISS_LOADED, MISS_SENT, MISS_FILLING, MISS_FILLED };
 
   miss_entry_t: record
     state: miss_state_t;
@@ -153,7 +156,8 @@ end;
 
 function miss_open(m: miss_t): boolean;
 begin
-  return (miss[m].state = MISS_WALK | miss[m].state = MISS_SENT | miss[m].state = MISS_FILLING)
+  return (miss[m].state = MISS_WALK | miss[m].state = MISS_LOADED | miss[m].state = MISS_SENT
+          | miss[m].state = MISS_FILLING)
          & !miss[m].stale;
 end;
 
@@ -320,6 +324,37 @@ begin
   port[p].state := PORT_IDLE;
 end;
 
+-- A decided lookup keeps only what its outcome needs.
+procedure decide_lookup(var o: op_t);
+var p: port_t;
+var outcome: outcome_t;
+var way: way_t;
+var word: word_t;
+begin
+  p := o.port;
+  if o.killed then
+    outcome := OUT_REPLAY;
+  elsif !o.hit then
+    outcome := OUT_MISS;
+  elsif port[p].write & !o.word.dirty then
+    outcome := OUT_UPDATE;
+    way := o.way;
+  else
+    outcome := OUT_ANSWER;
+    word := o.word;
+  end;
+  clear_op(o);
+  o.kind := OP_LOOKUP;
+  o.port := p;
+  o.outcome := outcome;
+  if outcome = OUT_UPDATE then
+    o.way := way;
+  elsif outcome = OUT_ANSWER then
+    o.word.dirty := word.dirty;
+    o.word.old := word.old;
+  end;
+end;
+
 procedure replay(p: port_t);
 begin
   port[p].state := PORT_REPLAY;
@@ -407,9 +442,24 @@ ruleset p: port_t; g: page_t; write: boolean do
   end;
 end;
 
+-- The scoreboard is checked when the walk request is loaded, and a walker that waits may
+-- take the request after an entry on its page has opened.
 ruleset m: miss_t do
-  rule "walk sent"
+  rule "walk loaded"
     miss[m].state = MISS_WALK & !sb_has_page(miss[m].page)
+    & !exists n: miss_t do miss[n].state = MISS_LOADED end
+  ==>
+  begin
+    if WALKER_WAITS then
+      miss[m].state := MISS_LOADED;
+    else
+      miss[m].state := MISS_SENT;
+      miss[m].dirty := dirty[miss[m].page];
+    end;
+  end;
+
+  rule "walk sent"
+    miss[m].state = MISS_LOADED
   ==>
   begin
     miss[m].state := MISS_SENT;
@@ -474,11 +524,15 @@ begin
     end;
   end;
   for i: stage_t do
-    if stage[i].kind = OP_LOOKUP & i > 1 & !stage[i].killed then
+    if stage[i].kind = OP_LOOKUP & (i = 2 | i = 3) & !stage[i].killed then
       if stage[i].hit & inv_matches(stage[i].word.page) then
         stage[i].word.old := true;
       end;
     end;
+  end;
+  if stage[4].kind = OP_LOOKUP & stage[4].outcome = OUT_ANSWER
+     & inv_matches(port[stage[4].port].page) then
+    stage[4].word.old := true;
   end;
   if stage[1].kind = OP_FILL_WRITE & inv_matches(stage[1].word.page) then
     stage[1].word.old := true;
@@ -630,57 +684,62 @@ procedure cycle(lookup: boolean; pick: port_t; victim: way_t; ordered: boolean; 
       end;
     end;
 
+    -- LOOKUP DECISION (CYCLE 3)
+    if stage[3].kind = OP_LOOKUP then
+      decide_lookup(stage[3]);
+    end;
+
     -- LOOKUP OUTCOME (CYCLE 4)
+    -- The miss table and the scoreboard match the registered outcome in this cycle.
     if look.kind = OP_LOOKUP then
       p := look.port;
       g := port[p].page;
-      if look.killed then
+      switch look.outcome
+      case OUT_REPLAY:
         replay(p);
-      elsif look.hit then
-        if !port[p].write | look.word.dirty then
-          answer(p, look.word.dirty, look.word.old);
-        else
-          joined := false;
-          for f: sb_t do
-            if sb_was[f].state != SB_FREE & sb_was[f].way = look.way then
-              assert sb_was[f].page = g "scoreboard entry and hit disagree on the page";
-              joined := true;
-              if was_cancelled[f] | retiring[f] then
-                replay(p);
-              else
-                sb[f].waiters[p] := true;
+      case OUT_ANSWER:
+        answer(p, look.word.dirty, look.word.old);
+      case OUT_UPDATE:
+        joined := false;
+        for f: sb_t do
+          if sb_was[f].state != SB_FREE & sb_was[f].way = look.way then
+            assert sb_was[f].page = g "scoreboard entry and hit disagree on the page";
+            joined := true;
+            if was_cancelled[f] | retiring[f] then
+              replay(p);
+            else
+              sb[f].waiters[p] := true;
+              port[p].state := PORT_SB;
+            end;
+          end;
+        end;
+        if !joined then
+          placed := false;
+          if !(FILL_HOLDS_SET & fill_hold) then
+            for f: sb_t do
+              if sb_was[f].state = SB_FREE & !placed then
+                placed := true;
+                sb[f].state := SB_ACTIVE;
+                sb[f].page := g;
+                sb[f].way := look.way;
+                sb[f].sent := false;
+                sb[f].cancel := false;
+                for q: port_t do
+                  sb[f].waiters[q] := q = p;
+                end;
                 port[p].state := PORT_SB;
               end;
             end;
           end;
-          if !joined then
-            placed := false;
-            if !(FILL_HOLDS_SET & fill_hold) then
-              for f: sb_t do
-                if sb_was[f].state = SB_FREE & !placed then
-                  placed := true;
-                  sb[f].state := SB_ACTIVE;
-                  sb[f].page := g;
-                  sb[f].way := look.way;
-                  sb[f].sent := false;
-                  sb[f].cancel := false;
-                  for q: port_t do
-                    sb[f].waiters[q] := q = p;
-                  end;
-                  port[p].state := PORT_SB;
-                end;
-              end;
-            end;
-            if !placed then
-              replay(p);
-            end;
+          if !placed then
+            replay(p);
           end;
         end;
-      else
+      case OUT_MISS:
         joined := false;
         for n: miss_t do
-          if !joined & (miss_was[n].state = MISS_WALK | miss_was[n].state = MISS_SENT
-                        | miss_was[n].state = MISS_FILLING)
+          if !joined & (miss_was[n].state = MISS_WALK | miss_was[n].state = MISS_LOADED
+                        | miss_was[n].state = MISS_SENT | miss_was[n].state = MISS_FILLING)
              & !miss_was[n].stale & miss_was[n].page = g then
             joined := true;
             miss[n].waiters[p] := true;
