@@ -32,3 +32,4 @@ counterexamples:
 	$(RUN) fail r2_fill_skips_held iotlb_pipeline.m PAGES=2 WAYS=1 SB_ENTRIES=1 MISS_ENTRIES=1 FILL_SKIPS_HELD_WAYS=false
 	$(RUN) fail r8_write_replay iotlb_pipeline.m PAGES=2 WAYS=2 SB_ENTRIES=2 MISS_ENTRIES=1 WRITE_REPLAYS_LOOKUPS=false
 	$(RUN) fail r9_fill_holds_set iotlb_pipeline.m PAGES=2 WAYS=1 SB_ENTRIES=1 MISS_ENTRIES=1 FILL_HOLDS_SET=false
+	$(RUN) fail walk_and_fill_checks iotlb_pipeline.m PAGES=2 WAYS=2 SB_ENTRIES=2 MISS_ENTRIES=1 WALK_CHECKS_SCOREBOARD=false FILL_CHECKS_SCOREBOARD=false

@@ -16,6 +16,7 @@ const
   FILL_SKIPS_HELD_WAYS: true;     -- the LFSR choice never takes a held way
   HELD_WAY_NEVER_FILLED: true;    -- nor does the choice of an invalid way
   FILL_CHECKS_SCOREBOARD: true;   -- the way choice waits while a pending entry has the page or its way
+  WALK_CHECKS_SCOREBOARD: true;   -- no walk request is loaded while a pending entry has the page
   FILL_HOLDS_SET: true;           -- no scoreboard entry opens in the set during a fill's write step
   CLEARS_BEFORE_FILLS: true;      -- scoreboard way clears win bank slots over fill operations
   STALE_WAITERS_REPLAY: true;     -- a stale entry replays its waiters at once and never walks again
@@ -446,7 +447,7 @@ end;
 -- take the request after an entry on its page has opened.
 ruleset m: miss_t do
   rule "walk loaded"
-    miss[m].state = MISS_WALK & !sb_has_page(miss[m].page)
+    miss[m].state = MISS_WALK & !(WALK_CHECKS_SCOREBOARD & sb_has_page(miss[m].page))
     & !exists n: miss_t do miss[n].state = MISS_LOADED end
   ==>
   begin
@@ -751,7 +752,7 @@ procedure cycle(lookup: boolean; pick: port_t; victim: way_t; ordered: boolean; 
           for n: miss_t do
             if miss_was[n].state = MISS_FREE & !placed then
               placed := true;
-              if WALKER_WAITS | sb_has_page(g) then
+              if WALKER_WAITS | WALK_CHECKS_SCOREBOARD & sb_has_page(g) then
                 miss[n].state := MISS_WALK;
               else
                 miss[n].state := MISS_SENT;

@@ -86,5 +86,5 @@ set holds a page twice stay quiet.
 ## Status in the bench
 
 C1 is run as `sweep_held_way` and C2 as `inv_queued_answer`. C3 and C4 are not in the bench yet.
-The re-run of both models on the re-pipelined RTL found no new counterexample, so no test was
-added.
+The re-run of both models on the re-pipelined RTL found no new counterexample, and neither did the
+runs on the timing of the frozen RTL, so no test was added.
