@@ -458,11 +458,11 @@ A bank write sets up its SRAM address in cycle 1 of its slot, as a lookup
 does, so every lookup granted after the write's slot sees it. Each bank
 write (fill, scoreboard write or sweep) compares its set with the lookups in
 pipeline cycles 1 to 3 of its bank and replays those that match, so no lookup
-acts on a set read before the write. A lookup decides in cycle 4, and a write
-granted in that cycle takes effect after it. Such a lookup is therefore
-ordered before the write. A write hit in that cycle cannot open a scoreboard
-entry on the way that a fill is writing, because no entry opens in the fill's
-set during its write step.
+acts on a set read before the write. A lookup's outcome is registered in
+cycle 3, and a write granted in its cycle 4 takes effect after it. Such a
+lookup is therefore ordered before the write. A write hit that reaches the
+scoreboard in that cycle cannot open an entry on the way that a fill is
+writing, because no entry opens in the fill's set during its write step.
 
 Fill and invalidation unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -833,13 +833,15 @@ the bank was re-pipelined.
   micro-TLB entry and a one-entry response queue, and each descriptor carries
   its accessed and dirty bits.
 * The pipeline model follows one bank cycle by cycle with the RTL's timing. A
-  slot is granted in cycle 0, the tags are read at the end of cycle 1 and a
-  lookup decides in cycle 4. Bank writes land at the end of their cycle 1 and
-  replay the lookups in cycles 1 to 3. The model holds the sweep's read and
-  clear, the fill's tag read, way choice and registered write request, the
-  miss table and the scoreboard as the RTL has them, and the crossbar's replay
-  path of three cycles. The compare-and-swap sequence is one step there,
-  because the message model checks it.
+  slot is granted in cycle 0 and the set is read at the end of cycle 1. A
+  lookup's outcome is registered in cycle 3, and the miss table and the
+  scoreboard match it in one cycle in cycle 4. Bank writes land at the end of
+  their cycle 1 and replay the lookups in cycles 1 to 3. The model holds the
+  sweep's read and clear, the fill's tag read, way choice and registered
+  write request, the walk request checked against the scoreboard when it is
+  loaded, the miss table and the scoreboard as the RTL has them, and the
+  crossbar's replay path of three cycles. The compare-and-swap sequence is one
+  step there, because the message model checks it.
 
 ``make model`` runs the message model at two sizes and the pipeline model at
 three, outside CI, with two threads. It fails if a run finds an error, runs
@@ -966,7 +968,10 @@ hit has just taken. Without the LFSR choice skipping held ways, a fill
 chooses a held way. Without stale miss entries, a way older than the
 invalidation is left after its sweep. Without the hold on new scoreboard
 entries in the set during a fill's write step, a write hit decided in the
-cycle of the fill's choice opens an entry on the chosen way.
+cycle of the fill's choice opens an entry on the chosen way. The walk's and
+the fill's checks against the scoreboard cover each other. Either can be
+removed alone, but without both a second scoreboard entry opens for a page
+whose cancelled entry still waits for its compare-and-swap.
 
 Several rules were not shown necessary at these sizes. Scoreboard clears
 ahead of fill operations never mattered. Neither did the fill's compare with
@@ -1036,10 +1041,11 @@ The models leave out the following.
   runs.
 * Three pages in two ways, where a fill chooses between two valid ways. At
   two pages the LFSR choice is reached in one way only.
-* The moment of the walk's check against the scoreboard. The RTL makes it
-  when the walk request is loaded and the model when the walker takes it, so
-  a pending entry that opens between the two does not hold the walk back. No
-  bench test builds that case.
+* The walk's page and compare stages. The model checks a walk against the
+  scoreboard when its request is loaded, as the RTL does, but loads it at any
+  step after its entry opens. A pending entry that opens on the page between
+  the load and the walker's take would not hold the walk back, and no run
+  reached that case.
 
 .. list-table::
    :header-rows: 1
@@ -1054,7 +1060,7 @@ The models leave out the following.
        miss entry, retry limit 1, 2 table changes, no reset
      - 3,922,656
      - 14,819,893
-     - 132 s
+     - 139 s
    * - ``messages_reset``
      - as above with 1 table change and one core reset
      - 903,873
@@ -1062,41 +1068,41 @@ The models leave out the following.
      - 24 s
    * - ``pipeline_two_ways``
      - 2 ports, 2 pages, 2 ways, 2 scoreboard entries, 1 miss entry
-     - 727,632
-     - 1,354,940
-     - 39 s
+     - 747,916
+     - 1,401,418
+     - 41 s
    * - ``pipeline_one_way``
      - 2 ports, 2 pages, 1 way, 1 scoreboard entry, 2 miss entries,
        ``INV_PAGE`` only, walks taken at once
      - 3,095,762
      - 7,643,899
-     - 166 s
+     - 169 s
    * - ``pipeline_one_page``
      - 2 ports, 1 page, 2 ways, 1 scoreboard entry, 2 miss entries
-     - 254,777
-     - 588,183
-     - 13 s
+     - 269,301
+     - 629,275
+     - 15 s
 
 Times are wall-clock with two threads on a loaded machine, liveness
-included. The message model takes 164 s in all and the pipeline model 218 s.
-The pipeline figures are those of the model with fill answers from the
-fourth cycle. The model answers in one step in that cycle and checks the
-stale mark there, as the RTL does at the load, but has no separate pick and
-shared stage. It also leaves out the walk's page and compare stages, whose
-walks it takes as one untimed step, and conflicts on a port's return path.
-Three larger runs passed once outside ``make model``: the message model with
-two table changes and a core reset (8,670,540 states, 312 s), the one-way
-pipeline run without its two cuts (5,464,726 states, 341 s with one thread),
-and the pipeline model at three pages and two ways (3,305,104 states, 244 s
-with one thread). They run past
-five minutes, or too close to it, to be part of ``make model``.
+included. ``make model`` takes 7 min 52 s in all. The pipeline figures are
+those of the model with the outcome registered in cycle 3 and the walk
+checked at its load. The model answers a fill's waiter in one step in the
+fourth cycle and checks the stale mark there, as the RTL does at the load,
+but has no separate pick and shared stage. It also leaves out conflicts on a
+port's return path. Three larger runs passed once outside ``make model``: the
+message model with two table changes and a core reset (8,670,540 states,
+312 s), the one-way pipeline run without its two cuts (5,741,664 states,
+293 s), and the pipeline model at three pages and two ways (3,397,924
+states, 179 s). The first two run past five minutes or too close to it to be
+part of ``make model``, and two pages already make requests collide.
 
 ``make counterexamples`` finds the cases of C1 to C3, and those of the replay
-behind a bank write, the LFSR choice and the hold during a fill's write step,
-in about two minutes. The other removals were one-off edits of the pipeline
-model. Without stale entries, or with a sweep that clears nothing, a way older
-than the invalidation is left after its sweep, and with compare-and-swaps that
-never complete the liveness check fails.
+behind a bank write, the LFSR choice, the hold during a fill's write step and
+the two scoreboard checks removed together, in about two minutes. The other
+removals were one-off edits of the pipeline model. Without stale entries, or
+with a sweep that clears nothing, a way older than the invalidation is left
+after its sweep, and with compare-and-swaps that never complete the liveness
+check fails.
 
 RTL freeze
 ----------
