@@ -1451,9 +1451,14 @@ output at FF. The tap is the lowest net of the register tree that all of the
 SRAM's input registers share and that leads the earliest of them by 70 ps,
 through one buffer beside that net's driver (35 ps for the buffer and 35 ps of
 lead). Where the write-data registers of an SRAM span several leaf nets, that
-net lies higher in the tree and the lead is larger, up to about 200 ps.
-Setup into the SRAM loses the same lead, which is why the address and
-write-data registers stand in the SRAMs' pin channels. The SRAM pins are
+net lies higher in the tree, often at the register tree's root in the centre
+band, up to 200 um from the SRAM's clock pin. A chain of buffers then carries
+the tap along the route, one where the SRAM's pin channel meets the centre
+band and one every 60 um or less up the channel, the last beside the pin, so
+that no SRAM clock pin hangs on a long wire. Delay buffers beside the pin then
+bring each lead down to 35 ps at SS, since the chain and a high tap leave
+leads of up to about 200 ps. Setup into the SRAM loses the same lead, which is
+why the address and write-data registers stand in the SRAMs' pin channels. The SRAM pins are
 listed apart in the clock report, and every flop, gated branches included,
 must fall within 65 ps. We balance the gated branches to that by buffers at
 the clock gates' inputs.
@@ -1598,3 +1603,12 @@ the centre band, because their ports are on the east edge and a sideways link
 over a partition or an SRAM band would take an M6 track that the read-data
 network needs. ``test_mode`` and ``scan_en`` together open every clock gate in
 the test modes.
+
+A shift from one flop to the next is a hold path with almost no delay, so any
+skew between their clock leaves must be covered by hold buffers. After the
+clock tree is built, each of the top's chains keeps its flops, and its leaves
+are put in order of falling clock arrival at FF, in steps of 5 ps. Every
+shift between leaves then runs from a later clock to an earlier one. Inside a
+step the leaves, and inside a leaf the flops, keep their order by location,
+and a synchronizer's two stages stay together. The partitions' chains are
+ordered inside the partition.

@@ -146,6 +146,41 @@ foreach {sram tap flops} $plans {
   lappend ::sram_taps $sram $flops
 }
 
+# Each tap buffer stands at its tree driver, up to 200 um from its SRAM across the centre band
+# and up the SRAM's pin channel, and the SRAM clock pins saw 130 to 282 ps of clock slew on the
+# global-route estimate (run bagot_iotlb_route_10). A chain of buffers follows that route: one
+# where the pin channel meets the centre band, then one every 60 um or less up the channel, the
+# last beside the pin.
+set chain_step 60.0
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set chain_count 0
+foreach {sram flops} $::sram_taps {
+  set name [$sram getName]
+  set box [$sram getBBox]
+  set x_min [expr {[$box xMin] / double($dbu)}]
+  set x_max [expr {[$box xMax] / double($dbu)}]
+  set y_min [expr {[$box yMin] / double($dbu)}]
+  set y_max [expr {[$box yMax] / double($dbu)}]
+  lassign [pin_location [$sram findITerm clk]] pin_x pin_y
+  lassign [pin_location [net_driver [[$sram findITerm clk] getNet]]] tap_x tap_y
+  if {abs($pin_x - $tap_x) + abs($pin_y - $tap_y) < 40.0} continue
+  set channel_x [expr {abs($pin_x - $x_min) < abs($pin_x - $x_max) ? $x_min - 1.0 : $x_max + 1.0}]
+  set band_y [expr {($y_min + $y_max) / 2.0 > $middle ? $y_min - 1.0 : $y_max + 1.0}]
+  set steps [expr {max(1, int(ceil(abs($pin_y - $band_y) / $chain_step)))}]
+  set points [list [list $channel_x $band_y]]
+  for {set i 1} {$i <= $steps} {incr i} {
+    lappend points [list $channel_x [expr {$band_y + ($pin_y - $band_y) * $i / double($steps)}]]
+  }
+  foreach point $points {
+    insert_buffer -buffer_cell $sram_buffer -net [[[$sram findITerm clk] getNet] getName] -load_pins [list $name/clk] \
+      -location $point -buffer_name ${name}_clock_chain -net_name ${name}_clock_chain
+    incr chain_count
+  }
+}
+utl::info FLW 992 "$chain_count buffers in the SRAM clock chains."
+estimate_parasitics -placement
+
 # PARTITION FEED
 # The partitions' clk_core pins sit at the west ends of their inner edges, 33 um above and
 # below the centre band. A trunk of buffers runs west along the band from the clk_core port,
@@ -211,8 +246,10 @@ foreach inst $partitions {
 # SPREAD LEAVES
 # The tree builder's last cluster under a gate can join registers at both ends of a long row,
 # as at the pass-through's west and east strips, where one leaf net ran 214 um and gave
-# 205 ps of clock slew (run bagot_iotlb_route_07). Such a leaf is cut at its widest gap, and the
-# far part gets a buffer of its own, fed from the leaf buffer of the same tree nearest to it.
+# 205 ps of clock slew (run bagot_iotlb_route_07). Such a leaf is cut into runs of at most 40 um
+# along its longer side, and every run but the one nearest the leaf buffer gets a buffer of its
+# own, fed from the leaf buffer of the same tree nearest to it. One cut at the widest gap left
+# 108 ps of clock slew at TT on the east pass-through registers (run bagot_iotlb_cts_09).
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -247,7 +284,7 @@ proc sink_spread {sinks} {
 }
 
 set leaf_limit 60.0
-set leaf_gap 20.0
+set leaf_run 40.0
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -265,71 +302,86 @@ dict for {root nets} $leaves {
     lassign [sink_spread $sinks] width height
     if {$width + $height <= $leaf_limit} continue
 
-    # Cut along the longer side at the widest gap between neighbouring registers
+    # Cut along the longer side into runs of at most 40 um, each new run at a gap
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [pin_location $iterm] $axis]}]]
-    set cut 1
-    set gap 0.0
-    for {set i 1} {$i < [llength $sorted]} {incr i} {
-      set step [expr {[lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]}]
-      if {$step > $gap} {
-        set gap $step
-        set cut $i
+    set runs {}
+    set run {}
+    set run_start ""
+    foreach entry $sorted {
+      lassign $entry iterm coordinate
+      if {$run_start ne "" && $coordinate - $run_start > $leaf_run} {
+        lappend runs $run
+        set run {}
+        set run_start ""
       }
+      if {$run_start eq ""} { set run_start $coordinate }
+      lappend run $iterm
     }
-    if {$gap < $leaf_gap} continue
-    set low [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}]
-    set high [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]
+    lappend runs $run
+    if {[llength $runs] < 2} continue
 
-    # The part farther from the leaf buffer moves
+    # The run nearest the leaf buffer stays on it, and every other run gets a buffer of its own
     set driver [net_driver $net]
     set here [lindex [pin_location $driver] $axis]
-    set low_mid [lindex $sorted [expr {$cut / 2}] 1]
-    set high_mid [lindex $sorted [expr {($cut + [llength $sorted]) / 2}] 1]
-    set far [expr {abs($high_mid - $here) > abs($here - $low_mid) ? $high : $low}]
-    set cx 0.0
-    set cy 0.0
-    foreach iterm $far {
-      lassign [pin_location $iterm] x y
-      set cx [expr {$cx + $x / [llength $far]}]
-      set cy [expr {$cy + $y / [llength $far]}]
-    }
-
-    # Feed from the nearest other leaf buffer of the same tree, else from this leaf's own input
-    set feed [[clock_input [$driver getInst]] getNet]
-    set best -1
-    foreach other $nets {
-      if {$other eq $net} continue
-      lassign [pin_location [net_driver $other]] ox oy
-      set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
-      if {$best < 0 || $distance < $best} {
-        set best $distance
-        set feed [[clock_input [[net_driver $other] getInst]] getNet]
+    set centres {}
+    set nearest -1
+    set nearest_distance 0.0
+    for {set i 0} {$i < [llength $runs]} {incr i} {
+      set cx 0.0
+      set cy 0.0
+      foreach iterm [lindex $runs $i] {
+        lassign [pin_location $iterm] x y
+        set cx [expr {$cx + $x / [llength [lindex $runs $i]]}]
+        set cy [expr {$cy + $y / [llength [lindex $runs $i]]}]
+      }
+      lappend centres [list $cx $cy]
+      set distance [expr {abs([lindex [list $cx $cy] $axis] - $here)}]
+      if {$nearest < 0 || $distance < $nearest_distance} {
+        set nearest $i
+        set nearest_distance $distance
       }
     }
-
     set master [[$driver getInst] getMaster]
-    set name "[[$driver getInst] getName]_split"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {round($cx * $::dbu)}] [expr {round($cy * $::dbu)}]
-    $buffer setPlacementStatus PLACED
-    set split_net [odb::dbNet_create $block "[$net getName]_split"]
-    $split_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} { $iterm connect $split_net }
+    for {set i 0} {$i < [llength $runs]} {incr i} {
+      if {$i == $nearest} continue
+      lassign [lindex $centres $i] cx cy
+
+      # Feed from the nearest other leaf buffer of the same tree, else from this leaf's own input
+      set feed [[clock_input [$driver getInst]] getNet]
+      set best -1
+      foreach other $nets {
+        if {$other eq $net} continue
+        lassign [pin_location [net_driver $other]] ox oy
+        set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set feed [[clock_input [[net_driver $other] getInst]] getNet]
+        }
+      }
+
+      set name "[[$driver getInst] getName]_split$i"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {round($cx * $::dbu)}] [expr {round($cy * $::dbu)}]
+      $buffer setPlacementStatus PLACED
+      set split_net [odb::dbNet_create $block "[$net getName]_split$i"]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $split_net }
+      }
+      foreach iterm [lindex $runs $i] {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      incr split_count
     }
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $split_net
-    }
-    incr split_count
-    utl::info FLW 978 [format "%s: %d registers over %.1f by %.1f um, %d moved to %s at %.1f %.1f." \
-      [$net getName] [llength $sinks] $width $height [llength $far] $name $cx $cy]
+    utl::info FLW 978 [format "%s: %d registers over %.1f by %.1f um, cut into %d runs." \
+      [$net getName] [llength $sinks] $width $height [llength $runs]]
   }
 }
 global_connect
-utl::info FLW 979 "$split_count spread clock leaves split."
+utl::info FLW 979 "$split_count buffers for runs of spread clock leaves."
 estimate_parasitics -placement
 
 # GATED BRANCHES
@@ -477,6 +529,76 @@ foreach inst $partitions {
     $name [pin_arrival $name clk_core] [expr {[pin_arrival $name clk_core] + $inside}] $target]
 }
 
+# SRAM LEAD
+# The chains delay each SRAM clock, and the gated branches and the register tree's root delay
+# move its registers. An SRAM left behind the plan's lead of 35 ps at SS moves its tap buffer up
+# the tree, and one still ahead by more gets delay buffers beside its pin. One buffer is
+# measured first, and the rest that the SRAM needs go in together, rounded down.
+set trim_buffer BUFx2_ASAP7_75t_L
+set sram_target 35.0
+proc sram_lead_now {sram flops} {
+  set times {}
+  foreach flop $flops { lappend times [clock_pin_arrival [$flop findITerm CLK]] }
+  return [expr {[tcl::mathfunc::min {*}$times] - [clock_pin_arrival [$sram findITerm clk]]}]
+}
+proc trim_buffers {sram count} {
+  set name [$sram getName]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::trim_buffer -net [[[$sram findITerm clk] getNet] getName] -load_pins [list $name/clk] \
+      -location [pin_location [$sram findITerm clk]] -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim
+  }
+}
+set ::trim_buffer $trim_buffer
+
+proc tap_buffer {sram} {
+  set iterm [$sram findITerm clk]
+  while {1} {
+    set inst [[net_driver [$iterm getNet]] getInst]
+    set name [$inst getName]
+    if {[string first "[$sram getName]_clock" $name] == 0 && [string first _chain $name] < 0 && [string first _trim $name] < 0} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+set raised 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach {sram flops} $::sram_taps {
+    if {[sram_lead_now $sram $flops] >= $sram_target - 10.0} continue
+    set input [[tap_buffer $sram] findITerm A]
+    set parent [net_driver [$input getNet]]
+    if {$parent eq "NULL" || [clock_input [$parent getInst]] eq "NULL"} continue
+    set net [[clock_input [$parent getInst]] getNet]
+    $input disconnect
+    $input connect $net
+    incr changed
+  }
+  if {$changed == 0} break
+  incr raised $changed
+  estimate_parasitics -placement
+}
+
+set first_leads {}
+foreach {sram flops} $::sram_taps {
+  set lead [sram_lead_now $sram $flops]
+  dict set first_leads [$sram getName] $lead
+  if {$lead > $sram_target + 10.0} { trim_buffers $sram 1 }
+}
+estimate_parasitics -placement
+set trim_count 0
+foreach {sram flops} $::sram_taps {
+  set before [dict get $first_leads [$sram getName]]
+  if {$before <= $sram_target + 10.0} continue
+  set lead [sram_lead_now $sram $flops]
+  set step [expr {max(5.0, $before - $lead)}]
+  set add [expr {int(($lead - $sram_target) / $step)}]
+  if {$add > 0} { trim_buffers $sram $add }
+  incr trim_count [expr {1 + max(0, $add)}]
+}
+estimate_parasitics -placement
+utl::info FLW 993 "$raised tap moves up the tree and $trim_count delay buffers bring the SRAM clocks to about $sram_target ps ahead of their registers."
+
 # APB ROOT DELAY
 # The APB tree is delayed to come near the core tree at the crossing registers.
 set apb_term [$block findBTerm clk_apb]
@@ -506,6 +628,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == iotlb_port" *]
   set clock clk_port$index
   utl::info FLW 973 [format "%s: pin at %.1f ps at SS." [get_full_name $pin] [pin_arrival [get_full_name $pin] $clock]]
 }
+
+source $::env(TOP_REPO)/flow/bagot_iotlb/scan_order.tcl
 
 detailed_placement
 estimate_parasitics -placement
