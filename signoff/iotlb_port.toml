@@ -6,6 +6,22 @@ synth = "build/iotlb_port/results/asap7/iotlb_port/base/1_2_yosys.v"
 odb = "build/iotlb_port/results/asap7/iotlb_port/base/6_final.odb"
 gds = "build/iotlb_port/results/asap7/iotlb_port/base/6_final.gds"
 
+# BENCH AT THE PARTITION'S OWN PORTS
+# The design's bench is the top's, run at dut.u_port0. This one drives both
+# clocks and the core_ ports directly, which the top's bench cannot reach.
+[[extra_bench]]
+top = "iotlb_port_tb"
+files = ["tb/iotlb_port_tb.sv"]
+plusargs = [
+  "+test=hits,stale_slots,held_over,generation",
+  "+test=invalidation",
+  "+test=resets",
+  "+test=traffic +seed=1",
+  "+test=traffic,invalidation +seed=2 +port_ns=3.3",
+  "+test=held_over,stale_slots,resets +port_ns=4.7",
+  "+test=traffic,resets,invalidation +seed=3 +ones +port_ns=2.1",
+]
+
 # MODES
 [[mode]]
 name = "func"
