@@ -38,3 +38,4 @@ bagot_iotlb_cts_07,bagot_iotlb,clock tree,-0.0132,-0.0549,-0.0733,,,,,on place_0
 bagot_iotlb_route_09,bagot_iotlb,global route,-0.0147,,-0.0813,0,,9594.7,73666,on cts_07: 16 extra rounds (1194 mm); -97.3 ps before the new repair in the global-route hook and -14.7 ps after it (cluster outputs only); 809 hold endpoints at FF; utilization 52.9%
 bagot_iotlb_cts_08,bagot_iotlb,clock tree,-0.0132,-0.0542,-0.0502,,,,,on place_08: 16 spread clock leaves split (pass-through leaves of 214 and 211 um); 9488 hold buffers (7.08%) at the new 14% cap with 5908 endpoints under the margin
 bagot_iotlb_route_10,bagot_iotlb,global route,-0.0147,,-0.0582,0,,9896.1,77747,on cts_08: 16 extra rounds (1199 mm); -83.4 ps before repair and -14.7 ps after (cluster outputs only); hold at FF 98 endpoints (route_09: 809); worst register clock slew at TT 123 ps (227 ps); utilization 53.2%
+iotlb_port_mutants_02,iotlb_port,mutants,,,,,,,,partition bench at its own ports as an extra bench: draw 26/30 and 17/20 before and 28/30 and 18/20 after; the top's bench alone gives 26/30 and 17/20 and binds at a release
