@@ -68,6 +68,16 @@ model:
 -include flow/iotlb_port/Makefile.inc
 -include flow/bagot_iotlb/Makefile.inc
 
+# HAND-OFF VIEWS OF BOTH LEVELS
+# Built from the routed databases and read back in sta, each level, mode and corner alone. The
+# read-back must also fail on its bad inputs in tests/cases/checks.
+.PHONY: handoff handoff-check-failures
+
+handoff: port-handoff-check top-handoff-check
+
+handoff-check-failures: port-handoff
+	HANDOFF_BUILD=$(abspath $(BUILD)) scripts/handoff_check.sh --self-test
+
 # FLAT TIMING AND CLOCK TREES ACROSS THE PARTITIONS
 .PHONY: flat-timing clock-report flat-check-failures
 FLAT_INPUTS = $(TOP_RESULTS)/6_final.gds $(PORT_RESULTS)/6_final.gds
