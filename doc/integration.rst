@@ -93,35 +93,101 @@ mesh comes on top of that. For analysis each 256x64 SRAM draws 3 mW and each
 Hand-off views
 --------------
 
-The project's Makefile builds every view from a clean checkout.
+Each level is handed off from its routed database (``6_final.odb``), which
+stays in the level's results folder. ``make handoff`` writes the views of
+the partition into ``build/iotlb_port/handoff`` and those of the top into
+``build/bagot_iotlb/handoff``, and reads every one back. ``make
+port-handoff`` and ``make top-handoff`` build one level. As in the flow,
+each view is written again when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - top ``bagot_iotlb``
-     - partition ``iotlb_port``
-   * - routed database
-     - yes
-     - yes
-   * - GDS
-     - yes
-     - yes
-   * - LEF abstract
-     - yes
-     - yes
-   * - Liberty, slow, typical and fast
-     - yes
-     - yes
-   * - netlist
-     - yes
-     - yes
-   * - SPEF
-     - yes
-     - yes
-   * - SDC for ``func``, ``shift`` and ``capture``
-     - yes
-     - yes
+   * - file
+     - how it is made
+     - corner or mode
+   * - ``LEVEL.gds``
+     - copy of ``6_final.gds``; the top's contains the partition's layout
+     - none
+   * - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``; the partition's comes
+       from ``make port-views``
+     - none
+   * - ``LEVEL_CORNER.lib``
+     - ``write_timing_model`` in a session with one corner, from
+       constraints with clocks alone; the partition's comes from ``make
+       port-views``
+     - slow (SS), typical (TT), fast (FF)
+   * - ``LEVEL.v``
+     - ``write_verilog`` without the cells that have no timing view (taps
+       and fillers)
+     - none
+   * - ``LEVEL.pg.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell
+     - none
+   * - ``LEVEL.spef``
+     - copy of ``6_final.spef``
+     - every corner, because the kit has one set of extraction rules
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - ``write_sdc`` after the working constraints of the mode are read on
+       the routed database, with port delays as numbers
+     - ``func``, ``shift`` and ``capture``, each at slow, typical and fast
 
-The top's views include the four partitions as placed instances of the
-partition's views.
+The top's views contain the four partitions as instances of the
+partition's views, so the partition's LEF, Liberty and GDS go with them.
+
+Constraints
+~~~~~~~~~~~
+
+The working constraints in ``constraints/`` count port budgets from the
+clock pin of the register nearest the clock's mean arrival, which only the
+sign-off's helper can find. The handed-off SDC holds plain commands. Each
+delay that counts from such a register is written against the ideal clock
+edge instead, moved by that register's clock arrival at the corner: later
+for an input, earlier for an output, with the late arrival for ``-max`` and
+the early one for ``-min``. The arrivals differ by corner, so there is one
+file for each mode and corner, and each file names its registers and their
+arrivals in its header. At the top, ``clk_port0`` to ``clk_port3`` reach no
+register of the top's own, so their port delays count from the ideal edge
+in both.
+
+On the partition's routed database we compared the worst slack at the
+ports with the handed-off and the working constraints in ``func`` at slow
+and fast, for every clock, side and direction. They agree to 0.01 ps
+except on one kind of path. A path bounded by ``set_max_delay
+-ignore_clock_latency`` drops the reference register's arrival together
+with the clock latencies, while a number stays in. This concerns the scan
+pins in ``func``, which are timed against both clocks. From a ``clk_core``
+register to ``scan_out[2]`` against ``clk_port``, the handed-off SDC gives
+349.5 ps more slack at slow and 207.6 ps more at fast, exactly the late
+arrival of the reference register. By the same rule the paths from
+``scan_in`` into the other clock's registers lose that arrival, which we
+did not measure.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``scripts/handoff_check.sh`` reads the views back in OpenSTA's ``sta``, in
+one session for each level, mode and corner (``scripts/handoff_check.tcl``).
+A session reads the kit's Liberty at the corner, the SRAMs' views and, at
+the top, the partition's handed-off Liberty, then the netlist, the SPEF and
+the SDC. It fails on:
+
+* a missing or empty view, or a netlist with supplies that connects no
+  ``VDD`` pin
+* a line of the SDC that sources a file, defines a procedure, reads an
+  environment or global variable, or names a reference pin
+* any warning or error while the views are read, such as a query that
+  matches nothing, except warning 1212 on the kit's own Liberty
+* a warning of ``check_setup`` on clocks, loops, generated clocks or output
+  delays
+* an unconstrained endpoint, or an input without an input delay, that a
+  path without a check or a ``set_max_delay`` bound reaches
+
+The timer lists the partition's raw resets and the first stages of their
+synchronizers in ``func`` as unconstrained, although ``set_max_delay``
+bounds every path through them. A session names such pins in a note. It
+prints the worst slack but does not judge it. ``make
+handoff-check-failures`` runs the bad inputs in ``tests/cases/checks`` (a
+renamed port, dropped output delays, missing parasitics and the working
+constraints in place of the written ones), and each must fail.
