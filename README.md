@@ -84,6 +84,7 @@ sign-off.
 | `make top-hold-share`, `make top-slvt-share`, `make top-route-image` | own checks and the layout picture of the routed top |
 | `make signoff` | every level to GDS, the full sign-off of both, and the own scripts |
 | `make flat-timing`, `make clock-report` | flat timing and clock trees across the partitions (own scripts) |
+| `make handoff`, `make handoff-check-failures` | the hand-off views of both levels read back in `sta`, and the read-back's bad inputs |
 | `scripts/xcheck_sim.sh`, `scripts/scan_flush.sh` | four-state simulation and scan flush, each with `--self-test` |
 
 `build/` holds every result and is not committed. Stages rerun when the content of their
