@@ -179,14 +179,14 @@ the SDC. It fails on:
   environment or global variable, or names a reference pin
 * any warning or error while the views are read, such as a query that
   matches nothing, except warning 1212 on the kit's own Liberty
-* a warning of ``check_setup`` on clocks, loops, generated clocks or output
-  delays
-* an unconstrained endpoint, or an input without an input delay, that a
-  path without a check or a ``set_max_delay`` bound reaches
+* a warning of ``check_setup`` on clocks, loops or generated clocks
+* an unconstrained endpoint, or a port without a port delay, that a path
+  without a check or a ``set_max_delay`` bound reaches
 
-The timer lists the partition's raw resets and the first stages of their
-synchronizers in ``func`` as unconstrained, although ``set_max_delay``
-bounds every path through them. A session names such pins in a note. It
+In ``func`` the timer lists the raw resets, the first stages of their
+synchronizers and the scan pins as unconstrained, although
+``set_max_delay`` bounds every path through them. A session names such pins
+in a note. It
 prints the worst slack but does not judge it. ``make
 handoff-check-failures`` runs the bad inputs in ``tests/cases/checks`` (a
 renamed port, dropped output delays, missing parasitics and the working

@@ -95,15 +95,16 @@ if {[llength [all_clocks]] == 0} { fail "$sdc defines no clock" }
 
 # SETUP CHECKS
 sta::redirect_string_begin
-check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set text [sta::redirect_string_end]
 foreach line [split $text \n] {
   if {[regexp {^Warning} $line]} { fail "check_setup: $line" } elseif {[string trim $line] ne ""} { puts "  $line" }
 }
 
 # UNCONSTRAINED PORTS AND ENDPOINTS
-# The timer lists an input without an input delay, and an endpoint whose data is not clocked,
-# even where set_max_delay bounds every path, as on the raw resets into their synchronizers.
+# The timer lists a port without a port delay, and an endpoint whose data is not clocked, even
+# where set_max_delay bounds every path, as on the raw resets into their synchronizers and on
+# the scan pins in functional mode.
 # Such a port or endpoint is noted, and one that a path without a check or bound reaches fails.
 proc listed {option} {
   sta::redirect_string_begin
@@ -141,6 +142,7 @@ proc bounded {names direction what} {
 }
 
 bounded [listed -no_input_delay] -from "input without delay"
+bounded [listed -no_output_delay] -to "output without delay"
 bounded [listed -unconstrained_endpoints] -to "unconstrained endpoint"
 
 # SLACK
