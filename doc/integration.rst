@@ -151,10 +151,14 @@ arrivals in its header. At the top, ``clk_port0`` to ``clk_port3`` reach no
 register of the top's own, so their port delays count from the ideal edge
 in both.
 
-On the partition's routed database we compared the worst slack at the
-ports with the handed-off and the working constraints in ``func`` at slow
-and fast, for every clock, side and direction. They agree to 0.01 ps
-except on one kind of path. A path bounded by ``set_max_delay
+We compared the worst slack at the ports with the handed-off and the
+working constraints in ``func``, for every clock, side and direction: on
+the partition's routed database at slow and fast, and on the top's global
+route with parasitics estimated from it at slow. The working constraints
+were read in ``openroad``, as the sign-off reads them, and they agree to
+0.01 ps except on one kind of path. In ``sta`` the sign-off's helper can't
+tell the macros from registers and picks other reference registers, which
+moved the top's cluster ports by 6.2 to 7.3 ps. A path bounded by ``set_max_delay
 -ignore_clock_latency`` drops the reference register's arrival together
 with the clock latencies, while a number stays in. This concerns the scan
 pins in ``func``, which are timed against both clocks. From a ``clk_core``
@@ -191,3 +195,30 @@ prints the worst slack but does not judge it. ``make
 handoff-check-failures`` runs the bad inputs in ``tests/cases/checks`` (a
 renamed port, dropped output delays, missing parasitics and the working
 constraints in place of the written ones), and each must fail.
+
+Read back so far
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - what was run
+     - result
+   * - partition, routed, with its SPEF
+     - ``make port-handoff``, its nine read-back sessions and ``make
+       handoff-check-failures``
+     - every session passes, and each bad input fails with its message
+   * - top, global route of the frozen RTL, with parasitics estimated from
+       it and written as SPEF
+     - every view except the GDS, and the nine read-back sessions
+     - ``func`` fails only on the missing GDS. ``shift`` and ``capture``
+       also list 9,226 unconstrained endpoints, mostly scan inputs of the
+       top's registers, with some data inputs, the partitions'
+       invalidation pins and the compare-and-swap, read-data and scan
+       outputs. The working ``shift`` constraints give the same 9,226 in
+       ``openroad`` on that database (``capture`` was not compared), and
+       the cause is not found yet.
+   * - top, routed
+     - not run, because the routed database does not exist yet
+     - none
