@@ -1,6 +1,4 @@
-# Usage: HANDOFF_STEP=netlist|lef|lib|sdc HANDOFF_DB=6_final.odb HANDOFF_DIR=dir openroad -exit handoff.tcl
-# lib: HANDOFF_CORNER, HANDOFF_SDC (clocks only) and HANDOFF_SPEF; sdc: HANDOFF_MODE, HANDOFF_SDC and HANDOFF_SPEF.
-# HANDOFF_MACRO_LIBS lists the macros' Liberty files, with % for the corner.
+# Usage: HANDOFF_STEP=netlist|lef|lib|sdc HANDOFF_DB=6_final.odb HANDOFF_DIR=dir [HANDOFF_MACRO_LIBS="a.lib b_%.lib"] openroad -exit handoff.tcl
 
 set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_DIR)
@@ -11,8 +9,9 @@ set design [[ord::get_db_block] getName]
 proc read_corner {corner {scene ""}} {
   set process [dict get {slow SS typical TT fast FF} $corner]
   set files [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_${process}_nldm_2\[12\]*]
-  foreach macro [split [string trim [expr {[info exists ::env(HANDOFF_MACRO_LIBS)] ? $::env(HANDOFF_MACRO_LIBS) : ""}]]] {
-    if {$macro ne ""} { lappend files [string map [list % $corner] $macro] }
+  set macros [expr {[info exists ::env(HANDOFF_MACRO_LIBS)] ? $::env(HANDOFF_MACRO_LIBS) : ""}]
+  foreach macro $macros {
+    lappend files [string map [list % $corner] $macro]
   }
   foreach file $files {
     if {$scene eq ""} { read_liberty $file } else { read_liberty -corner $scene $file }
