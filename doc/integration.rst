@@ -9,6 +9,137 @@ enters on the west edge and leaves on the east edge. Ports, transfers and
 registers are given in *Bagot-IOTLB interface*, and port timing budgets in
 *Bagot-IOTLB specification*, section Timing budgets at the ports.
 
+The block is handed off at two levels. The top ``bagot_iotlb`` contains the
+hardened partition ``iotlb_port`` four times (``u_port0`` to ``u_port3``),
+the 16 SRAMs of the two banks and its own logic. The block is not signed off
+yet. What is still open is listed under Open items.
+
+Measured figures name the run that gave them (see ``runs/``). The last
+routed top, ``bagot_iotlb_route_07``, carries the RTL of commit 02c287b. The
+frozen RTL (commit 9b686a3) has reached global route at the top
+(``bagot_iotlb_route_10``) and has been routed and signed off in the
+partition (``iotlb_port_route_02``). The SRAMs are models with an abstract
+and a typical-only Liberty view, so any figure that rests on them is marked
+as an estimate.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - routing layers
+   * - ``bagot_iotlb``
+     - 437.40 by 219.78 um
+     - 435.24 by 217.62 um, 1.08 um inside every die edge
+     - up to M7, with the supply mesh on M7 to M9
+   * - ``iotlb_port``
+     - 80.676 by 73.17 um
+     - 79.596 by 71.01 um (1,474 sites by 263 rows), 0.54 um inside the
+       east and west edges and 1.08 um inside the north and south edges
+     - up to M5. M6 and above over a partition belong to the top.
+
+The partitions are placed by their die at fixed origins, in R0 against the
+north edge and mirrored (MX) against the south edge, so that the cluster
+pins of every partition face the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin
+     - orientation
+   * - ``u_port0``
+     - 24.624, 142.56 um
+     - R0
+   * - ``u_port1``
+     - 259.2, 142.56 um
+     - R0
+   * - ``u_port2``
+     - 24.624, 4.32 um
+     - MX
+   * - ``u_port3``
+     - 259.2, 4.32 um
+     - MX
+
+Top pins
+~~~~~~~~
+
+The counts follow from the frozen RTL's ports. A cluster's pins and its
+partition's scan pins lie on the die edge over that partition, between
+x = 24.6 and 105.3 um for clusters 0 and 2 and between x = 259.2 and
+339.9 um for clusters 1 and 3. Pins on the north and south edges are on M5,
+those on the east and west edges on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - north
+     - ``port0_*`` and ``port1_*`` (``port0_rst_n`` and ``port1_rst_n``
+       included), ``scan_in[31:0]``, ``scan_out[31:0]``, ``clk_port0``,
+       ``clk_port1``
+     - 364
+   * - south
+     - ``port2_*`` and ``port3_*``, ``scan_in[63:32]``, ``scan_out[63:32]``,
+       ``clk_port2``, ``clk_port3``
+     - 364
+   * - west
+     - ``rdn_in_*``
+     - 521
+   * - east
+     - ``walk_*``, ``cas_*``, ``inv_*``, ``apb_*`` (``apb_presetn``
+       included), ``rdn_out_*``, ``clk_core``, ``clk_apb``, ``rst_core_n``,
+       ``scan_en``, ``test_mode``, ``scan_in[103:64]``, ``scan_out[103:64]``
+     - 1,286
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every signal pin of the partition is on M5. Its north edge is the outer edge
+in both orientations and its south edge faces the crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - north
+     - ``req_*``, ``rsp_*``, ``clk_port``, ``rst_port_n``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - 184
+   * - south
+     - ``core_*``, ``clk_core``, ``rst_core_n``
+     - 202
+
+Supply pins
+~~~~~~~~~~~
+
+The block has one supply, ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+   * - ``bagot_iotlb``
+     - M9 straps of the top's mesh, 1.6 um wide and 0.8 um apart, a ``VDD``
+       and ``VSS`` pair every 21.6 um across the die. The mesh runs on M7,
+       M8 and M9, with M5 and M6 straps below it and rails on M1 and M2.
+   * - ``iotlb_port``
+     - M5 straps across the core height, 0.12 um wide and 0.072 um apart, a
+       ``VDD`` and ``VSS`` pair every 5.4 um (20 rows), 14 of each. The top's
+       M6 straps cross them and connect to them.
+
+The SRAMs' supply pins are M4 rails across their width, which the top's M5
+straps reach from its M6 straps.
+
 Clocks
 ------
 
@@ -35,6 +166,174 @@ crossing itself.
 A cluster that scales its frequency delivers the divided clock itself, or a
 phase of it, to its ``clk_portN`` pin. The block takes no clock enable.
 
+Entry points and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - entry
+     - tree
+     - target at SS
+   * - ``clk_core``
+     - east edge, middle (437.40, 109.89 um), M4
+     - trunk along the centre band to the partitions' ``clk_core`` pins, the
+       top's register tree from the same pin, the SRAMs tapped from the
+       register tree
+     - 600 ps to every flop and SRAM, skew 100 ps
+   * - ``clk_portN``
+     - on the die edge straight over partition N's ``clk_port`` pin, M5
+     - short entry, then the partition's own tree
+     - 300 to 350 ps, skew 80 ps
+   * - ``clk_apb``
+     - east edge, among the east pins, M4
+     - local tree in the east strip, delayed at its root
+     - about 450 ps
+   * - partition ``clk_port``
+     - north edge, where the pin placer puts it (see the LEF view), M5
+     - partition's port tree
+     - 325 ps
+   * - partition ``clk_core``
+     - south edge, at its west end, M5
+     - partition's core tree, behind the top's trunk
+     - 250 ps inside the partition, 330 ps of trunk before it
+
+The latest measured insertion of every tree is the routed top's clock
+report, flat across the partitions (``bagot_iotlb_route_07``, RTL of
+02c287b), and for the partition alone its own routed database
+(``iotlb_port_route_01``). Figures are mean arrivals with their least and
+greatest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - SS
+     - FF
+     - run
+   * - ``clk_core``, flops (12,148)
+     - 527.4 / 553.6 / 614.2 ps, 86.8 ps apart
+     - 326.2 / 348.9 / 415.8 ps, 89.7 ps apart
+     - ``bagot_iotlb_route_07``
+   * - ``clk_core``, SRAM clock pins (16), estimate
+     - 388.2 / 419.8 / 459.5 ps, 92.9 to 191.1 ps ahead of their input
+       registers
+     - 255.5 / 276.0 / 304.5 ps, 54.1 to 129.7 ps ahead
+     - ``bagot_iotlb_route_07``
+   * - ``clk_port0``
+     - 322.8 / 327.5 / 334.1 ps, 11.4 ps apart
+     - not recorded
+     - ``bagot_iotlb_route_07``
+   * - ``clk_port1`` to ``clk_port3``
+     - within 323 to 334 ps
+     - not recorded
+     - ``bagot_iotlb_route_07``
+   * - ``clk_apb`` (69 flops)
+     - 462.6 / 464.9 / 466.9 ps
+     - not recorded
+     - ``bagot_iotlb_route_07``
+   * - partition alone, ``clk_port`` / ``clk_core``
+     - 325.0 / 262.4 ps
+     - not recorded
+     - ``iotlb_port_route_01``
+
+``clk_core`` misses its targets on the routed top (see Open items). The SRAM
+rows rest on the SRAMs' typical-only Liberty view.
+
+The trees of the frozen RTL have not been routed or reported by arrival yet.
+Their tree runs give only the following, all estimates from placement or
+global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - SRAM clock lead over their input registers at SS (estimate)
+     - -9.7 to 98.9 ps, against 35 ps
+     - ``bagot_iotlb_cts_09``
+   * - worst register clock slew at TT
+     - 108.2 ps with placement parasitics, 123.3 ps at global route, on the
+       east pass-through's gated registers, against 60 ps
+     - ``bagot_iotlb_cts_09``, ``bagot_iotlb_route_10``
+
+The partition's own insertion on the frozen RTL (``iotlb_port_route_02``)
+is not recorded.
+
+Test clock
+~~~~~~~~~~
+
+In ``shift`` and ``capture`` the tester drives one 100 MHz clock,
+``clk_test``, into all six clock pins. It runs through the same six trees
+as the functional clocks, with every clock gate open, and its insertion on
+each tree is the tree's insertion above. On the routed top that puts the
+port trees about 226 ps and the APB tree about 89 ps ahead of the mean core
+flop at SS. No run has reported the arrivals under the test-mode
+constraints themselves. The constraints take the six pins as one clock with
+no skew between them, so any skew that the chip adds between those pins
+comes out of the hold margin between the trees.
+
+Port budgets
+------------
+
+The port budgets are those of the specification. The sign-off counts each
+budget from the mean clock arrival at the level's own registers of that
+clock, and leaves out the registers inside a hardened block and the SRAMs'
+clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - budgets count from
+   * - ``bagot_iotlb``
+     - ``walk_*``, ``cas_*``, ``inv_*``, ``rdn_*``
+     - mean ``clk_core`` arrival at the top's own flops
+   * - ``bagot_iotlb``
+     - ``apb_*``
+     - mean ``clk_apb`` arrival at the APB registers
+   * - ``bagot_iotlb``
+     - ``portN_*``
+     - the ideal edge at the ``clk_portN`` pin, since no register of the
+       top's own is on ``clk_portN``
+   * - ``iotlb_port``
+     - ``req_*``, ``rsp_*``, scan pins in ``func``
+     - mean ``clk_port`` arrival at the partition's flops
+   * - ``iotlb_port``
+     - ``core_*``
+     - mean ``clk_core`` arrival at the partition's flops
+   * - both
+     - every port in ``shift`` and ``capture``
+     - mean ``clk_test`` arrival at the level's own flops
+
+The specification counts the cluster budgets (400 ps in, 450 ps out) from
+the mean arrival at the port registers, and those are inside the
+partitions. We meet them across the hierarchy as follows.
+
+* The partition is signed off against 440 ps in and 490 ps out from its own
+  ``clk_port`` mean, which gives the top 40 ps for its port buffer and wire
+  on each side. It passes (``iotlb_port_route_02``).
+* At the top the sign-off counts the same ports from the ideal edge, about
+  330 ps ahead of the partitions' port registers (327.5 ps mean for
+  ``clk_port0`` at SS, ``bagot_iotlb_route_07``). Read that way, the
+  cluster outputs miss 450 ps by 11.2 ps and the cluster inputs miss hold by
+  131.5 ps on the routed top (``bagot_iotlb_route_07``), and the outputs
+  miss by 14.7 ps at global route of the frozen RTL
+  (``bagot_iotlb_route_10``).
+* Flat timing sees the partitions' registers and reads +30.4 ps of setup and
+  +10.1 ps of hold on every port clock (``bagot_iotlb_route_07``). It has not
+  been run on the frozen RTL.
+* The top's flow removes the hold check on the cluster inputs, because from
+  the ideal edge it would take about 270 ps of delay on each input. Their
+  hold is judged by flat timing and by the partition's own sign-off.
+
+This is the ``tool:`` row ``top_port_budget`` under Open items. The
+handed-off SDC of the top counts the cluster ports from the ideal edge as
+well (see Constraints below).
+
 Resets
 ------
 
@@ -42,17 +341,50 @@ Every reset is active low and may be asserted and released asynchronously.
 A pulse must last at least 4 cycles of its own domain's clock, with that
 clock running.
 
-* ``rst_core_n`` resets the whole core clock domain. The walker, the
-  fabric's compare-and-swap port and the invalidation source must be reset
-  with it, so that no walk, compare-and-swap or invalidation survives a core
-  reset.
-* ``port0_rst_n`` to ``port3_rst_n`` reset one cluster's port each. A cluster
-  holds its port in reset before it stops its clock, and keeps it in reset
-  until the clock runs again. An invalidation then completes without that
-  port.
-* ``apb_presetn`` resets only the APB side of the register block.
+A domain's outputs take their reset values by the third rising edge of its
+clock after its reset pin falls, and the domain leaves reset on the third or
+fourth rising edge after the pin rises.
+
+The block needs no reset order. At power-up every reset is held low while
+its clock runs, and the resets may be released in any order. Each side of a
+partition keeps its link closed while it sees the other side's reset pin
+low, and the faster side therefore never talks to a half whose flops are not
+reset. A
+partition's link opens within 16 cycles of ``clk_portN`` plus 16 cycles of
+``clk_core`` after the later of its two reset pins rises. After a core reset
+the tag sweep takes 256 core cycles, during which ``inv_req_ready`` is 0 and
+misses wait.
 
 Each reset may be applied alone at any time, in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what the rest of the block and the ports see
+   * - ``rst_core_n``
+     - the whole ``clk_core`` domain, the core half of every partition
+       included
+     - every link goes down. Each port answers its outstanding misses with
+       fault 6 and clears its micro-TLB. APB accesses complete with
+       ``apb_pslverr`` 1. Walks, fills, compare-and-swaps and invalidations
+       in progress are gone.
+   * - ``portN_rst_n``
+     - partition N's port side
+     - partition N's link goes down. Requests and responses in progress at
+       the port are lost, and invalidations complete without port N. Port N's
+       new misses wait until the answers to its old ones have come back
+       inside the block.
+   * - ``apb_presetn``
+     - the APB side of the register block
+     - no register changes. An access in progress is abandoned.
+
+* The walker, the fabric's compare-and-swap port and the invalidation
+  source must be reset with ``rst_core_n``, so that no walk,
+  compare-and-swap or invalidation survives a core reset.
+* A cluster holds its port in reset before it stops its clock, and keeps it
+  in reset until the clock runs again.
 
 The walker and the invalidation source must also keep one order between
 them. A walk sent after an invalidation was taken must read page tables at
@@ -69,7 +401,7 @@ Scan and test
    * - ``scan_en``
      - 1 in shift, 0 in capture and in functional mode
    * - ``test_mode``
-     - 1 in shift and capture, 0 in functional mode
+     - 1 in shift and capture, 0 in functional mode. Opens every clock gate.
    * - ``scan_in[103:0]``, ``scan_out[103:0]``
      - 104 chains. Bits [16N+15:16N] are partition N's and sit on its edge of
        the block, bits [103:64] are the top's and sit on the east edge.
@@ -77,18 +409,102 @@ Scan and test
      - the tester drives one 100 MHz test clock into every clock pin in
        shift and capture
 
-Each chain holds at most 300 flops of one clock domain. The reset pins are
-ordinary inputs in the test modes and reach only the first stages of the
-reset synchronizers.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``clk_port0`` to ``clk_port3``, ``clk_apb``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_test`` on all six pins
+   * - ``capture``
+     - 0
+     - 1
+     - ``clk_test`` on all six pins
 
-The block has one supply, ``VDD`` and ``VSS``, on the top's M8 and M9 mesh.
+Every chain holds at most 300 flops of one clock domain, never crosses a
+partition boundary and never ends on a synchronizer's first stage. The
+reset pins are ordinary inputs in the test modes and reach only the first
+stages of the reset synchronizers. In both test modes every data port is
+budgeted at 5 ns maximum and 0 minimum from the test clock's mean arrival
+(5.04 ns in the partition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - split by clock
+     - length
+   * - each partition
+     - 16
+     - 13 in ``clk_port``, 3 in ``clk_core``
+     - 183 to 261 flops (``bagot_iotlb_place_04``)
+   * - top
+     - 40
+     - 39 in ``clk_core``, 1 in ``clk_apb``
+     - 254 or 255 flops in ``clk_core`` and 69 in ``clk_apb``
+       (``bagot_iotlb_place_04``)
+
+All 104 chains were flushed through the top's ports on the placed
+databases (``bagot_iotlb_place_04``), not on routed ones. The chain lengths
+of the frozen RTL are not recorded. The top's chains are ordered by falling
+clock arrival after the tree (``bagot_iotlb_cts_09``), and every shift then
+runs from a later leaf into an earlier one.
+
+Hold in the test modes is not met yet (see Open items). In shift and
+capture the outputs that the partitions and the APB registers drive miss
+their zero minimum output delay by up to 89 ps at FF, because the port and
+APB trees arrive ahead of the core tree's mean that the budget counts from
+(``bagot_iotlb_cts_09``). These outputs can therefore change up to 89 ps
+sooner after the test clock edge than the budget allows.
+
+Note that OpenSTA, with ``test_mode`` held at 1 by case analysis, passes no
+clock through a clock gate. A session of one's own in ``sta`` therefore
+leaves the gated registers untimed in ``shift`` and ``capture``
+(``bagot_iotlb_cts_09``). The sign-off times them.
+
+Power and IR drop
+-----------------
+
 The static drop limit is 2% per rail inside the block, shared as 1.5% at the
-top and 0.5% in each partition. The chip's own drop down to the block's
-mesh comes on top of that. For analysis each 256x64 SRAM draws 3 mW and each
-256x128 SRAM 5 mW, 64 mW for the 16 SRAMs.
+top and 0.5% in each partition. The top's share runs from its M9 pins to
+every cell, SRAM and partition pin. The chip's own drop down to the block's
+M9 pins comes on top of the 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``iotlb_port``
+     - 0.5%
+     - 0.43% (3.0 mV) at the partition's own workload power of 10.07 mW
+     - ``iotlb_port_route_01``
+   * - ``bagot_iotlb``, estimate
+     - 1.5%
+     - 1.40% on ``VDD`` and 1.25% on ``VSS`` in the sign-off, with ideal
+       supplies at the M9 pins. The flow's own report at SS reads 1.48% and
+       0.84%.
+     - ``bagot_iotlb_route_07``
+
+For the analysis each 256x64 SRAM draws 3 mW and each 256x128 SRAM 5 mW,
+64 mW for the 16 SRAMs. These are assigned figures, not the SRAM models',
+and the top's drop is an estimate for that reason. The partition's 0.43% and
+the top's 1.40% add to 1.83% of the 2%, although they come from different
+RTL. The partition's sign-off on the frozen RTL passes its share
+(``iotlb_port_route_02``), but its figure is not recorded. The top's drop on
+the frozen RTL is not measured yet, and the top's own power figure is not
+recorded.
 
 Hand-off views
 --------------
@@ -107,7 +523,8 @@ each view is written again when the content of its inputs changes.
      - how it is made
      - corner or mode
    * - ``LEVEL.gds``
-     - copy of ``6_final.gds``; the top's contains the partition's layout
+     - copy of ``6_final.gds``. The top's contains the partition's layout
+       and empty cells for the SRAMs, whose models have no layout.
      - none
    * - ``LEVEL.lef``
      - ``write_abstract_lef -bloat_occupied_layers``; the partition's comes
@@ -222,3 +639,73 @@ Read back so far
    * - top, routed
      - not run, because the routed database does not exist yet
      - none
+
+Open items
+----------
+
+The block is not signed off yet. The partition passes its full sign-off
+(``iotlb_port_route_02``), and the top still misses every row below, as
+listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - what is open
+     - run
+   * - ``capture_hold``
+     - Capture-mode hold on the routed top reads -199.7 ps at SS and
+       -153.3 ps at FF in flat timing, as in shift, with -182.9 ps on the
+       paths into partition 3. The partition alone passes at +6.7 ps.
+     - ``bagot_iotlb_route_07``, ``iotlb_port_route_01``
+   * - ``clock_report``
+     - ``clk_core`` fails at SS. The latest flop is at 614.2 ps against
+       600 ps, the flops are 86.8 ps apart against 65 ps, 226.0 ps with the
+       SRAMs against 100 ps, and the SRAMs lead their input registers by
+       92.9 to 191.1 ps against 35 ps (SRAM figures are estimates). The port
+       trees and ``clk_apb`` pass.
+     - ``bagot_iotlb_route_07``
+   * - ``flat_timing``
+     - Fails in all six mode and corner sessions, with ``func`` setup
+       -223.2 ps at SS, ``func`` hold -91.8 ps at FF, and ``shift`` and
+       ``capture`` hold -199.7 ps at SS and -153.3 ps at FF.
+     - ``bagot_iotlb_route_07``
+   * - ``bagot_iotlb:slack``
+     - The frozen RTL reads -14.7 ps of setup at SS on the cluster outputs
+       alone and -58.2 ps of hold at FF on 98 endpoints at global route,
+       after hold repair stopped at its cap. It has no detailed route yet.
+       The routed top on the older RTL reads -223.2 ps of setup at SS and
+       -91.8 ps of hold at FF.
+     - ``bagot_iotlb_route_10``, ``bagot_iotlb_route_07``
+   * - ``bagot_iotlb:electrical``
+     - 994 pins over the 320 ps slew limit at SS and 15 over the
+       capacitance limit, because the first pass skipped the repair after
+       global routing.
+     - ``bagot_iotlb_route_07``
+   * - ``bagot_iotlb:clocks``
+     - Clock slew up to 204.9 ps against 60 ps at TT on 157 register clock
+       pins of the pass-through. The tree stage now splits spread leaves, and
+       the global-route estimate fell to 123.3 ps, which the sign-off has not
+       judged yet.
+     - ``bagot_iotlb_route_07``, ``bagot_iotlb_route_10``
+   * - ``bagot_iotlb:routing``
+     - 16,718 router violations left after the detailed router was stopped
+       after two rounds.
+     - ``bagot_iotlb_route_07``
+   * - ``bagot_iotlb:drc``
+     - Not judged on a routed top. The DRC deck had not finished when the
+       session ended, and it cannot pass with the router violations above.
+     - ``bagot_iotlb_route_07``
+   * - ``bagot_iotlb:lvs``
+     - 502 shorts left by the stopped router, and 528 n-wells without a tap
+       inside the outline of ``u_port1``, whose own LVS passes. The cause of
+       the wells is not found yet.
+     - ``bagot_iotlb_route_07``
+   * - ``bagot_iotlb:record``
+     - The top has no row of sign-off figures yet. It gets one once a routed
+       top's timing settles.
+     - none
+   * - ``top_port_budget``
+     - ``tool:`` row. The sign-off counts the top's cluster budgets from the
+       ideal edge (see Port budgets), and flat timing stands in.
+     - ``bagot_iotlb_route_07``
