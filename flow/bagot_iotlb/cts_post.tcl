@@ -445,6 +445,59 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# PASS-THROUGH INPUT REGISTERS
+# rdn_in_* has 50 ps of minimum input delay after the registers' mean clock arrival, and the 5%
+# derate on the branches of the reference register and the west registers takes about 55 ps of
+# it at SS. The west tag registers' leaf also came 88 ps after the mean (run bagot_iotlb_cts_09).
+# The tree cell that clocks those registers, their clock gate or their leaf buffer, is moved up
+# the tree until they arrive 40 ps ahead of the mean at SS. Moving the west registers earlier
+# also gives their long paths east more time.
+set input_lead 40.0
+set input_cells {}
+foreach pin [get_fanout -from [get_ports rdn_in_*] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set cell [[net_driver $net] getInst]
+  for {set level 0} {$level < 12} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set cell [$driver getInst]
+      break
+    }
+    set input [clock_input [$driver getInst]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  dict lappend input_cells [$cell getName] [$inst findITerm CLK]
+}
+set raised 0
+for {set round 0} {$round < 4} {incr round} {
+  set mean [mean_clock_arrival clk_core slow]
+  set changed 0
+  dict for {name pins} $input_cells {
+    set times [lmap iterm $pins {clock_pin_arrival $iterm}]
+    if {[tcl::mathfunc::max {*}$times] <= $mean - $input_lead} continue
+    set input [clock_input [$block findInst $name]]
+    set parent [net_driver [$input getNet]]
+    if {$parent eq "NULL" || [clock_input [$parent getInst]] eq "NULL"} continue
+    set net [[clock_input [$parent getInst]] getNet]
+    $input disconnect
+    $input connect $net
+    incr changed
+  }
+  if {$changed == 0} break
+  incr raised $changed
+  estimate_parasitics -placement
+}
+dict for {name pins} $input_cells {
+  set times [lmap iterm $pins {clock_pin_arrival $iterm}]
+  utl::info FLW 994 [format "%s: %d pass-through input registers at %.1f to %.1f ps at SS, mean %.1f ps." \
+    $name [llength $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_clock_arrival clk_core slow]]
+}
+utl::info FLW 995 "$raised moves of pass-through input tree cells up the tree."
+
 # CORE TREE TARGET
 # A partition's registers see its pin's arrival plus the tree inside it. The top's registers
 # are brought to the latest partition, and each partition's pin is then delayed to the same.
