@@ -594,11 +594,15 @@ proc sram_lead_now {sram flops} {
   foreach flop $flops { lappend times [clock_pin_arrival [$flop findITerm CLK]] }
   return [expr {[tcl::mathfunc::min {*}$times] - [clock_pin_arrival [$sram findITerm clk]]}]
 }
+# A small buffer on the SRAM's clock pin itself took 80 ps (run bagot_iotlb_cts_09), so the
+# delay goes ahead of the strong buffer that drives the pin.
 proc trim_buffers {sram count} {
   set name [$sram getName]
+  set last [[net_driver [[$sram findITerm clk] getNet]] getInst]
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $::trim_buffer -net [[[$sram findITerm clk] getNet] getName] -load_pins [list $name/clk] \
-      -location [pin_location [$sram findITerm clk]] -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim
+    set input [$last findITerm A]
+    insert_buffer -buffer_cell $::trim_buffer -net [[$input getNet] getName] -load_pins [list [$input getName]] \
+      -location [pin_location $input] -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim
   }
 }
 set ::trim_buffer $trim_buffer
