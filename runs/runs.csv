@@ -40,3 +40,5 @@ bagot_iotlb_cts_08,bagot_iotlb,clock tree,-0.0132,-0.0542,-0.0502,,,,,on place_0
 bagot_iotlb_route_10,bagot_iotlb,global route,-0.0147,,-0.0582,0,,9896.1,77747,on cts_08: 16 extra rounds (1199 mm); -83.4 ps before repair and -14.7 ps after (cluster outputs only); hold at FF 98 endpoints (route_09: 809); worst register clock slew at TT 123 ps (227 ps); utilization 53.2%
 bagot_iotlb_cts_09,bagot_iotlb,clock tree,-0.0132,-0.0542,0.0133,,,9371.4,,on place_08: scan chains ordered by clock arrival (1229 shifts into a later leaf to 0; links 61 to 102 mm) and SRAM clock chains; 3970 hold buffers (3.09%) below the cap with 2397 endpoints under the margin (cts_08: 9488 at the cap); worst register clock slew at TT 108 ps
 iotlb_port_mutants_02,iotlb_port,mutants,,,,,,,,partition bench at its own ports as an extra bench: draw 26/30 and 17/20 before and 28/30 and 18/20 after; the top's bench alone gives 26/30 and 17/20 and binds at a release
+bagot_iotlb_cts_10,bagot_iotlb,global route,-0.0132,-0.0542,0.0133,34,,9371.4,,cts_09's tree (scan chains in clock order at 5 ps steps) to global route with 4 threads: failed with congestion after 30 extra rounds (591 to 34 overflows) in the centre band east of the SRAMs; 1288 mm (route_10: 1199); SRAM pins 76 ps of clock slew at TT behind a BUFx2 trim that took 80 ps
+bagot_iotlb_route_11,bagot_iotlb,detailed route,-0.0147,,-0.0582,0,20073,9896.1,77747,route_10's database with 11 threads: round 0 50628 violations in 70 min and round 1 20073 in 90 min; stopped in round 2; 10897 of the markers in six tiles (x 240-280 um y 80-140 um) around the fill unit's miss table east of the SRAMs

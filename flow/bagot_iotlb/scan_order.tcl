@@ -2,9 +2,13 @@
 # A scan hop between two leaves of the tree is a hold path with little delay and the leaves'
 # skew, and such hops were most of the top's hold misses at FF after the tree (run
 # bagot_iotlb_cts_09). Each top chain keeps its flops, and its leaves are put in order of falling
-# clock arrival at FF, in steps of 5 ps, so that every hop between leaves runs from a later clock
-# to an earlier one. Inside a step the leaves, and inside a leaf the flops, keep the order of the
-# location-based stitch. A synchronizer's two stages stay together.
+# clock arrival at FF, in steps of 15 ps, so that a hop between leaves runs from a later clock to
+# an earlier one or at most one step up. Inside a step the leaves, and inside a leaf the flops,
+# keep the order of the location-based stitch. A synchronizer's two stages stay together. Steps
+# of 5 ps took the links from 61 to 102 mm and left global route with 34 overflows in the centre
+# band east of the SRAMs after 25 extra rounds (run bagot_iotlb_cts_10). Steps of 15 ps give 88 mm
+# and 241 hops into a later leaf. Sorting only within windows of a few runs of one leaf saved
+# little, since the stitch changes leaf at almost every hop.
 proc scan_successor {net} {
   set queue [list [list $net ""]]
   set found {}
@@ -71,7 +75,7 @@ proc uphill_hops {chain arrivals} {
   return $count
 }
 
-set scan_step 5.0
+set scan_step 15.0
 set leaf_arrival {}
 set hops_before 0
 set hops_after 0

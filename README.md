@@ -53,7 +53,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 7.08% after the top's trees (9,488 buffers, repair capped at 14% of the instances with hold still failing) | `iotlb_port_route_01`, `bagot_iotlb_route_10` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 3.09% after the top's trees (3,970 buffers, repair ended below its cap with worst hold +13.3 ps, scan chains ordered by clock arrival) | `iotlb_port_route_01`, `bagot_iotlb_cts_09` |
 | clk_core insertion and skew | 600 ps / 100 ps | flat at SS: flops 527 to 614 ps (87 ps apart), SRAMs 93 to 191 ps ahead of their registers, 226 ps with SRAMs | `bagot_iotlb_route_07` |
 | port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
