@@ -97,3 +97,9 @@ min = 1.0
 [[goal]]
 figure = "bench_bank_lookups_per_cycle"
 min = 1.0
+
+# OUTLINE AT RTL FREEZE
+# Die 437.40 x 219.78 um, core 435.24 x 217.62 um for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 96131.8

@@ -27,3 +27,9 @@ name = "clk_port"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# Die 80.676 x 73.17 um, core 79.596 x 71.01 um for 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5903.1
