@@ -17,17 +17,23 @@ edges, the two banks' SRAMs between them, standard cells in the centre band and 
 and the pass-through's wires across the die on M6.
 
 **Status.** The design is not signed off. The RTL is frozen at commit 9b686a3, with the
-outlines given in the specification (section RTL freeze): the partition's core is
-79.596 x 71.01 um and the top's 435.24 x 217.62 um. The partition is routed to GDS and its full
-sign-off gives SIGNOFF PASS (run `iotlb_port_route_02`, rebuilt by `make` from a clean build
-folder). On the frozen RTL the top reaches global route with -14.7 ps of setup slack at SS, on
-the cluster outputs alone, and -58.2 ps of hold at FF on 98 endpoints (run
-`bagot_iotlb_route_10`); its detailed route has not been run yet. The last routed top is `bagot_iotlb_route_07`, on the RTL
-of commit 02c287b, with the detailed router stopped after two rounds (17,777 violations left).
-Sign-off there passes logic, equivalence, gate-level simulation, crossings, placement, grid,
-power, static IR drop, macros, bench, coverage and mutants, and fails setup (-223 ps at SS),
-hold (-92 ps at FF, -103 ps in shift), slew (994 pins), clock slew on the pass-through's
-registers (205 ps), routing and LVS. What is open stands in `signoff/pending` with its figure.
+outlines given in the specification (section RTL freeze), which the locked limits now hold as
+die-area goals: the partition's core is 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The
+partition is routed to GDS and its full sign-off gives SIGNOFF PASS (run `iotlb_port_route_02`,
+rebuilt by `make` from a clean build folder). On the frozen RTL the top reaches global route with
+-14.7 ps of setup slack at SS, on the cluster outputs alone (run `bagot_iotlb_route_10`). Its
+detailed route left 20,073 violations after two rounds of 70 and 90 minutes and was stopped
+(run `bagot_iotlb_route_11`); half of them lie in a 40 by 60 um stretch of the centre band
+around the fill unit's miss table, which is the next closure item. Scan chains ordered by clock
+arrival took the top's hold buffers from 7.08% (repair at its cap) to 3.09% with no miss after
+the trees (run `bagot_iotlb_cts_09`), but that order lengthened the scan links, and global route
+then overflowed in the same stretch (run `bagot_iotlb_cts_10`). The last routed top is
+`bagot_iotlb_route_07`, on the RTL of commit 02c287b, with the detailed router stopped after two
+rounds (17,777 violations left). Sign-off there passes logic, equivalence, gate-level simulation,
+crossings, placement, grid, power, static IR drop, macros, bench, coverage and mutants, and fails
+setup (-223 ps at SS), hold (-92 ps at FF, -103 ps in shift), slew (994 pins), clock slew on the
+pass-through's registers (205 ps), routing and LVS. What is open stands in `signoff/pending` with
+its figure.
 
 Targets and results
 -------------------
@@ -58,7 +64,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | 17,777 router violations after two rounds; LVS: 502 shorts, 528 n-wells without a tap | `bagot_iotlb_route_07` |
+| DRC / LVS of the top | clean | frozen RTL: 20,073 router violations after two rounds, route stopped; older RTL: 17,777 after two rounds, LVS 502 shorts and 528 n-wells without a tap | `bagot_iotlb_route_11`, `bagot_iotlb_route_07` |
 
 Building and testing
 --------------------
