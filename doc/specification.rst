@@ -224,12 +224,6 @@ ports and there is no separate test clock pin.
 
 Setup uncertainty is 3% of the period and hold uncertainty is 10 ps in every
 mode. Case analysis sets ``scan_en`` and ``test_mode`` as in the table.
-In both test modes the tester applies inputs and strobes outputs half a test
-cycle after its clock edge. Inputs may change from the registers' mean clock
-arrival on. An output must hold its value until 5 ns before the edge that
-replaces it, less 1 ns for the tester's own hold, so its minimum output delay
-is 4 ns. A minimum of 0 would hold the outputs of the port trees and the APB
-tree, which arrive up to 230 ps before the core tree, to the core tree's mean.
 ``capture`` exists because every functional path between two domains becomes
 a timed path when one clock drives all the trees. Its setup is easy at
 10 ns, but its hold spans the difference between the trees, which is the same

@@ -30,7 +30,4 @@ set inputs [all_inputs -no_clocks]
 set_input_delay {*}$test -max 5000 $inputs
 set_input_delay {*}$test -min 0 $inputs
 set_output_delay {*}$test -max 5000 [all_outputs]
-# The tester strobes an output 5 ns after the clock edge, so a value must hold until 5 ns
-# before the edge that replaces it. The tester's own hold is taken as 1 ns. A minimum of 0
-# would hold the outputs of the early port and APB trees to the core tree's mean arrival.
-set_output_delay {*}$test -min 4000 [all_outputs]
+set_output_delay {*}$test -min 0 [all_outputs]

@@ -35,7 +35,4 @@ set test_outputs [all_outputs]
 set_input_delay {*}$test_clock -max 5040 $test_inputs
 set_input_delay {*}$test_clock -min 0 $test_inputs
 set_output_delay {*}$test_clock -max 5040 $test_outputs
-# The tester strobes an output 5 ns after the clock edge, so a value must hold until 5 ns
-# before the edge that replaces it. The tester's own hold is taken as 1 ns. A minimum of 0
-# would hold the outputs of the port tree to the mean arrival, which the core tree sets.
-set_output_delay {*}$test_clock -min 4000 $test_outputs
+set_output_delay {*}$test_clock -min 0 $test_outputs
