@@ -28,9 +28,16 @@ without a clock tree, with the top's layer adjustments, 4 threads and 30 extra r
      - stopped after 11 rounds
 
 The routability mode moved the congestion into the SRAM bands instead of relieving the centre
-band, and it converged far more slowly, so it was stopped and is not taken. The stretch east of
-the SRAMs needs a remedy of its own: a lower layer capacity for global route in that region, so
-that the router's plan leaves room on M2 to M4, or more room for the miss table there.
+band, and it converged far more slowly, so it was stopped and is not taken.
+
+A second session routed ``place_08`` again with the global router's capacity cut in the
+stretch east of the SRAMs alone (x 240 to 280 um, y 80 to 140 um), by 0.6 on M2, 0.5 on M3 and
+0.4 on M4, so that its plan would leave the detailed router room there. It left 7,671 cells
+with overflow after 5 extra rounds, 5,492 after 10 and 5,020 after 15, and was stopped. The
+guides of the plain route give the stretch 53 mm of M2, 42 mm of M4 and 27 mm of M6, and M6 is
+the only other horizontal layer there, so that horizontal demand has nowhere to go. The wiring
+through that stretch has to be spread by placement, or the floorplan has to give the crossing
+between the banks' pipelines, the fill unit and the partitions' core pins a wider corridor.
 
 What was not run
 ----------------
