@@ -43,3 +43,5 @@ iotlb_port_mutants_02,iotlb_port,mutants,,,,,,,,partition bench at its own ports
 bagot_iotlb_cts_10,bagot_iotlb,global route,-0.0132,-0.0542,0.0133,34,,9371.4,,cts_09's tree (scan chains in clock order at 5 ps steps) to global route with 4 threads: failed with congestion after 30 extra rounds (591 to 34 overflows) in the centre band east of the SRAMs; 1288 mm (route_10: 1199); SRAM pins 76 ps of clock slew at TT behind a BUFx2 trim that took 80 ps
 bagot_iotlb_route_11,bagot_iotlb,detailed route,-0.0147,,-0.0582,0,20073,9896.1,77747,route_10's database with 11 threads: round 0 50628 violations in 70 min and round 1 20073 in 90 min; stopped in round 2; 10897 of the markers in six tiles (x 240-280 um y 80-140 um) around the fill unit's miss table east of the SRAMs
 bagot_iotlb_place_09,bagot_iotlb,placement and global route,,,,202,,,,routability-driven global placement of the frozen netlist; global route without a tree: 596 then 202 overflows after 5 and 10 extra rounds in the SRAM bands (place_08: 167 then 3, none after 11); stopped and not taken
+bagot_iotlb_cts_11,bagot_iotlb,clock tree,-0.0132,-0.0542,0.0138,,,9308.3,,on place_08: chains in clock order at 15 ps steps (links 61 to 85 mm; 258 shifts into a later leaf); SRAM lead trim ahead of the chain's last buffer (leads 37 to 76 ps); spread leaves cut into runs; pass-through input registers 40 ps ahead of the mean; 3067 hold buffers (2.40%) with every endpoint at the 15 ps margin
+bagot_iotlb_route_12,bagot_iotlb,global route,-0.0147,,-0.0378,0,,,,on cts_11 with 6 threads: 17 extra rounds (1251 mm); setup at SS -14.7 ps on the cluster outputs; hold at FF 328 functional endpoints below 0 (worst -37.8 ps fill unit to crossbar); register clock slew at TT worst 111 ps (23 pins); SRAM clock pins 18 to 81 ps
