@@ -26,8 +26,10 @@ detailed route left 20,073 violations after two rounds of 70 and 90 minutes and 
 (run `bagot_iotlb_route_11`); half of them lie in a 40 by 60 um stretch of the centre band
 around the fill unit's miss table, which is the next closure item. Scan chains ordered by clock
 arrival took the top's hold buffers from 7.08% (repair at its cap) to 3.09% with no miss after
-the trees (run `bagot_iotlb_cts_09`), but that order lengthened the scan links, and global route
-then overflowed in the same stretch (run `bagot_iotlb_cts_10`). The last routed top is
+the trees (run `bagot_iotlb_cts_09`). In steps of 5 ps that order overflowed global route in the
+same stretch (run `bagot_iotlb_cts_10`); in steps of 15 ps, with the SRAM clock chains and the
+pass-through's early input registers, the trees need 2.40% of hold buffers and global route
+converges (runs `bagot_iotlb_cts_11`, `bagot_iotlb_route_12`). The last routed top is
 `bagot_iotlb_route_07`, on the RTL of commit 02c287b, with the detailed router stopped after two
 rounds (17,777 violations left). Sign-off there passes logic, equivalence, gate-level simulation,
 crossings, placement, grid, power, static IR drop, macros, bench, coverage and mutants, and fails
@@ -54,12 +56,12 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02` |
 | top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
 | top placed WNS, clk_core | -62 ps | +1.3 ps (frozen RTL) | `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -14.7 ps at SS (cluster outputs only) / -58.2 ps at FF on 98 endpoints, frozen RTL | `bagot_iotlb_route_10` |
+| top setup / hold at global route | 0 | -14.7 ps at SS (cluster outputs only) / -37.8 ps at FF on 328 functional endpoints (fill unit into crossbar), frozen RTL | `bagot_iotlb_route_12` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 3.09% after the top's trees (3,970 buffers, repair ended below its cap with worst hold +13.3 ps, scan chains ordered by clock arrival) | `iotlb_port_route_01`, `bagot_iotlb_cts_09` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 2.40% after the top's trees (3,067 buffers, every endpoint repaired to the 15 ps margin, scan chains ordered by clock arrival) | `iotlb_port_route_01`, `bagot_iotlb_cts_11` |
 | clk_core insertion and skew | 600 ps / 100 ps | flat at SS: flops 527 to 614 ps (87 ps apart), SRAMs 93 to 191 ps ahead of their registers, 226 ps with SRAMs | `bagot_iotlb_route_07` |
 | port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
