@@ -1486,7 +1486,7 @@ top's. We count them at FF, in the small hold buffer of the kit
 (``HB1xp67``, 0.058 um2, about 12 to 15 ps at FF), against a flop clock to
 output of about 35 ps at FF. The estimates rest on the planned cell areas.
 The last row of each table gives the counts measured after the first clock
-tree. The top's clock tree has not been built yet.
+tree. The top's count is from its frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1546,10 +1546,10 @@ tree. The top's clock tree has not been built yet.
      -
      -
      - 153 um2 left
-   * - measured after the clock tree
-     - not measured yet
-     - not measured yet
-     - not measured yet
+   * - measured after the clock tree (run ``bagot_iotlb_cts_11``)
+     - 2,094 under the 15 ps margin
+     - 3,067
+     - 223.6 um2, 2.40% of the top's cell area of 9,308 um2
 
 Core to port paths in the test modes have the opposite sign and need no
 buffers, and so do core to APB paths. The crossing endpoints are the same in
@@ -1607,8 +1607,10 @@ the test modes.
 A shift from one flop to the next is a hold path with almost no delay, so any
 skew between their clock leaves must be covered by hold buffers. After the
 clock tree is built, each of the top's chains keeps its flops, and its leaves
-are put in order of falling clock arrival at FF, in steps of 5 ps. Every
-shift between leaves then runs from a later clock to an earlier one. Inside a
-step the leaves, and inside a leaf the flops, keep their order by location,
-and a synchronizer's two stages stay together. The partitions' chains are
+are put in order of falling clock arrival at FF, in steps of 15 ps. A shift
+between leaves then runs from a later clock to an earlier one, or at most one
+step up. Inside a step the leaves, and inside a leaf the flops, keep their
+order by location, and a synchronizer's two stages stay together. The order
+lengthens the top's scan links from about 61 to 85 mm, and steps of 5 ps
+(102 mm) overflowed global route east of the SRAMs. The partitions' chains are
 ordered inside the partition.
