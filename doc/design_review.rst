@@ -41,9 +41,10 @@ as each one runs.
        same set then replaces. The update's whole-word write puts A's host
        page under B's tag.
      - high
-     - The entry keeps set, way and data word. Replacement skips held ways,
-       a fill whose ways are all held waits, and scoreboard writes go ahead of
-       fills.
+     - The entry keeps set and way and never writes the data word. On
+       success it invalidates its way and the waiting writes replay as
+       misses. Replacement skips held ways, a fill whose ways are all held
+       waits, and scoreboard writes go ahead of fills.
      - ``fill_held_way``
      - passes
    * - R3
