@@ -23,11 +23,13 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 # At 0.55 the cells packed into the centre band, where detailed routing left most of its
-# violations on M2 (bagot_iotlb_route_02). 0.45 spreads them west and into the channels' mouths.
-export PLACE_DENSITY        = 0.45
+# violations on M2 (bagot_iotlb_route_02). At 0.45 the nets shorter than 20 um alone asked for
+# about half of the M2 tracks east of the SRAMs (bagot_iotlb_route_13), so the cells are spread
+# further.
+export PLACE_DENSITY        = 0.38
 # The placer's routability loop reverted to its first snapshot 16 times at a weighted congestion
 # of 1.2, which it estimates with the platform's 25% reserve on M4 to M7. Global routing keeps
-# 5% there (grt_layers.tcl) and judges congestion itself.
+# less there (grt_layers.tcl) and judges congestion itself.
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
