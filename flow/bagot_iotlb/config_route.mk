@@ -57,14 +57,9 @@ export TOP_GRT_REPAIR          = 1
 export TOP_GRT_SETUP_PASSES    = 200
 
 # DETAILED ROUTE
-# The first pass stops the router after its rounds 0 and 1 (the limit counts from 0), so that
-# the top reaches GDS and sign-off within a working session. Two repeats of the old netlist's
-# route took 59 to 98 min a round with 12 threads and still had 6,455 violations in the third
-# round (bagot_iotlb_route_03). The violations left stand in the sign-off's DRC report, and
-# closure lifts the limit. The antenna repair after routing would route the whole top again, so
-# it is skipped in this pass and the antenna check reports what is left.
-export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router runs to the end, and the antenna repair after it routes again where it puts a
+# diode. Earlier passes were stopped after two rounds, with 17,777 and 20,073 violations left
+# (bagot_iotlb_route_07 and bagot_iotlb_route_11).
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the final report's grid analysis.
