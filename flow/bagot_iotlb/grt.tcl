@@ -1,14 +1,19 @@
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Placement buffered the long nets for the wires that it estimated, and the routes of the centre
 # band's fan-out nets came out longer (one AND4 saw 488 ps of wire in run bagot_iotlb_route_08).
-# Slew, capacitance and setup are repaired here on the routed estimate. Hold stays as the tree
-# stage left it, since its repair here added only about 25 buffers a minute.
+# Slew, capacitance and setup are repaired here on the routed estimate, and then hold. The
+# routes put 328 endpoints below 0 at FF that the tree stage had left at its 15 ps margin
+# (bagot_iotlb_route_12), mostly the fill unit's gated registers into the crossbar. Hold repair
+# here adds about 25 buffers a minute, so it takes those endpoints alone, with a margin of 5 ps.
 if {$::env(TOP_GRT_REPAIR)} {
   utl::info FLW 982 [format "Before repair: worst setup slack %.1f ps, worst hold slack %.1f ps." \
     [sta::worst_slack -max] [sta::worst_slack -min]]
   global_route -start_incremental
   repair_design -verbose
   repair_timing -setup -setup_margin 0 -max_passes $::env(TOP_GRT_SETUP_PASSES) -verbose
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    utl::warn FLW 983 "Hold repair on global-route parasitics stopped: $message"
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }
