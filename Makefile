@@ -4,6 +4,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 BUILD       := build
 SIGNOFF_J   ?= 8
+MUTANTS_J   ?= $(SIGNOFF_J)
 
 .PHONY: all lock bench coverage mutants ci ci-function ci-port ci-top xcheck hit-latency model signoff
 
@@ -23,7 +24,7 @@ coverage:
 	signoff run signoff/iotlb_port.toml --only coverage -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/iotlb_port_coverage
 
 mutants:
-	signoff run signoff/bagot_iotlb.toml --only mutants -j $(SIGNOFF_J) --out $(BUILD)/signoff_ci/bagot_iotlb_mutants
+	signoff run signoff/bagot_iotlb.toml --only mutants -j $(MUTANTS_J) --out $(BUILD)/signoff_ci/bagot_iotlb_mutants
 
 xcheck:
 	scripts/own_check xcheck scripts/xcheck_sim.sh
@@ -37,11 +38,12 @@ hit-latency:
 # LANDING CHECK
 # Function, the partition to global placement and the top's synthesis run side by side.
 # The partition's views come from its placed database here, so that the top can be synthesized
-# without routing the partition.
+# without routing the partition. The mutants take about 12 minutes with 4 jobs, so they start
+# first and get the most jobs.
 ci: lock
-	$(MAKE) -j 3 --output-sync=target PORT_VIEW_STAGE=3_place SIGNOFF_J=4 ci-function ci-port ci-top
+	$(MAKE) -j 7 --output-sync=target PORT_VIEW_STAGE=3_place SIGNOFF_J=3 MUTANTS_J=5 ci-function ci-port ci-top
 
-ci-function: bench coverage mutants xcheck hit-latency
+ci-function: mutants bench coverage xcheck hit-latency
 
 ci-port: port-place port-checks port-early
 
