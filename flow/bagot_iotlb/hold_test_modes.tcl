@@ -4,25 +4,22 @@
 # Those checks are added to the func constraints for one repair, as in the partition's flow, and
 # taken out again afterwards. Reading shift.sdc in this session is not possible, since an input
 # delay with a reference pin can't be moved to clk_test, and the installed OpenROAD crashes when
-# scenes of a second mode are defined next to the flow's corners (run bagot_iotlb_cts_12). Setup
-# repair and this repair then both see func setup at SS.
-# The func reading also clocks the registers behind the clock gates. With test_mode held at 1,
-# OpenSTA passes no rising edge through a gate, and shift.sdc as read here leaves 6,906 of the
-# top's 10,229 registers unclocked.
+# scenes of a second mode are defined next to the flow's corners (run bagot_iotlb_cts_12). The
+# repair then also sees func setup at both corners.
+# The func reading clocks the registers behind the clock gates as well. With test_mode held at 1,
+# OpenSTA passes no rising edge through a gate, and the test modes' SDC as read in a session of
+# its own leaves 6,906 of the top's 10,229 register clock pins without a clock.
 
 set margin $::env(HOLD_SLACK_MARGIN)
 set corners {slow fast}
 
-proc hold_misses {margin} {
-  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$margin}]]
-  set worst 0.0
-  foreach path $paths { set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}] }
-  return [list [llength $paths] $worst]
+proc hold_misses {} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  return [list [llength $paths] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-lassign [hold_misses 0.0] count worst
-utl::info FLW 996 [format "func before the test-mode repair: %d hold endpoints below 0, worst %.1f ps." $count $worst]
+lassign [hold_misses] count worst
+utl::info FLW 996 [format "func before the test-mode repair: %d hold endpoints below 0, worst hold %.1f ps." $count $worst]
 
 # MEAN ARRIVALS
 # The test clock's mean is that of the core and APB registers together. Ports with a func budget
@@ -113,14 +110,17 @@ if {[llength $kept]} { set_false_path -hold -to $kept }
 utl::info FLW 997 "[llength $kept] cluster outputs keep their func hold budget, for their func setup at SS: [lsort -dictionary $kept_names]"
 
 # REPAIR
-lassign [hold_misses 0.0] count worst
-utl::info FLW 996 [format "shift and capture before repair: %d hold endpoints below 0, worst %.1f ps." $count $worst]
+# One repair serves shift and capture. OpenSTA times D in shift and SI in capture as well, since
+# the scan flop's hold arcs without a condition stay on under case analysis, so both modes give
+# the same hold endpoints.
+lassign [hold_misses] count worst
+utl::info FLW 996 [format "shift and capture before repair: %d hold endpoints below 0, worst hold %.1f ps." $count $worst]
 set before [llength [get_cells -quiet hold*]]
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 977 "Test-mode hold repair stopped: $message"
 }
-lassign [hold_misses 0.0] count worst
-utl::info FLW 998 [format "shift and capture after repair: %d hold endpoints below 0, worst %.1f ps." $count $worst]
+lassign [hold_misses] count worst
+utl::info FLW 998 [format "shift and capture after repair: %d hold endpoints below 0, worst hold %.1f ps." $count $worst]
 utl::info FLW 999 "[expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers for shift and capture."
 
 # FUNC CONSTRAINTS AGAIN
@@ -130,5 +130,5 @@ unset_input_delay -clock clk_core -min [concat $resets $scan_inputs]
 unset_output_delay -clock clk_core -min $scan_outputs
 source $::env(TOP_SDC)
 estimate_parasitics -placement
-lassign [hold_misses 0.0] count worst
-utl::info FLW 998 [format "func after the test-mode repair: %d hold endpoints below 0, worst %.1f ps." $count $worst]
+lassign [hold_misses] count worst
+utl::info FLW 998 [format "func after the test-mode repair: %d hold endpoints below 0, worst hold %.1f ps." $count $worst]
