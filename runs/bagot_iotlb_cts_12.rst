@@ -122,7 +122,7 @@ identical, byte for byte, to those written before it.
      - 0 below 0, worst +13.8 ps
      - 0 below 0, worst +15.0 ps
    * - func setup at SS
-     - -13.2 ps, 8 cluster outputs
+     - -13.2 ps, 8 cluster outputs (TNS -54.2 ps)
      - -13.2 ps, 8 cluster outputs (TNS -54.2 ps)
    * - hold buffers, counted as the tree stage counts them
      - 3,067, 223.6 um2, 2.40% of 9,308.3 um2
