@@ -93,6 +93,9 @@ does the following:
    [INFO FLW-0999] 3963 hold buffers for shift and capture.
    [INFO FLW-0998] func after the test-mode repair: 0 hold endpoints below 0, worst hold 15.0 ps.
 
+The mean arrivals' line was given the number FLW-0984 after this run, since FLW-0995 belongs to
+the pass-through's input registers.
+
 Results
 -------
 

@@ -39,7 +39,7 @@ foreach corner $corners {
   set core_mean [sta::time_sta_ui [dict get $core_means $corner]]
   set apb_mean [sta::time_sta_ui [dict get $apb_means $corner]]
   set test_mean [expr {($core_count * $core_mean + $apb_count * $apb_mean) / ($core_count + $apb_count)}]
-  utl::info FLW 995 [format "%s: clk_core mean %.1f ps, clk_apb %.1f ps, test clock %.1f ps." \
+  utl::info FLW 984 [format "%s: clk_core mean %.1f ps, clk_apb %.1f ps, test clock %.1f ps." \
     $corner $core_mean $apb_mean $test_mean]
   foreach {offset value} [list input_offset [expr {$test_mean - $core_mean}] \
                                output_offset [expr {$core_mean - $test_mean}] \
