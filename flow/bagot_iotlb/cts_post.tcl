@@ -705,6 +705,7 @@ if {$::env(TOP_HOLD_REPAIR)} {
   if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
     utl::warn FLW 977 "Hold repair stopped: $message"
   }
+  source $::env(TOP_REPO)/flow/bagot_iotlb/hold_test_modes.tcl
 }
 detailed_placement
 estimate_parasitics -placement
