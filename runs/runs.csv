@@ -45,3 +45,7 @@ bagot_iotlb_route_11,bagot_iotlb,detailed route,-0.0147,,-0.0582,0,20073,9896.1,
 bagot_iotlb_place_09,bagot_iotlb,placement and global route,,,,202,,,,routability-driven global placement of the frozen netlist; global route without a tree: 596 then 202 overflows after 5 and 10 extra rounds in the SRAM bands (place_08: 167 then 3, none after 11); stopped and not taken
 bagot_iotlb_cts_11,bagot_iotlb,clock tree,-0.0132,-0.0542,0.0138,,,9308.3,,on place_08: chains in clock order at 15 ps steps (links 61 to 85 mm; 258 shifts into a later leaf); SRAM lead trim ahead of the chain's last buffer (leads 37 to 76 ps); spread leaves cut into runs; pass-through input registers 40 ps ahead of the mean; 3067 hold buffers (2.40%) with every endpoint at the 15 ps margin
 bagot_iotlb_route_12,bagot_iotlb,global route,-0.0147,,-0.0378,0,,,,on cts_11 with 6 threads: 17 extra rounds (1251 mm); setup at SS -14.7 ps on the cluster outputs; hold at FF 328 functional endpoints below 0 (worst -37.8 ps fill unit to crossbar); register clock slew at TT worst 111 ps (23 pins); SRAM clock pins 18 to 81 ps
+bagot_iotlb_cts_12,bagot_iotlb,clock tree,-0.0132,-0.0542,0.0150,,,9597.2,,on cts_11's database in a scratch session: test-mode hold repair on the func constraints (hold_test_modes.tcl); 3963 more hold buffers (7030; 5.34%); shift and capture below 0 only on the 220 cluster outputs left out for func setup (-72.2 ps at FF; -66.3 ps at SS); func setup and hold unchanged
+bagot_iotlb_route_13,bagot_iotlb,detailed route,,,,0,34616,,,route_12's database with the core grid's M5 straps every 5.4 um instead of 2.16 um and M4 kept 30% at global route: no overflow after 24 extra rounds (1273 mm); round 0 with 7 threads left 34616 violations in 85 min (route_11: 50628); M4 end-of-line keep-outs 4848 to 1794; stopped in round 1
+bagot_iotlb_place_10,bagot_iotlb,placement,-0.0098,-0.0307,,,,8251.7,54910,frozen RTL with the M5 straps every 20 rows and placement density 0.38 (from 0.45); make top-place with 8 threads; utilization 51.8%; global route without a tree and with M4 kept 30%: 436 then 1 overflow after 5 and 10 extra rounds, none after 11 (1226 mm)
+bagot_iotlb_cts_13,bagot_iotlb,clock tree,-0.0132,-0.0540,0.0141,,,9449.6,,on place_10 with 8 threads (make top-grt at 4d92d63): 3493 hold buffers (2.69%) with every endpoint at the 15 ps margin; scan links 79 mm before ordering and 105 mm after; 2 SRAM tap moves and 43 lead trim buffers; 40 min
