@@ -1409,6 +1409,14 @@ and the drops of the two levels add, so we share it out.
    * - top, from its pins to every cell, SRAM and partition pin
      - 1.5%
 
+Below the mesh the top has rails on M1 and M2, M5 straps in ``VDD`` and
+``VSS`` pairs every 20 rows (5.4 um) as in the partitions, and M6 straps every
+4.32 um. Every M5 strap joins each rail through an M2 to M5 via stack, whose
+M4 landing sits off the M4 track grid and blocks two tracks. With straps every
+2.16 um those landings took a third of the M4 tracks east of the SRAMs, where
+the router left most of its violations (``bagot_iotlb_route_13``), so global
+routing keeps 30% of M4 for them.
+
 SRAM power for the analysis is 3 mW for each 256x64 and 5 mW for each
 256x128, 64 mW in all and 32 mW for each bank. A data SRAM draws about
 3.6 W/mm2 and a tag SRAM about 4.3 W/mm2 of its own area, several times the
@@ -1550,9 +1558,19 @@ tree. The top's count is from its frozen RTL.
      - 2,094 under the 15 ps margin
      - 3,067
      - 223.6 um2, 2.40% of the top's cell area of 9,308 um2
+   * - with the test-mode repair on the same tree (run
+       ``bagot_iotlb_cts_12``)
+     - 1,012 more in ``shift`` and ``capture``, 220 cluster outputs left out
+       for their ``func`` setup
+     - 3,963 more, 1,516 of them on ``rdn_in_*``, whose minimum input delay
+       is 0 in the test modes
+     - 512.5 um2 in all, 5.34% of 9,597 um2
 
-Core to port paths in the test modes have the opposite sign and need no
-buffers, and so do core to APB paths. The crossing endpoints are the same in
+The ``rdn_in_*`` row holds in ``func`` alone. In the test modes those inputs
+count from the test clock's mean with no minimum delay, and the pass-through's
+input registers are clocked 40 ps ahead of the mean, so they take about three
+buffers each. Core to port paths in the test modes have the opposite sign and
+need no buffers, and so do core to APB paths. The crossing endpoints are the same in
 ``shift`` and ``capture``, so one repair serves both. In ``func`` the
 crossings carry no hold check.
 
