@@ -49,3 +49,5 @@ bagot_iotlb_cts_12,bagot_iotlb,clock tree,-0.0132,-0.0542,0.0150,,,9597.2,,on ct
 bagot_iotlb_route_13,bagot_iotlb,detailed route,,,,0,34616,,,route_12's database with the core grid's M5 straps every 5.4 um instead of 2.16 um and M4 kept 30% at global route: no overflow after 24 extra rounds (1273 mm); round 0 with 7 threads left 34616 violations in 85 min (route_11: 50628); M4 end-of-line keep-outs 4848 to 1794; stopped in round 1
 bagot_iotlb_place_10,bagot_iotlb,placement,-0.0098,-0.0307,,,,8251.7,54910,frozen RTL with the M5 straps every 20 rows and placement density 0.38 (from 0.45); make top-place with 8 threads; utilization 51.8%; global route without a tree and with M4 kept 30%: 436 then 1 overflow after 5 and 10 extra rounds, none after 11 (1226 mm)
 bagot_iotlb_cts_13,bagot_iotlb,clock tree,-0.0132,-0.0540,0.0141,,,9449.6,,on place_10 with 8 threads (make top-grt at 4d92d63): 3493 hold buffers (2.69%) with every endpoint at the 15 ps margin; scan links 79 mm before ordering and 105 mm after; 2 SRAM tap moves and 43 lead trim buffers; 40 min
+bagot_iotlb_cts_14,bagot_iotlb,clock tree,-0.0132,-0.0540,0.0138,,,9721.9,,on place_10 with the test-mode hold repair wired into the tree stage (3 threads; scratch copy): 3735 more hold buffers for shift and capture (7228 in all; 5.42%); shift and capture 0 below 0 apart from the 220 cluster outputs left out; func hold worst +13.8 ps; 56 min
+bagot_iotlb_place_11,bagot_iotlb,placement,,,,,,,,cell padding of one site on place_10: global placement diverged (GPL-0307); detailed placement alone failed on the fenced pass-through registers (DPL-0033) and with those at no padding moved cells 0.2 um on average and left the centre band's column at 437 um2 (from 442); not taken
