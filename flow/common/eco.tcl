@@ -1,0 +1,206 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+set corners $::env(CORNERS)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+if {![design_is_routed]} {
+  utl::error FLW 1001 "$::env(ECO_INPUT) is not routed, so there is nothing for the ECO to start from."
+}
+if {![grt::have_routes]} {
+  utl::error FLW 1002 "$::env(ECO_INPUT) holds no global routes, which the incremental route needs."
+}
+
+# PARASITICS FROM THE ROUTES
+# OpenRCX with the platform's rules. The kit has one set of rules, so the same SPEF serves
+# every corner. The database is written before any later extraction, because extraction
+# rewrites the wires' parasitic records in it.
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc failing_endpoints {kind corner} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path slack] < 0} { incr count }
+  }
+  return $count
+}
+
+# Returns the number of violations, and logs them by corner. The violators go to a report,
+# which also sets up the limit checks that the counts below need (the fanout count crashes
+# without it).
+proc report_violations {stage report} {
+  set total 0
+  foreach corner $::corners {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    set setup_count [failing_endpoints max $corner]
+    set hold_count [failing_endpoints min $corner]
+    utl::info FLW 1003 [format "%s, %s: setup %.1f ps with %d endpoints below 0, hold %.1f ps with %d." \
+      $stage $corner $setup $setup_count $hold $hold_count]
+    incr total [expr {$setup_count + $hold_count}]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/$report
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  utl::info FLW 1004 "$stage: $slew slew, $capacitance capacitance and $fanout fanout violations."
+  return [expr {$total + $slew + $capacitance + $fanout}]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+                    [$inst getLocation] [$inst getOrient]]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+extract $::env(RESULTS_DIR)/5_2_eco_before.spef
+utl::info FLW 1005 "Parasitics extracted from the routes by OpenRCX ([file tail $::env(RCX_RULES)])."
+if {[report_violations "Before the ECO" 5_2_eco_before.rpt] == 0} {
+  utl::info FLW 1006 "Nothing to repair: $::env(ECO_OUTPUT) is a copy of $::env(ECO_INPUT)."
+  file copy -force $input $output
+  exit
+}
+
+# SNAPSHOT
+array set master {}
+foreach inst [$block getInsts] {
+  set master([$inst getName]) [[$inst getMaster] getName]
+}
+array set pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set pins([$net getName]) [net_pins $net]
+  }
+}
+
+# REPAIR
+# The resizer keeps the extracted parasitics and estimates the nets that it changes from
+# their incremental global routes.
+est::set_parasitics_src detailed_routing
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -verbose
+if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+  utl::warn FLW 1007 "Hold repair stopped: $message"
+}
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move and
+# the routes around them stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set inserted 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master($name)]} {
+    incr inserted
+  } elseif {$master($name) ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[array size master] + $inserted - [llength [$block getInsts]]}]
+
+# NETS TO ROUTE AGAIN
+# The router keeps every net that still has wires, so a net whose pins changed or moved loses
+# its wires here and is routed afresh.
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+  if {![info exists pins($name)] || $pins($name) ne [net_pins $net]} {
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+utl::info FLW 1008 "Repair: $inserted cells inserted, $resized resized, $removed removed, $changed nets to route again."
+if {$changed == 0} {
+  utl::info FLW 1009 "The repair changed no net: $::env(ECO_OUTPUT) is a copy of $::env(ECO_INPUT)."
+  file copy -force $input $output
+  exit
+}
+
+# INCREMENTAL ROUTE
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set router_args {}
+append_env_var router_args dbProcessNode -db_process_node 1
+append_env_var router_args OR_SEED -or_seed 1
+append_env_var router_args OR_K -or_k 1
+append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var router_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append router_args " -verbose 1"
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set router_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+  lappend router_args -drc_report_iter_step 5
+}
+set router_args [concat -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+                   $router_args]
+log_cmd detailed_route {*}$router_args
+
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set iterations 1
+  if {[repair_antennas]} {
+    detailed_route {*}$router_args
+  }
+  while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$router_args
+    incr iterations
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+set violations [drt::detailed_route_num_drvs]
+utl::info FLW 1010 "Incremental route: $violations router violations."
+if {$violations > 0} {
+  utl::error FLW 1011 "The ECO's route left $violations violations (see 5_2_eco_drc.rpt)."
+}
+if {![design_is_routed -verbose]} {
+  utl::error FLW 1012 "The ECO's route left nets unrouted."
+}
+write_db $output
+
+# AFTER THE ECO
+extract $::env(RESULTS_DIR)/5_2_eco_after.spef
+if {[report_violations "After the ECO" 5_2_eco_after.rpt] > 0} {
+  utl::warn FLW 1013 "Violations remain after the ECO."
+}
