@@ -80,6 +80,20 @@ if {[report_violations "Before the ECO" 5_2_eco_before.rpt] == 0} {
   exit
 }
 
+# The router's own report holds the violations that it left. The ECO's route would take them
+# on as well, which on a large design is a detailed route of its own, so it starts only from a
+# clean route.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 1014 "The router's report 5_route_drc.rpt is missing, so its violations are unknown."
+}
+set file [open $drc_report]
+set router_violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$router_violations > 0} {
+  utl::error FLW 1015 "The router left $router_violations violations (5_route_drc.rpt), and the ECO starts only from a clean route."
+}
+
 # SNAPSHOT
 array set master {}
 foreach inst [$block getInsts] {
