@@ -15,14 +15,10 @@ if {![grt::have_routes]} {
 }
 
 # PARASITICS FROM THE ROUTES
-# OpenRCX with the platform's rules. The kit has one set of rules, so the same SPEF serves
-# every corner. The database is written before any later extraction, because extraction
-# rewrites the wires' parasitic records in it.
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
+# OpenRCX with the platform's rules. The kit has one set, so one SPEF serves every corner. The
+# routes before the repair are extracted in a session of their own (eco_extract.tcl), and here
+# only once the result has been written.
+proc read_parasitics {spef} {
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
@@ -72,8 +68,8 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-extract $::env(RESULTS_DIR)/5_2_eco_before.spef
-utl::info FLW 1005 "Parasitics extracted from the routes by OpenRCX ([file tail $::env(RCX_RULES)])."
+read_parasitics $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+utl::info FLW 1005 "Parasitics of the routes from $::env(ECO_SPEF) (OpenRCX, [file tail $::env(RCX_RULES)])."
 if {[report_violations "Before the ECO" 5_2_eco_before.rpt] == 0} {
   utl::info FLW 1006 "Nothing to repair: $::env(ECO_OUTPUT) is a copy of $::env(ECO_INPUT)."
   file copy -force $input $output
@@ -214,7 +210,11 @@ if {![design_is_routed -verbose]} {
 write_db $output
 
 # AFTER THE ECO
-extract $::env(RESULTS_DIR)/5_2_eco_after.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
+file delete $::env(DESIGN_NAME).totCap
+read_parasitics $::env(RESULTS_DIR)/5_2_eco_after.spef
 if {[report_violations "After the ECO" 5_2_eco_after.rpt] > 0} {
   utl::warn FLW 1013 "Violations remain after the ECO."
 }
