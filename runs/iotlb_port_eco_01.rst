@@ -105,6 +105,9 @@ The incremental route started from 479 nets without wires and ended clean.
      - 135,722 um
      - 136,231 um
 
+Fill, finish and GDS then ran on the ECO's database through ``make`` in 4 min without a
+further ECO run, and the final report read the same worst setup slack at SS (-12.39 ps).
+
 The router rounds in the ECO kept every net that still had wires. Its first round still visited
 every tile, and it took 21.7 min with 2 threads against 15.1 min with 6 threads for the full
 route's first round. The 44 setup misses left at SS are ``core_req_*`` outputs.
