@@ -51,3 +51,4 @@ bagot_iotlb_place_10,bagot_iotlb,placement,-0.0098,-0.0307,,,,8251.7,54910,froze
 bagot_iotlb_cts_13,bagot_iotlb,clock tree,-0.0132,-0.0540,0.0141,,,9449.6,,on place_10 with 8 threads (make top-grt at 4d92d63): 3493 hold buffers (2.69%) with every endpoint at the 15 ps margin; scan links 79 mm before ordering and 105 mm after; 2 SRAM tap moves and 43 lead trim buffers; 40 min
 bagot_iotlb_cts_14,bagot_iotlb,clock tree,-0.0132,-0.0540,0.0138,,,9721.9,,on place_10 with the test-mode hold repair wired into the tree stage (3 threads; scratch copy): 3735 more hold buffers for shift and capture (7228 in all; 5.42%); shift and capture 0 below 0 apart from the 220 cluster outputs left out; func hold worst +13.8 ps; 56 min
 bagot_iotlb_place_11,bagot_iotlb,placement,,,,,,,,cell padding of one site on place_10: global placement diverged (GPL-0307); detailed placement alone failed on the fenced pass-through registers (DPL-0033) and with those at no padding moved cells 0.2 um on average and left the centre band's column at 437 um2 (from 442); not taken
+iotlb_port_eco_01,iotlb_port,ECO after detailed route,0.0128,0.0,0.0101,,0,,,ECO on route_02's router output with 2 threads; clean database passed through byte for byte in 1.2 min; scratch SDC (95% periods; req_iova min input -28 ps) setup at SS -49.7 to -12.4 ps (158 to 44 endpoints) and hold at FF -7.5 to +5.4 ps; 28 cells inserted and 242 resized; 479 nets routed again; router 452/83/93/0; 59.5 min and 9.2 GB

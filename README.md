@@ -89,6 +89,7 @@ sign-off.
 | `make top-synth`, `make top-place`, `make top-route` | the top level |
 | `make port-check-failures` | every own floorplan and scan check on its bad case |
 | `make top-cts`, `make top-grt` | the top's clock trees and global routing |
+| `make port-eco`, `make top-eco` | the ECO after the detailed route (extraction, repair, incremental route), which `port-route` and `top-route` include |
 | `make top-hold-share`, `make top-slvt-share`, `make top-route-image` | own checks and the layout picture of the routed top |
 | `make signoff` | every level to GDS, the full sign-off of both, and the own scripts |
 | `make flat-timing`, `make clock-report` | flat timing and clock trees across the partitions (own scripts) |
