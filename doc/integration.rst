@@ -671,12 +671,13 @@ listed in ``signoff/pending``.
        ``capture`` hold -199.7 ps at SS and -153.3 ps at FF.
      - ``bagot_iotlb_route_07``
    * - ``bagot_iotlb:slack``
-     - The frozen RTL reads -14.7 ps of setup at SS on the cluster outputs
-       alone and -58.2 ps of hold at FF on 98 endpoints at global route,
-       after hold repair stopped at its cap. It has no detailed route yet.
+     - At global route the frozen RTL reads -141.8 ps of setup at SS on the
+       two banks' write-select registers, behind a late clock leaf, and
+       -14.6 ps on the cluster outputs, with 5 functional endpoints at down
+       to -11.3 ps of hold at FF. It has no complete detailed route yet.
        The routed top on the older RTL reads -223.2 ps of setup at SS and
        -91.8 ps of hold at FF.
-     - ``bagot_iotlb_route_10``, ``bagot_iotlb_route_07``
+     - ``bagot_iotlb_route_14``, ``bagot_iotlb_route_07``
    * - ``bagot_iotlb:electrical``
      - 994 pins over the 320 ps slew limit at SS and 15 over the
        capacitance limit, because the first pass skipped the repair after
@@ -689,9 +690,11 @@ listed in ``signoff/pending``.
        judged yet.
      - ``bagot_iotlb_route_07``, ``bagot_iotlb_route_10``
    * - ``bagot_iotlb:routing``
-     - 16,718 router violations left after the detailed router was stopped
+     - The router left 34,649 violations after round 0 and 7,451 after round 1
+       on the frozen RTL, mostly on M2 east of the SRAMs, once the
+       core grid's M5 straps stood every 5.4 um. The older RTL kept 16,718
        after two rounds.
-     - ``bagot_iotlb_route_07``
+     - ``bagot_iotlb_route_14``, ``bagot_iotlb_route_07``
    * - ``bagot_iotlb:drc``
      - Not judged on a routed top. The DRC deck had not finished when the
        session ended, and it cannot pass with the router violations above.

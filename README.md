@@ -17,19 +17,22 @@ edges, the two banks' SRAMs between them, standard cells in the centre band and 
 and the pass-through's wires across the die on M6.
 
 **Status.** The design is not signed off. The RTL is frozen at commit 9b686a3, with the
-outlines given in the specification (section RTL freeze), which the locked limits now hold as
+outlines given in the specification (section RTL freeze), which the locked limits hold as
 die-area goals: the partition's core is 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The
 partition is routed to GDS and its full sign-off gives SIGNOFF PASS (run `iotlb_port_route_02`,
-rebuilt by `make` from a clean build folder). On the frozen RTL the top reaches global route with
--14.7 ps of setup slack at SS, on the cluster outputs alone (run `bagot_iotlb_route_10`). Its
-detailed route left 20,073 violations after two rounds of 70 and 90 minutes and was stopped
-(run `bagot_iotlb_route_11`); half of them lie in a 40 by 60 um stretch of the centre band
-around the fill unit's miss table, which is the next closure item. Scan chains ordered by clock
-arrival took the top's hold buffers from 7.08% (repair at its cap) to 3.09% with no miss after
-the trees (run `bagot_iotlb_cts_09`). In steps of 5 ps that order overflowed global route in the
-same stretch (run `bagot_iotlb_cts_10`); in steps of 15 ps, with the SRAM clock chains and the
-pass-through's early input registers, the trees need 2.40% of hold buffers and global route
-converges (runs `bagot_iotlb_cts_11`, `bagot_iotlb_route_12`). The last routed top is
+rebuilt by `make` from a clean build folder). The top of the frozen RTL has no complete detailed
+route yet. Most of the router's violations lay east of the SRAMs, where the M4 landings of the
+core grid's via stacks, on every rail at every M5 strap 2.16 um apart, blocked a third of the M4
+tracks that global routing counted as free (run `bagot_iotlb_route_13`). With the straps every
+5.4 um, M4 kept 30% at global route and placement density 0.38, `make` takes the top through
+global route in 13 rounds and repairs hold there to 5 endpoints at -11.3 ps, and the router left
+34,649 violations after round 0 (50,628 before) and 7,451 after round 1 (20,073 before), mostly on M2 in
+the same stretch (runs `bagot_iotlb_place_10`, `bagot_iotlb_cts_13`, `bagot_iotlb_route_14`).
+Setup at global route reads -141.8 ps on two bank registers behind a late clock leaf and
+-14.6 ps on the cluster outputs. The tree stage now also repairs hold in shift and capture, for
+5.42% of the cell area in hold buffers in all (run `bagot_iotlb_cts_14`), and an ECO stage after
+the router repairs and routes again incrementally (run `iotlb_port_eco_01`); neither has run on
+a routed top. The last routed top is
 `bagot_iotlb_route_07`, on the RTL of commit 02c287b, with the detailed router stopped after two
 rounds (17,777 violations left). Sign-off there passes logic, equivalence, gate-level simulation,
 crossings, placement, grid, power, static IR drop, macros, bench, coverage and mutants, and fails
@@ -52,21 +55,21 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition cells | about 22,000 | 22,568 synthesized, 25,242 routed | `iotlb_port_route_01` |
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
-| top utilization | 52% | 51.7% placed in 435.2 x 217.6 um, 53.2% after global route | `bagot_iotlb_place_08`, `bagot_iotlb_route_10` |
+| top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_10` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02` |
 | top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
-| top placed WNS, clk_core | -62 ps | +1.3 ps (frozen RTL) | `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -14.7 ps at SS (cluster outputs only) / -37.8 ps at FF on 328 functional endpoints (fill unit into crossbar), frozen RTL | `bagot_iotlb_route_12` |
+| top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
+| top setup / hold at global route | 0 | -141.8 ps at SS (two bank registers), -14.6 ps on the cluster outputs / -11.3 ps at FF on 5 functional endpoints, frozen RTL | `bagot_iotlb_route_14` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 2.40% after the top's trees (3,067 buffers, every endpoint repaired to the 15 ps margin, scan chains ordered by clock arrival) | `iotlb_port_route_01`, `bagot_iotlb_cts_11` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 2.69% after the top's trees in func, 5.42% with the test-mode repair (every endpoint at the 15 ps margin apart from 220 cluster outputs) | `iotlb_port_route_01`, `bagot_iotlb_cts_13`, `bagot_iotlb_cts_14` |
 | clk_core insertion and skew | 600 ps / 100 ps | flat at SS: flops 527 to 614 ps (87 ps apart), SRAMs 93 to 191 ps ahead of their registers, 226 ps with SRAMs | `bagot_iotlb_route_07` |
 | port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | frozen RTL: 20,073 router violations after two rounds, route stopped; older RTL: 17,777 after two rounds, LVS 502 shorts and 528 n-wells without a tap | `bagot_iotlb_route_11`, `bagot_iotlb_route_07` |
+| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins), with M5 straps every 2.16 um; the grid with straps every 5.4 um is not measured yet | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
+| DRC / LVS of the top | clean | frozen RTL: 34,649 router violations after round 0 and 7,451 after round 1, route still running; older RTL: 17,777 after two rounds, LVS 502 shorts and 528 n-wells without a tap | `bagot_iotlb_route_14`, `bagot_iotlb_route_07` |
 
 Building and testing
 --------------------
