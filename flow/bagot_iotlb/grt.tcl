@@ -16,6 +16,22 @@ if {$::env(TOP_GRT_REPAIR)} {
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+  # The incremental route of the repaired nets takes detours through the centre band, so setup
+  # read after it can be far below what the repair left: -14.6 ps at the end of the setup repair
+  # became -141.8 ps once the nets were routed again (bagot_iotlb_route_14, an INVx1 whose
+  # output net got 266 ps). A second setup pass on the new routes takes those nets.
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max]
+  utl::info FLW 985 [format "After the incremental route: worst setup slack %.1f ps, worst hold slack %.1f ps." \
+    $setup [sta::worst_slack -min]]
+  if {$setup < 0} {
+    global_route -start_incremental
+    repair_design -verbose
+    repair_timing -setup -setup_margin 0 -max_passes $::env(TOP_GRT_SETUP_PASSES) -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
+  }
 }
 
 # ROUTING GATE
