@@ -53,3 +53,6 @@ bagot_iotlb_cts_14,bagot_iotlb,clock tree,-0.0132,-0.0540,0.0138,,,9721.9,,on pl
 bagot_iotlb_place_11,bagot_iotlb,placement,,,,,,,,cell padding of one site on place_10: global placement diverged (GPL-0307); detailed placement alone failed on the fenced pass-through registers (DPL-0033) and with those at no padding moved cells 0.2 um on average and left the centre band's column at 437 um2 (from 442); not taken
 iotlb_port_eco_01,iotlb_port,ECO after detailed route,0.0128,0.0,0.0101,,0,,,ECO on route_02's router output with 2 threads; clean database passed through byte for byte in 1.2 min; scratch SDC (95% periods; req_iova min input -28 ps) setup at SS -49.7 to -12.4 ps (158 to 44 endpoints) and hold at FF -7.5 to +5.4 ps; 28 cells inserted and 242 resized; 479 nets routed again; router 452/83/93/0; 59.5 min and 9.2 GB
 bagot_iotlb_route_14,bagot_iotlb,detailed route,-0.1418,,-0.0113,0,7451,,,place_10 and cts_13 through make top-grt and make top-route (8 and 12 threads): global route 13 extra rounds (1345 mm) and hold repaired on its parasitics (328 to 5 functional endpoints at FF); setup at SS -141.8 ps on the banks' stage1_write (late leaf and an INVx1 on a long wire); router round 0 34649 in 61 min and round 1 7451 in 78 min; still routing
+bagot_iotlb_route_15,bagot_iotlb,global route,-0.1535,,-0.1216,0,,,,cts_15 (equal to cts_14; 37 min at 8 threads) and make top-grt with the second setup pass (faa74cc): -78.2/+2.2 ps after the first incremental route and -153.5/-121.6 ps after the second; GRT-0273 on a clock root net; router killed in round 0 when the machine stopped; logs lost with the machine
+iotlb_port_route_03,iotlb_port,detailed route and sign-off,0.0128,0.0,0.0067,0,0,3614,,rebuilt from an empty build folder on a new machine by make port-route port-views (6 threads) in 33.6 min; router 8753 to 0 in 5 rounds (17.6 min); SIGNOFF PASS under signoff 1.6d in 12.1 min
+bagot_iotlb_cts_16,bagot_iotlb,clock tree,,,0.0138,,,9721.9,,make top-cts on the new machine (8 threads) in 26.3 min; every figure equal to cts_14; global route not started

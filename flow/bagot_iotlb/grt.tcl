@@ -6,6 +6,25 @@
 # (bagot_iotlb_route_12), mostly the fill unit's gated registers into the crossbar. Hold repair
 # here adds about 25 buffers a minute, so it takes those endpoints alone, with a margin of 5 ps.
 if {$::env(TOP_GRT_REPAIR)} {
+  # Clock tree cells are held where the tree stage put them. A clock buffer that detailed
+  # placement moves makes its net dirty, and the incremental route can then take that net round
+  # the congested centre band without its routing rule. In run bagot_iotlb_route_15 the second
+  # incremental route dropped the rule on a root net of the fill unit's answer clocks (GRT-0273),
+  # and setup went from -14.7 to -153.5 ps and hold from +2.2 to -121.6 ps.
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+        [$iterm getInst] setPlacementStatus FIRM
+        incr held
+      }
+    }
+  }
+  utl::info FLW 986 "Clock tree cells held in place: $held."
+
   utl::info FLW 982 [format "Before repair: worst setup slack %.1f ps, worst hold slack %.1f ps." \
     [sta::worst_slack -max] [sta::worst_slack -min]]
   global_route -start_incremental
