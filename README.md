@@ -37,7 +37,11 @@ a routed top. The last routed top is
 rounds (17,777 violations left). Sign-off there passes logic, equivalence, gate-level simulation,
 crossings, placement, grid, power, static IR drop, macros, bench, coverage and mutants, and fails
 setup (-223 ps at SS), hold (-92 ps at FF, -103 ps in shift), slew (994 pins), clock slew on the
-pass-through's registers (205 ps), routing and LVS. What is open stands in `signoff/pending` with
+pass-through's registers (205 ps), routing and LVS. The partition was rebuilt from an empty build folder on a new machine in 33.6 min and signs off
+under signoff 1.6d (run `iotlb_port_route_03`), and the top's tree stage repeats its figures
+there in 26.3 min (`bagot_iotlb_cts_16`). A second setup pass at global route left -153.5 ps of
+setup and -121.6 ps of hold (`bagot_iotlb_route_15`), and global route now holds the clock tree's
+cells in place, which has not run yet. What is open stands in `signoff/pending` with
 its figure.
 
 Targets and results
