@@ -52,6 +52,24 @@ register. Clock cells held in place do not stop this, because the incremental ro
 nets whose pins did not move. Across all clock nets the count of those heavy on M2 and M3 went
 from 177 after the first route to 190 at the end of the stage.
 
+Fix
+---
+
+A full global route of ``5_1_grt.odb`` in a scratch session, with the stage's layer settings and
+the flow's route arguments, put the compare-and-swap clock net back on M4 and above (12 of 136
+guides on M2 and M3) and read:
+
+.. code-block:: text
+
+   FRESH before: setup -107.6 hold -71.3
+   FRESH after full reroute: setup -68.0 hold -20.4
+
+The worst hold is then -20.4 ps inside the scoreboard and the fill unit, and setup TNS went
+from -247.7 to -855.6 ps, as signal nets took new routes too. The congestion report of that
+route lists 4 edges over capacity by one track. ``grt.tcl`` now ends the repairs with that full
+route. It has not run in the flow yet: this run's router works on the database of the earlier
+script, since a new stage would have cost the session's remaining time.
+
 Router
 ------
 

@@ -51,6 +51,14 @@ if {$::env(TOP_GRT_REPAIR)} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
   }
+
+  # CLOCK LAYERS AFTER THE REPAIRS
+  # The incremental routes also take nets whose pins did not move, clock nets included, and route
+  # them on any signal layer. In run bagot_iotlb_route_16 a compare-and-swap clock net went from
+  # 10 to 163 guides on M2 and M3 and its leaf came 180.6 ps late at FF. A full route of the
+  # repaired placement gives every clock net its layer range again, which took that database
+  # from -107.6 to -68.0 ps of setup and from -71.3 to -20.4 ps of hold.
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 }
 
 # ROUTING GATE
