@@ -76,9 +76,10 @@ if {[report_violations "Before the ECO" 5_2_eco_before.rpt] == 0} {
   exit
 }
 
-# The router's own report holds the violations that it left. The ECO's route would take them
-# on as well, which on a large design is a detailed route of its own, so it starts only from a
-# clean route.
+# The router's own report holds the violations that it left. The ECO's route takes them on as
+# well, which on a large design is a detailed route of its own, so it starts only from a route
+# with at most ECO_ROUTER_VIOLATIONS left (0 unless a level sets it), and its own route may not
+# leave more than it found.
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $drc_report]} {
   utl::error FLW 1014 "The router's report 5_route_drc.rpt is missing, so its violations are unknown."
@@ -86,8 +87,15 @@ if {![file exists $drc_report]} {
 set file [open $drc_report]
 set router_violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
+set router_allowed 0
+if {[env_var_exists_and_non_empty ECO_ROUTER_VIOLATIONS]} {
+  set router_allowed $::env(ECO_ROUTER_VIOLATIONS)
+}
+if {$router_violations > $router_allowed} {
+  utl::error FLW 1015 "The router left $router_violations violations (5_route_drc.rpt), and the ECO starts only from a route with at most $router_allowed."
+}
 if {$router_violations > 0} {
-  utl::error FLW 1015 "The router left $router_violations violations (5_route_drc.rpt), and the ECO starts only from a clean route."
+  utl::warn FLW 1016 "The ECO starts from a route with $router_violations violations (5_route_drc.rpt)."
 }
 
 # SNAPSHOT
@@ -201,8 +209,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 1010 "Incremental route: $violations router violations."
-if {$violations > 0} {
-  utl::error FLW 1011 "The ECO's route left $violations violations (see 5_2_eco_drc.rpt)."
+if {$violations > $router_violations} {
+  utl::error FLW 1011 "The ECO's route left $violations violations, $router_violations before it (see 5_2_eco_drc.rpt)."
 }
 if {![design_is_routed -verbose]} {
   utl::error FLW 1012 "The ECO's route left nets unrouted."
