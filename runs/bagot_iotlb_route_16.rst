@@ -73,5 +73,42 @@ script, since a new stage would have cost the session's remaining time.
 Router
 ------
 
-The detailed router started from this database at 14 threads (round 0 reached 70% with 19,849
-violations in 11.7 min, peak 25.6 GB so far).
+The detailed router worked on this run's ``5_1_grt.odb`` (from ``grt.tcl`` as at commit
+1762c29) at 14 threads and took 2 h 11 min, with a peak of 31.0 GB. It converged for the first
+time on the frozen RTL:
+
+.. code-block:: text
+
+   round      0       1      2     3     4     5    6    7  ...  64
+   left   34210    7633   5530   493   176   106   76   15  ...   4
+
+The 4 left are M4 spacing violations where the stacked tag SRAMs abut, each between the lowest
+read-data pin of the upper SRAM and the obstruction of the SRAM below it:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:g_bank\[1\].u_bank.g_way\[0\].u_tag.u_ram net:g_bank\[1\].u_bank.g_way\[1\].u_tag.read_data\[0\]
+     bbox = (177.2080, 46.3200) - (177.2320, 46.3680) on Layer M4
+
+The floorplan stacks each pair of tag SRAMs with no gap between them, so the router cannot
+move the wire on that pin away from the lower SRAM. Parting the stacks by a few rows removes
+the cause, which needs a new placement and was not done in this run.
+
+ECO
+---
+
+The ECO now starts from a route with at most the number of violations that the level allows
+(the top allows these 4) and may not leave more than it found. On the routed top, extracted
+by OpenRCX, it read:
+
+.. code-block:: text
+
+   [INFO FLW-1003] Before the ECO, slow: setup -162.3 ps with 332 endpoints below 0, hold -8.0 ps with 1.
+   [INFO FLW-1003] Before the ECO, fast: setup 210.0 ps with 0 endpoints below 0, hold -47.0 ps with 59.
+   [INFO FLW-1004] Before the ECO: 674 slew, 0 capacitance and 0 fanout violations.
+
+Its repair left setup at -14.9 ps and hold at +5.1 ps (16 hold buffers), with 306 cells
+inserted and 184 resized, and then its incremental global route of the 1,058 changed nets
+stopped with GRT-0116 (congestion). The ECO's global route now goes on with congestion, which
+the detailed router resolves, and the ECO was started again.
