@@ -56,3 +56,4 @@ bagot_iotlb_route_14,bagot_iotlb,detailed route,-0.1418,,-0.0113,0,7451,,,place_
 bagot_iotlb_route_15,bagot_iotlb,global route,-0.1535,,-0.1216,0,,,,cts_15 (equal to cts_14; 37 min at 8 threads) and make top-grt with the second setup pass (faa74cc): -78.2/+2.2 ps after the first incremental route and -153.5/-121.6 ps after the second; GRT-0273 on a clock root net; router killed in round 0 when the machine stopped; logs lost with the machine
 iotlb_port_route_03,iotlb_port,detailed route and sign-off,0.0128,0.0,0.0067,0,0,3614,,rebuilt from an empty build folder on a new machine by make port-route port-views (6 threads) in 33.6 min; router 8753 to 0 in 5 rounds (17.6 min); SIGNOFF PASS under signoff 1.6d in 12.1 min
 bagot_iotlb_cts_16,bagot_iotlb,clock tree,,,0.0138,,,9721.9,,make top-cts on the new machine (8 threads) in 26.3 min; every figure equal to cts_14; global route not started
+bagot_iotlb_route_16,bagot_iotlb,detailed route,-0.1623,,-0.0470,0,4,,,empty build on a new machine; global route with clock cells held (1762c29) -107.6/-71.3 ps; router 34210 to 4 in 2 h 11 min at 14 threads (M4 spacing at the abutting tag SRAM stacks); figures are OpenRCX before the ECO; scratch full reroute of 5_1_grt.odb -68.0/-20.4 ps
