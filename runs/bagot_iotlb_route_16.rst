@@ -95,6 +95,12 @@ The floorplan stacks each pair of tag SRAMs with no gap between them, so the rou
 move the wire on that pin away from the lower SRAM. Parting the stacks by a few rows removes
 the cause, which needs a new placement and was not done in this run.
 
+The detailed route before the ECO (`5_2_route_drt.odb`), drawn by `flow/bagot_iotlb/image_routed.tcl`:
+
+.. image:: bagot_iotlb_route_16.png
+   :width: 600
+
+
 ECO
 ---
 

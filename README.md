@@ -10,39 +10,29 @@ page-table walker outside. A first write to a clean page sets the dirty bit of b
 descriptors by compare-and-swap before the write is answered. The block also carries the
 read-data network's 512-bit bus from west to east with a fixed latency of two core cycles.
 
-<img src="runs/bagot_iotlb_routed.png" width="480" alt="routed top">
+<img src="runs/bagot_iotlb_route_16.png" width="480" alt="routed top">
 
-The picture is the routed top of run `bagot_iotlb_route_07`: partitions at the north and south
-edges, the two banks' SRAMs between them, standard cells in the centre band and the east strip,
-and the pass-through's wires across the die on M6.
+The picture is the detailed route of the frozen RTL's top in run `bagot_iotlb_route_16`, before
+the ECO: partitions at the north and south edges, the two banks' SRAMs between them, standard
+cells in the centre band and the east strip, and the pass-through's wires across the die on M6.
 
 **Status.** The design is not signed off. The RTL is frozen at commit 9b686a3, with the
 outlines given in the specification (section RTL freeze), which the locked limits hold as
 die-area goals: the partition's core is 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The
-partition is routed to GDS and its full sign-off gives SIGNOFF PASS (run `iotlb_port_route_02`,
-rebuilt by `make` from a clean build folder). The top of the frozen RTL has no complete detailed
-route yet. Most of the router's violations lay east of the SRAMs, where the M4 landings of the
-core grid's via stacks, on every rail at every M5 strap 2.16 um apart, blocked a third of the M4
-tracks that global routing counted as free (run `bagot_iotlb_route_13`). With the straps every
-5.4 um, M4 kept 30% at global route and placement density 0.38, `make` takes the top through
-global route in 13 rounds and repairs hold there to 5 endpoints at -11.3 ps, and the router left
-34,649 violations after round 0 (50,628 before) and 7,451 after round 1 (20,073 before), mostly on M2 in
-the same stretch (runs `bagot_iotlb_place_10`, `bagot_iotlb_cts_13`, `bagot_iotlb_route_14`).
-Setup at global route reads -141.8 ps on two bank registers behind a late clock leaf and
--14.6 ps on the cluster outputs. The tree stage now also repairs hold in shift and capture, for
-5.42% of the cell area in hold buffers in all (run `bagot_iotlb_cts_14`), and an ECO stage after
-the router repairs and routes again incrementally (run `iotlb_port_eco_01`); neither has run on
-a routed top. The last routed top is
-`bagot_iotlb_route_07`, on the RTL of commit 02c287b, with the detailed router stopped after two
-rounds (17,777 violations left). Sign-off there passes logic, equivalence, gate-level simulation,
-crossings, placement, grid, power, static IR drop, macros, bench, coverage and mutants, and fails
-setup (-223 ps at SS), hold (-92 ps at FF, -103 ps in shift), slew (994 pins), clock slew on the
-pass-through's registers (205 ps), routing and LVS. The partition was rebuilt from an empty build folder on a new machine in 33.6 min and signs off
-under signoff 1.6d (run `iotlb_port_route_03`), and the top's tree stage repeats its figures
-there in 26.3 min (`bagot_iotlb_cts_16`). A second setup pass at global route left -153.5 ps of
-setup and -121.6 ps of hold (`bagot_iotlb_route_15`), and global route now holds the clock tree's
-cells in place, which has not run yet. What is open stands in `signoff/pending` with
-its figure.
+partition is routed to GDS by `make` from an empty build folder and its full sign-off gives
+SIGNOFF PASS (runs `iotlb_port_route_02` and `iotlb_port_route_03`, repeated in
+`bagot_iotlb_route_16`). The top of the frozen RTL is now routed in detail: from an empty
+build folder, `make top-route` took it through the tree stage (7,228 hold buffers, 5.42% of its
+cell area) and global route, and the router converged from 34,210 violations to 4 in
+2 h 11 min at 14 threads (`bagot_iotlb_route_16`). The 4 are M4 spacing violations where the
+stacked tag SRAMs abut, which the floorplan does not yet part. Extracted before the ECO, the
+routed top reads -162.3 ps of setup at SS and -47.0 ps of hold at FF, most of it from clock nets
+that the incremental global routes moved onto M2 and M3. Global route now ends with a full
+route that restores their layers (-107.6/-71.3 ps became -68.0/-20.4 ps in a scratch session),
+which has not run in the flow yet. The ECO stage repairs the routed top and routes it again
+incrementally; its figures and the top's sign-off are in the run record when they exist. The
+last signed-off figures of a routed top are still those of `bagot_iotlb_route_07` on older RTL.
+What is open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -63,7 +53,8 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02` |
 | top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -141.8 ps at SS (two bank registers), -14.6 ps on the cluster outputs / -11.3 ps at FF on 5 functional endpoints, frozen RTL | `bagot_iotlb_route_14` |
+| top setup / hold at global route | 0 | -107.6 ps at SS / -71.3 ps at FF (clock nets moved onto M2 and M3 by the incremental routes); -68.0 / -20.4 ps after a full route in a scratch session | `bagot_iotlb_route_16` |
+| top setup / hold routed, before the ECO | 0 | -162.3 ps at SS (332 endpoints) / -47.0 ps at FF (59), 674 slew violations (OpenRCX) | `bagot_iotlb_route_16` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
@@ -73,7 +64,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins), with M5 straps every 2.16 um; the grid with straps every 5.4 um is not measured yet | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | frozen RTL: 34,649 router violations after round 0 and 7,451 after round 1, route still running; older RTL: 17,777 after two rounds, LVS 502 shorts and 528 n-wells without a tap | `bagot_iotlb_route_14`, `bagot_iotlb_route_07` |
+| DRC / LVS of the top | clean | frozen RTL: router 34,210 violations after round 0, 4 after round 64 (M4 spacing at the abutting tag SRAM stacks); older RTL: LVS 502 shorts and 528 n-wells without a tap | `bagot_iotlb_route_16`, `bagot_iotlb_route_07` |
 
 Building and testing
 --------------------
