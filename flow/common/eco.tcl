@@ -166,6 +166,56 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1008 "Repair: $inserted cells inserted, $resized resized, $removed removed, $changed nets to route again."
+
+# NEIGHBOURS OF THE CHANGED CELLS
+# A cell that abuts a new or resized one gets its pin access computed again, and the wires of
+# untouched nets over its pins can leave a pin with none. The top's first ECO route stopped on
+# that after 16 minutes (DRT-1231 on a scan enable pin, run bagot_iotlb_route_16), so the nets of
+# every cell within a micron of a changed one are routed again too.
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set bucket [expr {4 * $reach}]
+array set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master($name)] || $master($name) ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
+      lappend changed_boxes($row) [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set near 0
+  for {set row [expr {[$box yMin] / $bucket}]} {$row <= [$box yMax] / $bucket && !$near} {incr row} {
+    if {![info exists changed_boxes($row)]} { continue }
+    foreach area $changed_boxes($row) {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} { continue }
+  incr neighbours
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
+}
+utl::info FLW 1017 "$neighbours cells lie within a micron of a changed cell, and $changed nets are routed again in all."
 if {$changed == 0} {
   utl::info FLW 1009 "The repair changed no net: $::env(ECO_OUTPUT) is a copy of $::env(ECO_INPUT)."
   file copy -force $input $output
@@ -195,7 +245,27 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 }
 set router_args [concat -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
                    $router_args]
-log_cmd detailed_route {*}$router_args
+# A pin that still has no access point stops the router (DRT-1231). The nets of its cell then
+# lose their wires too, and the route starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {log_cmd detailed_route {*}$router_args} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> cell]} {
+    utl::error FLW 1018 "The ECO's route stopped: $message"
+  }
+  set inst [$block findInst [string map {\\ {}} $cell]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1019 "The ECO's route stopped on a pin of $cell, which the database does not hold."
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 1020 "The ECO's route stopped on a pin of $cell without access; its nets are routed again."
+}
 
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set iterations 1
