@@ -118,3 +118,18 @@ Its repair left setup at -14.9 ps and hold at +5.1 ps (16 hold buffers), with 30
 inserted and 184 resized, and then its incremental global route of the 1,058 changed nets
 stopped with GRT-0116 (congestion). The ECO's global route now goes on with congestion, which
 the detailed router resolves, and the ECO was started again.
+
+The second attempt repeated the repair exactly and stopped 16 min into its detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_xbar.context_pasid\[581\]$_DFF_P_/SE does not have access point
+
+That register was not touched by the repair. A cell that abuts a new or resized one has its pin
+access computed again, and the wires of untouched nets over its pins can leave a pin with
+none. The ECO now also routes again the nets of every cell within a micron of a changed cell,
+and if the router still stops on a pin without access it routes that cell's nets again and
+retries, at most three times. The third attempt was started from the same routed database.
+
+The partition's sign-off was run again into ``build/signoff/iotlb_port`` on the rebuilt GDS
+(the ECO passes its clean database through) and gives SIGNOFF PASS with the same figures.
