@@ -129,7 +129,17 @@ That register was not touched by the repair. A cell that abuts a new or resized 
 access computed again, and the wires of untouched nets over its pins can leave a pin with
 none. The ECO now also routes again the nets of every cell within a micron of a changed cell,
 and if the router still stops on a pin without access it routes that cell's nets again and
-retries, at most three times. The third attempt was started from the same routed database.
+retries, at most three times. The third attempt was started from the same routed database:
+
+.. code-block:: text
+
+   [INFO FLW-1008] Repair: 306 cells inserted, 184 resized, 5 removed, 1058 nets to route again.
+   [INFO FLW-1017] 7613 cells lie within a micron of a changed cell, and 12882 nets are routed again in all.
+
+Its round 0 reached 35,173 violations at 90% in 17 min, the size of a full route's round 0, so
+it was stopped. A micron takes in four rows either side, which is too wide: the next attempt
+should take only the cells that abut a changed one. The ECO stage has therefore not yet
+completed on the top.
 
 The partition's sign-off was run again into ``build/signoff/iotlb_port`` on the rebuilt GDS
 (the ECO passes its clean database through) and gives SIGNOFF PASS with the same figures.
