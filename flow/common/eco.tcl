@@ -171,9 +171,10 @@ utl::info FLW 1008 "Repair: $inserted cells inserted, $resized resized, $removed
 # A cell that abuts a new or resized one gets its pin access computed again, and the wires of
 # untouched nets over its pins can leave a pin with none. The top's first ECO route stopped on
 # that after 16 minutes (DRT-1231 on a scan enable pin, run bagot_iotlb_route_16), so the nets of
-# every cell within a micron of a changed one are routed again too.
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set bucket [expr {4 * $reach}]
+# every cell that touches a changed one are routed again too. A reach of a micron took 12,882
+# nets there, as many violations as a full route.
+set reach 0
+set bucket [expr {4 * [$block getDbUnitsPerMicron]}]
 array set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -215,7 +216,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 1017 "$neighbours cells lie within a micron of a changed cell, and $changed nets are routed again in all."
+utl::info FLW 1017 "$neighbours cells touch a changed cell, and $changed nets are routed again in all."
 if {$changed == 0} {
   utl::info FLW 1009 "The repair changed no net: $::env(ECO_OUTPUT) is a copy of $::env(ECO_INPUT)."
   file copy -force $input $output
