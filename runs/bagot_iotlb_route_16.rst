@@ -143,3 +143,46 @@ completed on the top.
 
 The partition's sign-off was run again into ``build/signoff/iotlb_port`` on the rebuilt GDS
 (the ECO passes its clean database through) and gives SIGNOFF PASS with the same figures.
+
+Sign-off of the routed top without the ECO
+------------------------------------------
+
+To read the routed top whole, the router's database was copied by hand as ``5_2_route.odb``
+and taken through fill, the final report and GDS by the flow's own targets (5 min). This is
+not what ``make`` builds, which runs the ECO in between. ``signoff run`` (1.6d, 8 jobs) on it,
+beside the partition's sign-off again (SIGNOFF PASS), gave among others:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 258 s
+         fail registers: 401 of 10205 registers' next states differ from the synthesised netlist
+         fail macros: 1 of 2660 macro inputs differ from the synthesised netlist: u_port1/core_rsp_ppn[11]
+   FAIL  gatesim      12 of 24 items passed, 637 s
+         fail final/test=workload: ... read-data network: data differs from the input two cycles earlier
+   OPEN  slack        36 of 54 items passed, 420 s
+         fail setup/func/SS: -0.16228 ns, 328 of 23037 endpoints miss
+         fail hold/func/FF: -0.073041 ns, port3_req_iova[41] to u_port3/req_iova[41]; 431 of 22921 endpoints miss
+         fail hold/shift/FF: -0.050223 ns, 100 of 23029 endpoints miss
+   OPEN  electrical   10 of 19 items passed, 419 s
+         fail slew/func/SS: 674 pins over; worst _65079_/A1 0.5843 ns (at most 0.32)
+   OPEN  lvs          6 of 7 items passed, 460 s
+         fail wells: 528 n-wells reach no tap (fill every row): 299.538,144.99 um, ...
+
+Placement, design, structure, grid, crossings, bench, coverage, macros, parasitics and
+corners pass; power and IR drop could not run, since they need the workload on the final
+netlist, which fails.
+
+The netlist is broken, and the tree stage broke it. We traced the partition input
+``u_port1/core_rsp_ppn[11]`` back through its buffers in each database:
+
+.. code-block:: text
+
+   3_place: core_rsp_ppn[43] <- _60630_ (INV) <- place26911 (BUF) <- u_xbar.core_rsp_ppn[43] (SDFH)
+   4_cts:   core_rsp_ppn[43] <- _60630_ (INV) <- place26911 (BUF) <- u_xbar.replay_pending[5] (SDFH)
+
+``place26911`` drives both the crossbar's response bit and, through the chain's last link, a
+scan output port. When ``scan_order.tcl`` reordered a chain, it moved the first pin of the
+old last link to the new last flop, and that pin was this shared buffer's input. In the placed
+top 22 of the 40 top chains end through such a shared buffer. The script now moves the scan
+output port itself and leaves the buffers' inputs alone. A scratch tree stage with the fix
+is the check.

@@ -17,7 +17,7 @@ proc scan_successor {net} {
     lassign $entry net entry_pin
     foreach term [$net getBTerms] {
       if {[string match scan_out* [$term getName]]} {
-        lappend found [list port [expr {$entry_pin eq "" ? $term : $entry_pin}]]
+        lappend found [list port $term]
       }
     }
     foreach iterm [$net getITerms] {
@@ -142,6 +142,11 @@ foreach term [$block getBTerms] {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
+
+  # The scan output port is moved itself. The buffers of the old last link can also drive
+  # functional logic (22 of the 40 top chains in run bagot_iotlb_route_16), so their inputs
+  # stay where they are. Moving the first buffer's input instead rewired those loads to the new
+  # last flop, and sign-off's equivalence check found 401 registers changed.
   $end_pin disconnect
   $end_pin connect $net
   incr reordered
