@@ -21,18 +21,18 @@ outlines given in the specification (section RTL freeze), which the locked limit
 die-area goals: the partition's core is 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The
 partition is routed to GDS by `make` from an empty build folder and its full sign-off gives
 SIGNOFF PASS (runs `iotlb_port_route_02` and `iotlb_port_route_03`, repeated in
-`bagot_iotlb_route_16`). The top of the frozen RTL is now routed in detail: from an empty
-build folder, `make top-route` took it through the tree stage (7,228 hold buffers, 5.42% of its
-cell area) and global route, and the router converged from 34,210 violations to 4 in
-2 h 11 min at 14 threads (`bagot_iotlb_route_16`). The 4 are M4 spacing violations where the
-stacked tag SRAMs abut, which the floorplan does not yet part. Extracted before the ECO, the
-routed top reads -162.3 ps of setup at SS and -47.0 ps of hold at FF, most of it from clock nets
-that the incremental global routes moved onto M2 and M3. Global route now ends with a full
-route that restores their layers (-107.6/-71.3 ps became -68.0/-20.4 ps in a scratch session),
-which has not run in the flow yet. The ECO stage repairs the routed top and routes it again
-incrementally; its figures and the top's sign-off are in the run record when they exist. The
-last signed-off figures of a routed top are still those of `bagot_iotlb_route_07` on older RTL.
-What is open stands in `signoff/pending` with its figure.
+`bagot_iotlb_route_16`). The top of the frozen RTL is now routed in detail: the router converged
+from 34,210 violations to 4 in 2 h 11 min at 14 threads, the 4 being M4 spacing violations where
+the stacked tag SRAMs abut, which the floorplan does not yet part (`bagot_iotlb_route_16`). Its
+sign-off, run on the router's database without the ECO, found the netlist broken: the tree
+stage's scan reorder had moved the input of buffers that drive both a chain's last link and
+functional logic, so equivalence (401 registers) and gate-level simulation fail. The reorder is
+fixed and has not yet been through a route. The same run also reads -162.3 ps of setup at SS
+and -73.0 ps of hold at FF, 674 slew violations and clk_core flops 214 ps apart, most of it
+from clock nets that the incremental global routes moved onto M2 and M3. Global route now ends
+with a full route that restores their layers (-107.6/-71.3 ps became -68.0/-20.4 ps in a scratch
+session), and the ECO stage, which did not complete on the top, has been reworked; neither has
+run in the flow yet. What is open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
