@@ -186,3 +186,18 @@ old last link to the new last flop, and that pin was this shared buffer's input.
 top 22 of the 40 top chains end through such a shared buffer. The script now moves the scan
 output port itself and leaves the buffers' inputs alone. A scratch tree stage with the fix
 is the check.
+
+The clock items and the project's clock report on the same database:
+
+.. code-block:: text
+
+   OPEN  clocks       12 of 18 items passed, 1402 s
+         fail port_skew/func/SS/clk_core: 0.10775 ns (at most 0.0625), u_scoreboard.cas_req_addr[35]$_DFF_P_/CLK at 0.667, mean 0.5592
+         fail slew/func/TT: 135.03 ps (at most 60), u_fill.entry_dirty[3]$_DFF_P_/CLK; 95 of 10205 pins over
+   slow: clk_core   12348  452.9 / 556.7 / 667.0       214.0    16 447.1 / 479.6 / 522.2      45.7 / 84.9 / 113.5
+   fast: clk_core   12348  301.9 / 354.5 / 457.9       156.0    16 274.7 / 300.2 / 332.7      39.5 / 67.8 / 93.5
+
+The latest register is the compare-and-swap address register behind the clock net of the
+diagnosis above. The hold-buffer share of the routed top is 5.66% (7,531 cells, limit 10%) and
+its SLVT share 0% (project scripts on ``6_final.odb``). Flat timing was not run, since the
+netlist is broken.
