@@ -201,3 +201,13 @@ The latest register is the compare-and-swap address register behind the clock ne
 diagnosis above. The hold-buffer share of the routed top is 5.66% (7,531 cells, limit 10%) and
 its SLVT share 0% (project scripts on ``6_final.odb``). Flat timing was not run, since the
 netlist is broken.
+
+The sign-off ended ``SIGNOFF FAIL bagot_iotlb`` in 33.8 min with 8 jobs: 18 passed; failed
+gatesim, equiv, rtl, power, ir and drc; open routing, lvs, slack, clocks, electrical and record.
+The drc item failed only because its pending row no longer held: the kit's deck found nothing
+beyond the rules that stock blocks break too (on 194 of the die's 968 windows, 129,190 such
+markers), so that row is removed. The rtl item compares the final netlist with the RTL and
+finds 4,401 registers and 65 outputs different, with 162 RTL registers and 85 netlist
+registers unmatched; how much of that the scan reorder fault explains is not known until a
+netlist without it is routed. Mutants (control survivor 111 as before), levels, macros,
+crossings, grid and placement pass.
