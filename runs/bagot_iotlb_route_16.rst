@@ -184,8 +184,22 @@ The netlist is broken, and the tree stage broke it. We traced the partition inpu
 scan output port. When ``scan_order.tcl`` reordered a chain, it moved the first pin of the
 old last link to the new last flop, and that pin was this shared buffer's input. In the placed
 top 22 of the 40 top chains end through such a shared buffer. The script now moves the scan
-output port itself and leaves the buffers' inputs alone. A scratch tree stage with the fix
-is the check.
+output port itself and leaves the buffers' inputs alone.
+
+A scratch tree stage with the fix (placement and tree from the same commit, 8 threads) removed
+250 repeaters instead of 186 and left 1 chain ending through a shared buffer, a hold buffer
+that repair put there. We then followed every functional input pin of the placed and the tree
+databases back through buffers and inverters to its driving cell and compared:
+
+.. code-block:: text
+
+   this run's tree stage:  compared 95306 input pins, root driver changed on 83
+   with the fix:           compared 95306 input pins, root driver changed on 12
+
+The 12 are six pairs of inputs that repair swapped on commutative gates (``_56525_/A2`` and
+``A3``, for example). The other tree-stage figures stay within a few buffers (7,232 hold
+buffers, 5.43%; func hold after the test-mode repair +4.5 ps instead of +13.8 ps). The fixed
+tree has not been routed.
 
 The clock items and the project's clock report on the same database:
 
