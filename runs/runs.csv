@@ -57,3 +57,5 @@ bagot_iotlb_route_15,bagot_iotlb,global route,-0.1535,,-0.1216,0,,,,cts_15 (equa
 iotlb_port_route_03,iotlb_port,detailed route and sign-off,0.0128,0.0,0.0067,0,0,3614,,rebuilt from an empty build folder on a new machine by make port-route port-views (6 threads) in 33.6 min; router 8753 to 0 in 5 rounds (17.6 min); SIGNOFF PASS under signoff 1.6d in 12.1 min
 bagot_iotlb_cts_16,bagot_iotlb,clock tree,,,0.0138,,,9721.9,,make top-cts on the new machine (8 threads) in 26.3 min; every figure equal to cts_14; global route not started
 bagot_iotlb_route_16,bagot_iotlb,detailed route,-0.1623,,-0.0470,0,4,,,empty build on a new machine; global route with clock cells held (1762c29) -107.6/-71.3 ps; router 34210 to 4 in 2 h 11 min at 14 threads (M4 spacing at the abutting tag SRAM stacks); figures are OpenRCX before the ECO; scratch full reroute of 5_1_grt.odb -68.0/-20.4 ps
+bagot_iotlb_route_16_signoff,bagot_iotlb,sign-off without the ECO,-0.16228,,-0.073041,0,4,,,router database copied as 5_2_route.odb by hand; SIGNOFF FAIL (18 passed; equiv 401 registers and gatesim broken by the scan reorder fault; rtl; power and ir not run; drc passes its windows); hold share 5.66%; clk_core flops 214 ps apart at SS
+bagot_iotlb_cts_17,bagot_iotlb,clock tree,,,0.0045,,,9709.9,,scratch tree stage with the scan order fix (placement of route_16); 250 repeaters removed; functional input pins with a changed driver 12 (pin swaps) against 83 in route_16; 7232 hold buffers 5.43%

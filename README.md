@@ -59,12 +59,12 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 2.69% after the top's trees in func, 5.42% with the test-mode repair (every endpoint at the 15 ps margin apart from 220 cluster outputs) | `iotlb_port_route_01`, `bagot_iotlb_cts_13`, `bagot_iotlb_cts_14` |
-| clk_core insertion and skew | 600 ps / 100 ps | flat at SS: flops 527 to 614 ps (87 ps apart), SRAMs 93 to 191 ps ahead of their registers, 226 ps with SRAMs | `bagot_iotlb_route_07` |
-| port clock insertion and skew | 350 ps / 80 ps | flat at SS: 323 to 334 ps, skew 11 ps | `bagot_iotlb_route_07` |
-| SLVT share | at most 35% | 0.1% in the routed partition, none at the top | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 5.66% routed (7,531 cells, frozen RTL, before the ECO) | `iotlb_port_route_01`, `bagot_iotlb_route_16` |
+| clk_core insertion and skew | 600 ps / 100 ps | frozen RTL, routed, flat at SS: flops 453 to 667 ps (214 ps apart), SRAMs 46 to 114 ps ahead of their registers, 220 ps with SRAMs; clock nets on M2 and M3 after global route | `bagot_iotlb_route_16` |
+| port clock insertion and skew | 350 ps / 80 ps | flat: skew 10.2 ps at FF on the frozen RTL (`bagot_iotlb_route_16`); 323 to 334 ps at SS on older RTL | `bagot_iotlb_route_16`, `bagot_iotlb_route_07` |
+| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_01`, `bagot_iotlb_route_16` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins), with M5 straps every 2.16 um; the grid with straps every 5.4 um is not measured yet | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | frozen RTL: router 34,210 violations after round 0, 4 after round 64 (M4 spacing at the abutting tag SRAM stacks); older RTL: LVS 502 shorts and 528 n-wells without a tap | `bagot_iotlb_route_16`, `bagot_iotlb_route_07` |
+| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks; LVS 528 n-wells without a tap at x = 299.5 um | `bagot_iotlb_route_16` |
 
 Building and testing
 --------------------
