@@ -225,3 +225,34 @@ finds 4,401 registers and 65 outputs different, with 162 RTL registers and 85 ne
 registers unmatched; how much of that the scan reorder fault explains is not known until a
 netlist without it is routed. Mutants (control survivor 111 as before), levels, macros,
 crossings, grid and placement pass.
+
+Global route with both fixes
+----------------------------
+
+The scratch build of the fixed tree stage was taken through global route with the committed
+``grt.tcl`` (the full route at the end of the repairs), 8 threads, 52 min:
+
+.. code-block:: text
+
+   [INFO FLW-0986] Clock tree cells held in place: 1459.
+   [INFO FLW-0982] Before repair: worst setup slack -257.2 ps, worst hold slack -45.9 ps.
+   [INFO FLW-0985] After the incremental route: worst setup slack -68.0 ps, worst hold slack -30.8 ps.
+   [INFO FLW-0980] Global route: worst setup slack -56.3 ps, worst hold slack -51.9 ps.
+
+The compare-and-swap clock net is back on M4 and above, and 185 clock nets (mostly leaves,
+which the router may take on any layer) have more than three M2 or M3 guides a pin. Setup
+ends better than in this run (-56.3 against -107.6 ps), hold worse than after the first
+incremental route (-51.9 against -30.8 ps). The hold paths were not read before the session
+ended, and the setup before repair (-257.2 against -168.2 ps) was not explained either; the
+scan output ports now take their last flop's output without the old link's buffers, which the
+repairs must buffer again. No detailed route was started from this database.
+
+What failed or went unchecked
+-----------------------------
+
+- The ECO stage did not complete on the top (GRT-0116, then DRT-1231, then a reach too wide).
+- The top's sign-off ran on a database that ``make`` does not build (no ECO), with a netlist
+  broken by the scan reorder fault, so its timing, power, IR drop and gate-level figures do not
+  describe a correct design. Flat timing was not run.
+- The 4 router violations at the tag SRAM stacks remain, and the floorplan change that would
+  part the stacks was not made.

@@ -59,3 +59,4 @@ bagot_iotlb_cts_16,bagot_iotlb,clock tree,,,0.0138,,,9721.9,,make top-cts on the
 bagot_iotlb_route_16,bagot_iotlb,detailed route,-0.1623,,-0.0470,0,4,,,empty build on a new machine; global route with clock cells held (1762c29) -107.6/-71.3 ps; router 34210 to 4 in 2 h 11 min at 14 threads (M4 spacing at the abutting tag SRAM stacks); figures are OpenRCX before the ECO; scratch full reroute of 5_1_grt.odb -68.0/-20.4 ps
 bagot_iotlb_route_16_signoff,bagot_iotlb,sign-off without the ECO,-0.16228,,-0.073041,0,4,,,router database copied as 5_2_route.odb by hand; SIGNOFF FAIL (18 passed; equiv 401 registers and gatesim broken by the scan reorder fault; rtl; power and ir not run; drc passes its windows); hold share 5.66%; clk_core flops 214 ps apart at SS
 bagot_iotlb_cts_17,bagot_iotlb,clock tree,,,0.0045,,,9709.9,,scratch tree stage with the scan order fix (placement of route_16); 250 repeaters removed; functional input pins with a changed driver 12 (pin swaps) against 83 in route_16; 7232 hold buffers 5.43%
+bagot_iotlb_grt_17,bagot_iotlb,global route,-0.0563,,-0.0519,,,,,scratch: tree of cts_17 (scan order fix) and grt.tcl with the full route at the end; -257.2/-45.9 before repair, -68.0/-30.8 after the first incremental route; hold paths not read
