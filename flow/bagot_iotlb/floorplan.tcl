@@ -89,16 +89,28 @@ foreach index {0 1 2 3} x [list $west_x $east_x $west_x $east_x] y [list $north_
 # Backs of neighbouring pairs abut.
 set north_ram_y [snap [expr {$core_top - $edge_margin - $data_height}] $grid_y]
 set south_ram_y $south_y
+
+# The two tag SRAMs of a stack stand one grid step apart, the lower one of the north bank
+# reaching that far into the centre band. Abutted, the lowest read-data pin of the upper SRAM
+# lay within M4 spacing of the obstruction below it (run bagot_iotlb_route_16). The rows in the
+# gap fall inside the macros' row halo, and a hard blockage keeps cells out of it.
+set stack_gap $grid_y
 foreach bank {0 1} ram_y [list $north_ram_y $south_ram_y] {
+  set lower_y [expr {$bank == 0 ? $ram_y - $stack_gap : $ram_y}]
+  set upper_y [expr {$lower_y + $tag_height + $stack_gap}]
   set x $band_x
   foreach pair {{0 1} tags {2 3}} {
     set right_x [expr {$x + $ram_width + $channel}]
     if {$pair eq "tags"} {
-      foreach way {0 1} {
-        place_macro -macro_name $ram($bank,tag,$way) -location [list $x [expr {$ram_y + $way * $tag_height}]] -orientation MY
+      foreach way {0 1} y [list $lower_y $upper_y] {
+        place_macro -macro_name $ram($bank,tag,$way) -location [list $x $y] -orientation MY
       }
-      foreach way {2 3} {
-        place_macro -macro_name $ram($bank,tag,$way) -location [list $right_x [expr {$ram_y + ($way - 2) * $tag_height}]] -orientation R0
+      foreach way {2 3} y [list $lower_y $upper_y] {
+        place_macro -macro_name $ram($bank,tag,$way) -location [list $right_x $y] -orientation R0
+      }
+      foreach stack_x [list $x $right_x] {
+        odb::dbBlockage_create $block [expr {round($stack_x * $dbu)}] [expr {round(($lower_y + $tag_height) * $dbu)}] \
+          [expr {round(($stack_x + $ram_width) * $dbu)}] [expr {round($upper_y * $dbu)}]
       }
     } else {
       place_macro -macro_name $ram($bank,data,[lindex $pair 0]) -location [list $x $ram_y] -orientation MY
