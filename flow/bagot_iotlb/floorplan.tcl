@@ -92,8 +92,10 @@ set south_ram_y $south_y
 
 # The two tag SRAMs of a stack stand one grid step apart, the lower one of the north bank
 # reaching that far into the centre band. Abutted, the lowest read-data pin of the upper SRAM
-# lay within M4 spacing of the obstruction below it (run bagot_iotlb_route_16). The rows in the
-# gap fall inside the macros' row halo, and a hard blockage keeps cells out of it.
+# lay within M4 spacing of the obstruction below it (run bagot_iotlb_route_16). The gap lies
+# inside the macros' row halo, so it holds no row. A hard blockage there as well cut the free
+# area that global placement counted in the pass-through fences by 163 um2, and the east fence
+# diverged (GPL-0307).
 set stack_gap $grid_y
 foreach bank {0 1} ram_y [list $north_ram_y $south_ram_y] {
   set lower_y [expr {$bank == 0 ? $ram_y - $stack_gap : $ram_y}]
@@ -107,10 +109,6 @@ foreach bank {0 1} ram_y [list $north_ram_y $south_ram_y] {
       }
       foreach way {2 3} y [list $lower_y $upper_y] {
         place_macro -macro_name $ram($bank,tag,$way) -location [list $right_x $y] -orientation R0
-      }
-      foreach stack_x [list $x $right_x] {
-        odb::dbBlockage_create $block [expr {round($stack_x * $dbu)}] [expr {round(($lower_y + $tag_height) * $dbu)}] \
-          [expr {round(($stack_x + $ram_width) * $dbu)}] [expr {round($upper_y * $dbu)}]
       }
     } else {
       place_macro -macro_name $ram($bank,data,[lindex $pair 0]) -location [list $x $ram_y] -orientation MY
