@@ -28,12 +28,17 @@ export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
 # FLOORPLAN
-# Core of 1474 sites by 263 rows (79.596 by 71.01 um), sized in BUDGETS.md.
+# Core of 1474 sites by 263 rows (79.596 by 71.01 um), sized in the specification (Floorplan, Partition).
 export DIE_AREA  = 0 0 80.676 73.170
 export CORE_AREA = 0.540 1.080 80.136 72.090
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export SCAN_ENABLE_PORT   = scan_en
 export PDN_TCL            = $(PORT_FLOW)/pdn.tcl
+
+# The taps are the top's RVT ones, not the platform's choice after the first VT (LVT). Sign-off
+# at the top counts only the tap masters that the top itself uses, and found all 528 n-well rows
+# of the four partitions untapped with LVT taps inside them (run bagot_iotlb_route_16).
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
