@@ -33,6 +33,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # LVT clock buffers took the registers' mean arrival at SS from 679 to 581 ps after the build
 # (run bagot_iotlb_cts_02).
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# Sink clustering with an unbalance ratio of 0.8. The default left 42 leaves wider than 60 um
+# (424 registers), which cts_post.tcl then had to split, and 0.8 left 20 (241 registers) on the
+# placed top of run bagot_iotlb_route_16. CTS_ARGS replaces the flow's own arguments.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clustering_unbalance_ratio 0.8
 export TOP_SDC                = $(TOP_FLOW)/flow.sdc
 
 # Mean clk_core insertion inside a partition at SS, from the routed partition's view (245 to 264 ps), in ps

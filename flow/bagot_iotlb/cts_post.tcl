@@ -283,8 +283,20 @@ proc sink_spread {sinks} {
                [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
+# Manhattan distance from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
 set leaf_limit 60.0
 set leaf_run 40.0
+set ::split_feeds {}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -347,18 +359,22 @@ dict for {root nets} $leaves {
       if {$i == $nearest} continue
       lassign [lindex $centres $i] cx cy
 
-      # Feed from the nearest other leaf buffer of the same tree, else from this leaf's own input
+      # Feed from the parent net of this tree's leaves that passes nearest the run. Fed from
+      # the parent of the nearest leaf buffer instead, a split buffer hung 80 to 145 um from
+      # that net's driver, and the scoreboard's split runs came 43 to 108 ps after their
+      # siblings once routed (run bagot_iotlb_route_16).
       set feed [[clock_input [$driver getInst]] getNet]
-      set best -1
+      set best [net_distance $feed $cx $cy]
       foreach other $nets {
         if {$other eq $net} continue
-        lassign [pin_location [net_driver $other]] ox oy
-        set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
-        if {$best < 0 || $distance < $best} {
+        set parent [[clock_input [[net_driver $other] getInst]] getNet]
+        set distance [net_distance $parent $cx $cy]
+        if {$distance < $best} {
           set best $distance
-          set feed [[clock_input [[net_driver $other] getInst]] getNet]
+          set feed $parent
         }
       }
+      lappend ::split_feeds $best
 
       set name "[[$driver getInst] getName]_split$i"
       set buffer [odb::dbInst_create $block $master $name]
@@ -381,7 +397,8 @@ dict for {root nets} $leaves {
   }
 }
 global_connect
-utl::info FLW 979 "$split_count buffers for runs of spread clock leaves."
+utl::info FLW 979 [format "%d buffers for runs of spread clock leaves, fed from %.1f um away at most." \
+  $split_count [expr {$split_count ? [tcl::mathfunc::max {*}$::split_feeds] : 0.0}]]
 estimate_parasitics -placement
 
 # GATED BRANCHES
@@ -644,14 +661,30 @@ foreach {sram flops} $::sram_taps {
 }
 estimate_parasitics -placement
 set trim_count 0
+set trim_steps {}
 foreach {sram flops} $::sram_taps {
   set before [dict get $first_leads [$sram getName]]
   if {$before <= $sram_target + 10.0} continue
   set lead [sram_lead_now $sram $flops]
-  set step [expr {max(5.0, $before - $lead)}]
-  set add [expr {int(($lead - $sram_target) / $step)}]
-  if {$add > 0} { trim_buffers $sram $add }
-  incr trim_count [expr {1 + max(0, $add)}]
+  dict set trim_steps [$sram getName] [expr {max(5.0, $before - $lead)}]
+  incr trim_count
+}
+
+# Rounded down in one go, the trim left leads of 23 to 73 ps at the end of the tree stage
+# (run bagot_iotlb_route_16), so it is rounded to the nearest buffer and measured again.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach {sram flops} $::sram_taps {
+    if {![dict exists $trim_steps [$sram getName]]} continue
+    set lead [sram_lead_now $sram $flops]
+    set add [expr {int(($lead - $sram_target) / [dict get $trim_steps [$sram getName]] + 0.5)}]
+    if {$add <= 0} continue
+    trim_buffers $sram $add
+    incr trim_count $add
+    incr changed
+  }
+  if {$changed == 0} break
 }
 estimate_parasitics -placement
 utl::info FLW 993 "$raised tap moves up the tree and $trim_count delay buffers bring the SRAM clocks to about $sram_target ps ahead of their registers."
