@@ -60,3 +60,5 @@ bagot_iotlb_route_16,bagot_iotlb,detailed route,-0.1623,,-0.0470,0,4,,,empty bui
 bagot_iotlb_route_16_signoff,bagot_iotlb,sign-off without the ECO,-0.16228,,-0.073041,0,4,,,router database copied as 5_2_route.odb by hand; SIGNOFF FAIL (18 passed; equiv 401 registers and gatesim broken by the scan reorder fault; rtl; power and ir not run; drc passes its windows); hold share 5.66%; clk_core flops 214 ps apart at SS
 bagot_iotlb_cts_17,bagot_iotlb,clock tree,,,0.0045,,,9709.9,,scratch tree stage with the scan order fix (placement of route_16); 250 repeaters removed; functional input pins with a changed driver 12 (pin swaps) against 83 in route_16; 7232 hold buffers 5.43%
 bagot_iotlb_grt_17,bagot_iotlb,global route,-0.0563,,-0.0519,,,,,scratch: tree of cts_17 (scan order fix) and grt.tcl with the full route at the end; -257.2/-45.9 before repair, -68.0/-30.8 after the first incremental route; hold paths not read
+bagot_iotlb_cts_18a,bagot_iotlb,global route (scratch),-0.1815,,-0.0229,,,,,tree of 0ca3e0a on route_18's placement then a plain global route; clk_core flops 501.2-652.2 ps and SRAMs 497.3-526.3 ps at SS on global-route parasitics; SRAM leads 26-42 ps at the tree stage; figures before repair
+bagot_iotlb_cts_18b,bagot_iotlb,global route (scratch),-0.2824,,-0.0157,,,,,cts_18a with late gates moved up and relay buffers for far split runs (not committed); flops 499.3-646.3 ps; setup before repair 100 ps worse
