@@ -62,3 +62,4 @@ bagot_iotlb_cts_17,bagot_iotlb,clock tree,,,0.0045,,,9709.9,,scratch tree stage 
 bagot_iotlb_grt_17,bagot_iotlb,global route,-0.0563,,-0.0519,,,,,scratch: tree of cts_17 (scan order fix) and grt.tcl with the full route at the end; -257.2/-45.9 before repair, -68.0/-30.8 after the first incremental route; hold paths not read
 bagot_iotlb_cts_18a,bagot_iotlb,global route (scratch),-0.1815,,-0.0229,,,,,tree of 0ca3e0a on route_18's placement then a plain global route; clk_core flops 501.2-652.2 ps and SRAMs 497.3-526.3 ps at SS on global-route parasitics; SRAM leads 26-42 ps at the tree stage; figures before repair
 bagot_iotlb_cts_18b,bagot_iotlb,global route (scratch),-0.2824,,-0.0157,,,,,cts_18a with late gates moved up and relay buffers for far split runs (not committed); flops 499.3-646.3 ps; setup before repair 100 ps worse
+iotlb_port_route_04,iotlb_port,sign-off,0.0128,,0.0067,0,0,,,RVT taps (TAP_CELL_NAME) for the top's well check; views byte-identical; SIGNOFF PASS 28 passed
