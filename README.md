@@ -21,18 +21,20 @@ outlines given in the specification (section RTL freeze), which the locked limit
 die-area goals: the partition's core is 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The
 partition is routed to GDS by `make` from an empty build folder and its full sign-off gives
 SIGNOFF PASS (runs `iotlb_port_route_02` and `iotlb_port_route_03`, repeated in
-`bagot_iotlb_route_16`). The top of the frozen RTL is now routed in detail: the router converged
-from 34,210 violations to 4 in 2 h 11 min at 14 threads, the 4 being M4 spacing violations where
-the stacked tag SRAMs abut, which the floorplan does not yet part (`bagot_iotlb_route_16`). Its
-sign-off, run on the router's database without the ECO, found the netlist broken: the tree
-stage's scan reorder had moved the input of buffers that drive both a chain's last link and
-functional logic, so equivalence (401 registers) and gate-level simulation fail. The reorder is
-fixed and has not yet been through a route. The same run also reads -162.3 ps of setup at SS
-and -73.0 ps of hold at FF, 674 slew violations and clk_core flops 214 ps apart, most of it
-from clock nets that the incremental global routes moved onto M2 and M3. Global route now ends
-with a full route that restores their layers (-107.6/-71.3 ps became -68.0/-20.4 ps in a scratch
-session), and the ECO stage, which did not complete on the top, has been reworked; neither has
-run in the flow yet. What is open stands in `signoff/pending` with its figure.
+`bagot_iotlb_route_16`, `iotlb_port_route_04`). The top of the frozen RTL was routed in detail
+once (`bagot_iotlb_route_16`): the router converged to 4 M4 spacing violations where the stacked
+tag SRAMs abutted, and its sign-off, run without the ECO, found the netlist broken by the tree
+stage's scan reorder (equivalence and gate-level simulation fail), -162.3 ps of setup at SS,
+-73.0 ps of hold at FF and clk_core flops 214 ps apart. The next run (`bagot_iotlb_route_18`)
+carries the fixed reorder, parted tag stacks and a closing full global route, which ended global
+route at -35.3 ps of setup and -12.1 ps of hold, the best yet; its router had none of the old
+violations at the tag stacks but converged more slowly, with nearly all of its markers in one
+spot at the west mouth of the corridor between the east partitions, and it had not finished when
+these figures were taken, so the ECO and the top's sign-off have not run on it. The top's 528 untapped wells
+were the partitions' LVT taps, which the top's well check does not count; the partition now uses
+RVT taps. The tree stage has been changed to close the clk_core spread (`bagot_iotlb_cts_18`,
+flops 501 to 652 ps at SS on global-route parasitics) and is not yet routed.
+What is open stands in `signoff/pending` with its figure.
 
 Targets and results
 -------------------
@@ -50,10 +52,10 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
 | top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_10` |
-| partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02` |
+| partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02`, `iotlb_port_route_04` |
 | top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -107.6 ps at SS / -71.3 ps at FF (clock nets moved onto M2 and M3 by the incremental routes); -68.0 / -20.4 ps after a full route in a scratch session | `bagot_iotlb_route_16` |
+| top setup / hold at global route | 0 | -35.3 ps at SS / -12.1 ps at FF with the closing full route (-107.6 / -71.3 ps in `bagot_iotlb_route_16`) | `bagot_iotlb_route_18` |
 | top setup / hold routed, before the ECO | 0 | -162.3 ps at SS (332 endpoints) / -47.0 ps at FF (59), 674 slew violations (OpenRCX) | `bagot_iotlb_route_16` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
@@ -64,7 +66,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | port clock insertion and skew | 350 ps / 80 ps | flat: skew 10.2 ps at FF on the frozen RTL (`bagot_iotlb_route_16`); 323 to 334 ps at SS on older RTL | `bagot_iotlb_route_16`, `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_01`, `bagot_iotlb_route_16` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins), with M5 straps every 2.16 um; the grid with straps every 5.4 um is not measured yet | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks; LVS 528 n-wells without a tap at x = 299.5 um | `bagot_iotlb_route_16` |
+| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks, now parted (851 left after round 5 in `bagot_iotlb_route_18`, unfinished); LVS 528 n-wells without a tap, the partitions' LVT taps, now RVT (`iotlb_port_route_04`) | `bagot_iotlb_route_16`, `bagot_iotlb_route_18` |
 
 Building and testing
 --------------------
