@@ -95,6 +95,9 @@ The router started at 02:30 at 14 threads. Its rounds compared with ``bagot_iotl
      - 3
      - 4
      - 5
+     - 6
+     - 7
+     - 8
    * - ``bagot_iotlb_route_16``
      - 34,210
      - 7,633
@@ -102,6 +105,9 @@ The router started at 02:30 at 14 threads. Its rounds compared with ``bagot_iotl
      - 493
      - 176
      - 106
+     - 76
+     - 15
+     - (4 after round 64)
    * - this run
      - 36,284
      - 9,137
@@ -109,8 +115,12 @@ The router started at 02:30 at 14 threads. Its rounds compared with ``bagot_iotl
      - 2,036
      - 1,190
      - 851
+     - 731
+     - 586
+     - 431
 
-The router was still running, at round 6 after 1 h 46 min, when this record was written.
+The router was still running, in round 9 after 2 h 17 min (about 10 min a round, each taking
+away a fifth to a quarter of what was left), when this record was written.
 
 The report after round 5 (``5_route_drc.rpt-5.rpt``) holds 851 markers: 328 end-of-line
 keep-out, 210 shorts, 163 metal spacing, 85 end-of-line spacing and 52 cut spacing, on M3 (270),
@@ -139,4 +149,7 @@ What failed or went unchecked
 - Next at placement, judged by round 0's count in that spot on a copy of the database: keep
   logic out of the 12 um gaps beside the east partitions and out of the corridor's mouth (soft
   blockages), and give the west half of the band the logic that has no reason to sit east, or
-  move the east partitions' core pins along their inner edges. None of this has been tried.
+  move the east partitions' core pins along their inner edges. Two quick probes in scratch did
+  not help: soft blockages over the four 12 um gaps beside the partitions made the first global
+  placement diverge (GPL-0305), and a global route of the placed database before the tree (5
+  rounds) showed 158 overflowing edges, none in the spot, so placement alone is no proxy for it.

@@ -63,4 +63,4 @@ bagot_iotlb_grt_17,bagot_iotlb,global route,-0.0563,,-0.0519,,,,,scratch: tree o
 bagot_iotlb_cts_18a,bagot_iotlb,global route (scratch),-0.1815,,-0.0229,,,,,tree of 0ca3e0a on route_18's placement then a plain global route; clk_core flops 501.2-652.2 ps and SRAMs 497.3-526.3 ps at SS on global-route parasitics; SRAM leads 26-42 ps at the tree stage; figures before repair
 bagot_iotlb_cts_18b,bagot_iotlb,global route (scratch),-0.2824,,-0.0157,,,,,cts_18a with late gates moved up and relay buffers for far split runs (not committed); flops 499.3-646.3 ps; setup before repair 100 ps worse
 iotlb_port_route_04,iotlb_port,sign-off,0.0128,,0.0067,0,0,,,RVT taps (TAP_CELL_NAME) for the top's well check; views byte-identical; SIGNOFF PASS 28 passed
-bagot_iotlb_route_18,bagot_iotlb,global route; detailed route unfinished,-0.0353,,-0.0121,0,851,,,parted tag stacks (235bee7) and scan order fix; closing full route with 10 rounds allowing congestion (e8b21a3); GRT stage 67.6 min; router 36284/9137/7858/2036/1190/851 after rounds 0-5; 839 of 851 at x 240-280 y 80-140 um
+bagot_iotlb_route_18,bagot_iotlb,global route; detailed route unfinished,-0.0353,,-0.0121,0,431,,,parted tag stacks (235bee7) and scan order fix; closing full route with 10 rounds allowing congestion (e8b21a3); GRT stage 67.6 min; router 36284/9137/7858/2036/1190/851/731/586/431 after rounds 0-8 (unfinished); 839 of 851 after round 5 at x 240-280 y 80-140 um

@@ -66,7 +66,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | port clock insertion and skew | 350 ps / 80 ps | flat: skew 10.2 ps at FF on the frozen RTL (`bagot_iotlb_route_16`); 323 to 334 ps at SS on older RTL | `bagot_iotlb_route_16`, `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_01`, `bagot_iotlb_route_16` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins), with M5 straps every 2.16 um; the grid with straps every 5.4 um is not measured yet | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks, now parted (851 left after round 5 in `bagot_iotlb_route_18`, unfinished); LVS 528 n-wells without a tap, the partitions' LVT taps, now RVT (`iotlb_port_route_04`) | `bagot_iotlb_route_16`, `bagot_iotlb_route_18` |
+| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks, now parted (431 left after round 8 in `bagot_iotlb_route_18`, unfinished); LVS 528 n-wells without a tap, the partitions' LVT taps, now RVT (`iotlb_port_route_04`) | `bagot_iotlb_route_16`, `bagot_iotlb_route_18` |
 
 Building and testing
 --------------------
