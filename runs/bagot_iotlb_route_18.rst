@@ -120,7 +120,9 @@ The router started at 02:30 at 14 threads. Its rounds compared with ``bagot_iotl
      - 431
 
 The router was still running, in round 9 after 2 h 17 min (about 10 min a round, each taking
-away a fifth to a quarter of what was left), when this record was written.
+away a fifth to a quarter of what was left), when this record was written. Round 9 left 323
+(11 min), and the run was stopped in round 10, so it has no routed database. The spot is read
+further in ``bagot_iotlb_spot_19``.
 
 The report after round 5 (``5_route_drc.rpt-5.rpt``) holds 851 markers: 328 end-of-line
 keep-out, 210 shorts, 163 metal spacing, 85 end-of-line spacing and 52 cut spacing, on M3 (270),

@@ -63,4 +63,10 @@ bagot_iotlb_grt_17,bagot_iotlb,global route,-0.0563,,-0.0519,,,,,scratch: tree o
 bagot_iotlb_cts_18a,bagot_iotlb,global route (scratch),-0.1815,,-0.0229,,,,,tree of 0ca3e0a on route_18's placement then a plain global route; clk_core flops 501.2-652.2 ps and SRAMs 497.3-526.3 ps at SS on global-route parasitics; SRAM leads 26-42 ps at the tree stage; figures before repair
 bagot_iotlb_cts_18b,bagot_iotlb,global route (scratch),-0.2824,,-0.0157,,,,,cts_18a with late gates moved up and relay buffers for far split runs (not committed); flops 499.3-646.3 ps; setup before repair 100 ps worse
 iotlb_port_route_04,iotlb_port,sign-off,0.0128,,0.0067,0,0,,,RVT taps (TAP_CELL_NAME) for the top's well check; views byte-identical; SIGNOFF PASS 28 passed
-bagot_iotlb_route_18,bagot_iotlb,global route; detailed route unfinished,-0.0353,,-0.0121,0,431,,,parted tag stacks (235bee7) and scan order fix; closing full route with 10 rounds allowing congestion (e8b21a3); GRT stage 67.6 min; router 36284/9137/7858/2036/1190/851/731/586/431 after rounds 0-8 (unfinished); 839 of 851 after round 5 at x 240-280 y 80-140 um
+bagot_iotlb_route_18,bagot_iotlb,global route; detailed route unfinished,-0.0353,,-0.0121,0,323,,,parted tag stacks (235bee7) and scan order fix; closing full route with 10 rounds allowing congestion (e8b21a3); GRT stage 67.6 min; router 36284/9137/7858/2036/1190/851/731/586/431/323 after rounds 0-9, stopped in round 10; 839 of 851 after round 5 at x 240-280 y 80-140 um
+bagot_iotlb_spot_19a,bagot_iotlb,detailed route round 0 (scratch),,,,11,40480,,,route_18's global-route database routed again globally (10 rounds) and round 0 at 7 threads; baseline for C
+bagot_iotlb_spot_19b,bagot_iotlb,global route (scratch),,,,,,,,M2-M3 0.35 and M4 0.40: overflow not cleared in 10 rounds and clock routing rules dropped (GRT-0273); rejected
+bagot_iotlb_spot_19c,bagot_iotlb,detailed route round 0 (scratch),,,,,39152,,,a site of padding on every cell on route_18's placement; round 0 at 7 threads 3.3% below A
+bagot_iotlb_spot_19d,bagot_iotlb,detailed route round 1 (scratch),,,,,11308,,,three sites of padding on the 1503 clock tree cells; rounds 0-1 at 14 threads 39199/11308 against route_18's 36284/9137; 6604 in the spot after round 1
+bagot_iotlb_spot_19e,bagot_iotlb,detailed route round 1 (scratch),,,,,13181,,,two sites of padding on the 6834 compare cells (XOR2 XNOR2 OR4 AO22 AO221 OAI22) with clock cells held; rounds 0-1 at 14 threads 43144/13181; 8477 in the spot after round 1
+bagot_iotlb_route_19,bagot_iotlb,global route (stopped),,,,,,,,tree of 0ca3e0a with CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1 (fence members unpadded after DPL-0011 on 288); first global route kept its overflow after 30 rounds and dropped a clock NDR (GRT-0273); stopped; padding taken out

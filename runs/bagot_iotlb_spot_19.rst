@@ -1,0 +1,199 @@
+bagot_iotlb: the router's congested spot at the corridor mouth
+================================================================
+
+``bagot_iotlb_route_18`` converged slowly in detailed routing, with nearly all of its late
+markers in one spot. This record reads that spot on route_18's databases and judges four fixes
+on copies of its global-route database, by the router's first rounds. None of them helped, and
+the flow stays as committed. Probes ran in a scratch folder at 7 or 14 threads; the full run
+at 8 threads.
+
+The spot
+--------
+
+Route_18 left 839 of its 851 router markers after round 5 in x = 240 to 280 um, y = 80 to
+140 um. Binned by 5 um, they fill a column at x = 255 to 270 um, y = 92 to 132 um (177 in the
+single bin at x = 260, y = 105). They are on M3 (269), M2 (248), M4 (155) and M5 (72), and 139
+of them name a clock net, mostly the roots of the fill unit's gated entry clocks
+(``clknet_0_u_fill.g_entry[N].result_clk``).
+
+Read on route_18's global-route database, the 16 x 40 um box at x = 252 to 268 um,
+y = 92 to 132 um holds:
+
+.. list-table:: cells in the spot and beside it (route_18, after global route)
+   :header-rows: 1
+
+   * - box (16 x 40 um)
+     - cells
+     - cell density
+     - pins per um2
+     - main contents
+   * - x = 215 to 231 um (west)
+     - 2,270
+     - 0.41
+     - 14.9
+     - fill answers, bank registers
+   * - x = 252 to 268 um (the spot)
+     - 1,988
+     - 0.44
+     - 17.3
+     - the fill unit's entry compare logic (485 XOR2, 126 XNOR2, 163 OR4), the clk_core root
+       buffer and 74 clock buffers and gates
+   * - x = 275 to 291 um (east)
+     - 1,919
+     - 0.40
+     - 16.1
+     - fill entries, crossbar contexts
+
+The clk_core tree has its root there (``clkbuf_0_clk_core`` at 261.7, 116.2 um), and the roots
+and second levels of the fill unit's 16 gated entry trees stand beside the entry compare logic,
+each a BUFx24. Each marker was given the cell whose centre lies nearest. Against the cells'
+share of the spot, markers lie next to BUFx24 clock buffers four times as often (97 of 823
+markers, 55 of 1,988 cells), next to clock gates and AO221 cells three to four times, next to
+AO22 twice and OR4 one and a half times, and next to XOR2 less often than their share (20% of
+the markers, 24% of the cells). Of the 4,067 nets with guides in the spot (131 of them clock
+nets), 1,412 have every pin in it, 1,837 some, and 818 pass through (439 of them from west of
+x = 240 um to east of x = 275 um).
+
+Global routing sees no overflow there. A plain global route of that database (probe A below,
+the committed layer adjustments, 10 rounds) ended with 11 edges over, all at the die's north
+edge above u_port1 and over u_port3.
+
+Probes
+------
+
+Each probe started from route_18's global-route database.
+
+- **A, as committed.** Global route again (10 rounds), then the router's round 0 at 7 threads.
+- **B, larger layer adjustments** (M2 and M3 0.35, M4 0.40, from 0.25 and 0.30). Global routing
+  could not clear its overflow in 10 rounds, began to drop the clock nets' routing rule to make
+  room (``GRT-0273`` on the roots of crossbar context and fill answer clocks) and ran another 10
+  rounds, and another. A full run started with these settings showed the same in its first
+  global route (21 of 30 rounds). Both were stopped.
+- **Region adjustment.** ``set_global_routing_region_adjustment`` over the corridor mouth
+  (x = 247.4 to 271.2 um, y = 77.5 to 142.6 um) is not usable in this OpenROAD. Its derated
+  resources, read at the start of a global route, go the wrong way for some layers and values:
+
+  .. list-table:: derated resources of the whole layer after one region adjustment
+     :header-rows: 1
+
+     * - layer and value
+       - M2
+       - M3
+       - M4
+     * - none
+       - 1,492,172
+       - 1,931,314
+       - 1,327,815
+     * - M2 0.9
+       - 1,457,746
+       - 1,931,314
+       - 1,327,815
+     * - M2 0.5
+       - 2,846,821 (above the 2,074,483 original)
+       - 1,931,314
+       - 1,327,815
+     * - M3 0.5
+       - 1,492,172
+       - 3,213,260
+       - 1,327,815
+     * - M2, M3 and M4 0.9
+       - 1,457,746
+       - 3,194,538
+       - 1,296,834
+
+- **C, padding every cell.** One site on each side of every cell, legalized by detailed
+  placement (average move 0.1 um, largest 5.2 um), global route again, round 0 at 7 threads.
+- **D, padding the clock tree cells.** Three sites on each side of the 1,503 tree cells outside
+  the fences, legalized (largest move 2.4 um), incremental global route, rounds 0 and 1 at
+  14 threads.
+- **E, padding the compare logic.** Two sites on each side of the 6,834 XOR2, XNOR2, OR4, AO22,
+  AO221 and OAI22 cells, with every cell on a clock net held, legalized, incremental global
+  route, rounds 0 and 1 at 14 threads.
+
+.. list-table:: router violations on route_18's placement
+   :header-rows: 1
+
+   * - run
+     - threads
+     - round 0
+     - round 1
+     - in the spot after round 1
+   * - route_18
+     - 14
+     - 36,284
+     - 9,137
+     - not reported (839 of 851 after round 5)
+   * - A
+     - 7
+     - 40,480
+     -
+     -
+   * - C
+     - 7
+     - 39,152
+     -
+     -
+   * - D
+     - 14
+     - 39,199
+     - 11,308
+     - 6,604
+   * - E
+     - 14
+     - 43,144
+     - 13,181
+     - 8,477
+
+The router splits its work by thread, so counts compare only at one thread count: C against A,
+and D and E against route_18. C took 3.3% off round 0. D made both rounds worse; its
+incremental global route routed the clock nets of every moved tree cell again, as in
+``bagot_iotlb_route_15``, so the padding alone is not judged by it. E, which held every cell on
+a clock net, made them worse still, with 8,477 markers in the spot after round 1. After D's round 1 the spot
+(x = 240 to 280 um, y = 80 to 140 um) held 58% of all markers, and the cells nearest them were
+the compare logic, beyond the cells' share: AO221 six times, AO22, OR4 and OAI22 about twice
+and a half, XOR2 one and a half; BUFx24 one and a half.
+
+The full run with padding
+-------------------------
+
+The full run from placement with C's padding in the flow
+(``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``) first stopped in detailed placement. Legalization
+passed, and after the improvement pass 288 pass-through registers failed the padding check:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (288).
+    u_passthru.west_data\[0\]$_DFF_P_
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The fences hold those registers too closely for a free site between each pair, so their padding
+was set to 0 before every detailed placement, and the second attempt placed with no padding
+violation. Its tree stage ended as the one of ``bagot_iotlb_cts_18a`` (clk_core registers
+549.7 ps at SS after the root delay, SRAM leads about 35 ps, 7,166 hold buffers, 5.35% of the
+top's cell area). Its first global route did not clear its overflow in 30 rounds (route_18 had
+none left after 19), dropped the routing rule of a crossbar context clock root and started 30
+more, with the overflow moving between the corridor mouth, the gaps beside u_port1 and u_port3
+and the die's north edge:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 29/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_xbar.g_context\[1\].g_slot\[1\].context_clk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+Padding every cell spreads the logic into the corridor and the gaps, where the wiring is
+already short of room. The run was stopped after 46 min of global routing and the padding was
+taken out.
+
+What is left
+------------
+
+The spot is where the fill unit's entry compare logic, the clk_core root and the fill unit's
+gated tree roots meet the traffic between the banks and the east strip. Global routing
+considers it routable, and neither the committed nor a larger layer adjustment makes it plan
+that spot with the room the router needs there, while a region adjustment, which would, does
+not work in this OpenROAD. Local padding moved the cells by fractions of a micron. What has not
+been tried is to spread that logic at global placement (a density limit or padding for those
+cells there) and to build the fill unit's gated trees with smaller buffers. Until then the flow
+stays as in route_18, whose router converged at 20 to 25% a round after round 3, about 10 min
+a round at 14 threads.

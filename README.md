@@ -29,8 +29,10 @@ stage's scan reorder (equivalence and gate-level simulation fail), -162.3 ps of 
 carries the fixed reorder, parted tag stacks and a closing full global route, which ended global
 route at -35.3 ps of setup and -12.1 ps of hold, the best yet; its router had none of the old
 violations at the tag stacks but converged more slowly, with nearly all of its markers in one
-spot at the west mouth of the corridor between the east partitions, and it had not finished when
-these figures were taken, so the ECO and the top's sign-off have not run on it. The top's 528 untapped wells
+spot at the west mouth of the corridor between the east partitions, and the run was stopped in
+round 10 with 323 left, so the ECO and the top's sign-off have not run on it. Four fixes for that
+spot, judged on copies of its global-route database, did not help (`bagot_iotlb_spot_19`), and
+the flow is unchanged. The top's 528 untapped wells
 were the partitions' LVT taps, which the top's well check does not count; the partition now uses
 RVT taps. The tree stage has been changed to close the clk_core spread (`bagot_iotlb_cts_18`,
 flops 501 to 652 ps at SS on global-route parasitics) and is not yet routed.
@@ -66,7 +68,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | port clock insertion and skew | 350 ps / 80 ps | flat: skew 10.2 ps at FF on the frozen RTL (`bagot_iotlb_route_16`); 323 to 334 ps at SS on older RTL | `bagot_iotlb_route_16`, `bagot_iotlb_route_07` |
 | SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_01`, `bagot_iotlb_route_16` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins), with M5 straps every 2.16 um; the grid with straps every 5.4 um is not measured yet | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks, now parted (431 left after round 8 in `bagot_iotlb_route_18`, unfinished); LVS 528 n-wells without a tap, the partitions' LVT taps, now RVT (`iotlb_port_route_04`) | `bagot_iotlb_route_16`, `bagot_iotlb_route_18` |
+| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks, now parted (323 left after round 9 in `bagot_iotlb_route_18`, stopped; the congested spot in `bagot_iotlb_spot_19`); LVS 528 n-wells without a tap, the partitions' LVT taps, now RVT (`iotlb_port_route_04`) | `bagot_iotlb_route_16`, `bagot_iotlb_route_18`, `bagot_iotlb_spot_19` |
 
 Building and testing
 --------------------
