@@ -145,13 +145,13 @@ Each probe started from route_18's global-route database.
      - 8,477
 
 The router splits its work by thread, so counts compare only at one thread count: C against A,
-and D and E against route_18. C took 3.3% off round 0. D made both rounds worse; its
-incremental global route routed the clock nets of every moved tree cell again, as in
+and D and E against route_18. C took 3.3% off round 0. D made both rounds worse; its incremental
+global route routed the clock nets of every moved tree cell again, as in
 ``bagot_iotlb_route_15``, so the padding alone is not judged by it. E, which held every cell on
-a clock net, made them worse still, with 8,477 markers in the spot after round 1. After D's round 1 the spot
-(x = 240 to 280 um, y = 80 to 140 um) held 58% of all markers, and the cells nearest them were
-the compare logic, beyond the cells' share: AO221 six times, AO22, OR4 and OAI22 about twice
-and a half, XOR2 one and a half; BUFx24 one and a half.
+a clock net, made them worse still, with 8,477 markers in the spot after round 1. After D's
+round 1 the spot (x = 240 to 280 um, y = 80 to 140 um) held 58% of all markers, and the cells
+nearest them were the compare logic, beyond the cells' share: AO221 six times, AO22, OR4 and
+OAI22 about twice and a half, XOR2 one and a half; BUFx24 one and a half.
 
 The full run with padding
 -------------------------
@@ -172,8 +172,7 @@ violation. Its tree stage ended as the one of ``bagot_iotlb_cts_18a`` (clk_core 
 549.7 ps at SS after the root delay, SRAM leads about 35 ps, 7,166 hold buffers, 5.35% of the
 top's cell area). Its first global route did not clear its overflow in 30 rounds (route_18 had
 none left after 19), dropped the routing rule of a crossbar context clock root and started 30
-more, with the overflow moving between the corridor mouth, the gaps beside u_port1 and u_port3
-and the die's north edge:
+more:
 
 .. code-block:: text
 
@@ -181,9 +180,12 @@ and the die's north edge:
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_xbar.g_context\[1\].g_slot\[1\].context_clk
    [INFO GRT-0102] Start extra iteration 1/30
 
-Padding every cell spreads the logic into the corridor and the gaps, where the wiring is
-already short of room. The run was stopped after 46 min of global routing and the padding was
-taken out.
+The committed flow, run again from placement without the padding (``bagot_iotlb_route_20``),
+did the same in its first global route: 30 rounds, then ``GRT-0273`` on
+``clknet_0_u_fill.g_entry[1].page_clk`` and 30 more. The overflow that outlasts 30 rounds
+comes with the tree stage of commit 0ca3e0a, which is first routed in these two runs, and not
+with the padding. The run with padding was stopped after 46 min of global routing and the
+padding was taken out, as the probes had shown it to gain the router little.
 
 What is left
 ------------
@@ -191,9 +193,11 @@ What is left
 The spot is where the fill unit's entry compare logic, the clk_core root and the fill unit's
 gated tree roots meet the traffic between the banks and the east strip. Global routing
 considers it routable, and neither the committed nor a larger layer adjustment makes it plan
-that spot with the room the router needs there, while a region adjustment, which would, does
-not work in this OpenROAD. Local padding moved the cells by fractions of a micron. What has not
-been tried is to spread that logic at global placement (a density limit or padding for those
-cells there) and to build the fill unit's gated trees with smaller buffers. Until then the flow
-stays as in route_18, whose router converged at 20 to 25% a round after round 3, about 10 min
-a round at 14 threads.
+that spot with the room the router needs, while a region adjustment, which would, does not
+work in this OpenROAD. Local padding moved the cells by fractions of a micron and did not help.
+Not yet tried: the tree builder's routing rule (double spacing) on fewer clock nets, since the
+rule's nets are the ones global routing gives up first and the gated roots in the spot carry it
+(326 of the 1,502 clock nets carry it in ``bagot_iotlb_route_20``); global placement in its
+routability mode, whose wiring estimate would spread that logic; and smaller buffers for the
+fill unit's gated trees. Until then the flow stays as in route_18, whose router converged at
+20 to 25% a round after round 3, about 10 min a round at 14 threads.
