@@ -109,6 +109,9 @@ Each probe started from route_18's global-route database.
 - **E, padding the compare logic.** Two sites on each side of the 6,834 XOR2, XNOR2, OR4, AO22,
   AO221 and OAI22 cells, with every cell on a clock net held, legalized, incremental global
   route, rounds 0 and 1 at 14 threads.
+- **F, route_18 again.** The router alone on route_18's global-route database, rounds 0 and 1
+  at 14 threads, to check that a probe repeats the flow's router and to count the spot after
+  round 1.
 
 .. list-table:: router violations on route_18's placement
    :header-rows: 1
@@ -123,6 +126,11 @@ Each probe started from route_18's global-route database.
      - 36,284
      - 9,137
      - not reported (839 of 851 after round 5)
+   * - F, route_18's database routed again
+     - 14
+     - 36,284
+     - 9,137
+     - 5,004
    * - A
      - 7
      - 40,480
@@ -145,10 +153,11 @@ Each probe started from route_18's global-route database.
      - 8,477
 
 The router splits its work by thread, so counts compare only at one thread count: C against A,
-and D and E against route_18. C took 3.3% off round 0. D made both rounds worse; its incremental
-global route routed the clock nets of every moved tree cell again, as in
-``bagot_iotlb_route_15``, so the padding alone is not judged by it. E, which held every cell on
-a clock net, made them worse still, with 8,477 markers in the spot after round 1. After D's
+and D and E against route_18. F repeats route_18's rounds exactly, so the probes read the flow's
+router faithfully. C took 3.3% off round 0. D made both rounds worse; its incremental global
+route routed the clock nets of every moved tree cell again, as in ``bagot_iotlb_route_15``, so
+the padding alone is not judged by it. E, which held every cell on a clock net, made them worse
+still. After round 1 the spot held 5,004 markers in F, 6,604 in D and 8,477 in E. After D's
 round 1 the spot (x = 240 to 280 um, y = 80 to 140 um) held 58% of all markers, and the cells
 nearest them were the compare logic, beyond the cells' share: AO221 six times, AO22, OR4 and
 OAI22 about twice and a half, XOR2 one and a half; BUFx24 one and a half.
