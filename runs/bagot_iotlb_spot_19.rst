@@ -196,17 +196,48 @@ comes with the tree stage of commit 0ca3e0a, which is first routed in these two 
 with the padding. The run with padding was stopped after 46 min of global routing and the
 padding was taken out, as the probes had shown it to gain the router little.
 
+Global placement in its routability mode
+----------------------------------------
+
+Probe G ran global placement again on route_20's placed input with ``GPL_ROUTABILITY_DRIVEN=1``
+and the committed layer adjustments set beforehand, at 8 threads (4.1 min against 2.9 min). It
+reverted to its snapshot many times, did not reach its target and kept its least congested
+state (``GPL-0089``, weighted congestion 1.099). The spot spreads out, at a large cost in
+wirelength:
+
+.. list-table:: global placement of route_20's input
+   :header-rows: 1
+
+   * - mode
+     - cells in x = 240 to 280 um, y = 80 to 140 um
+     - pins per um2 there
+     - pins per um2 in the spot (x = 252 to 268 um, y = 92 to 132 um)
+     - HPWL
+   * - as committed
+     - 6,308
+     - 14.3
+     - 15.8
+     - 939,394 um
+   * - routability mode
+     - 4,371
+     - 9.8
+     - 11.6
+     - 1,317,511 um (+40%)
+
+It was judged at global placement only; the stages after it did not run on it.
+
 What is left
 ------------
 
 The spot is where the fill unit's entry compare logic, the clk_core root and the fill unit's
-gated tree roots meet the traffic between the banks and the east strip. Global routing
-considers it routable, and neither the committed nor a larger layer adjustment makes it plan
-that spot with the room the router needs, while a region adjustment, which would, does not
-work in this OpenROAD. Local padding moved the cells by fractions of a micron and did not help.
-Not yet tried: the tree builder's routing rule (double spacing) on fewer clock nets, since the
-rule's nets are the ones global routing gives up first and the gated roots in the spot carry it
-(326 of the 1,502 clock nets carry it in ``bagot_iotlb_route_20``); global placement in its
-routability mode, whose wiring estimate would spread that logic; and smaller buffers for the
-fill unit's gated trees. Until then the flow stays as in route_18, whose router converged at
-20 to 25% a round after round 3, about 10 min a round at 14 threads.
+gated tree roots meet the traffic between the banks and the east strip. Global routing considers
+it routable, and neither the committed nor a larger layer adjustment makes it plan that spot
+with the room the router needs, while a region adjustment, which would, does not work in this
+OpenROAD. Local padding moved the cells by fractions of a micron and did not help. Not yet
+tried: the tree builder's routing rule (double spacing) on fewer clock nets, since the rule's
+nets are the ones global routing gives up first and the gated roots in the spot carry it (326 of
+the 1,502 clock nets carry it in ``bagot_iotlb_route_20``); global placement in its routability
+mode with a bound on its inflation, since probe G spread the spot but lengthened the wiring by
+40%; and smaller buffers for the fill unit's gated trees. Until then the flow stays as in
+route_18, whose router converged at 20 to 25% a round after round 3, about 10 min a round at 14
+threads.
