@@ -42,5 +42,19 @@ The run with a site of padding on every cell (``bagot_iotlb_route_19``) did the 
 tree, so the new tree stage, not the padding, makes the first route's overflow outlast 30
 rounds. That root's buffer stands at 258.1, 113.5 um, in the spot where route_18's router left
 its markers (``bagot_iotlb_spot_19``); the crossbar context root that route_19 lost its rule on
-stands 30 um east of it, on the corridor's north side. The stage was still running when this
-record was written.
+stands 30 um east of it, on the corridor's north side. The first route ended with no overflow
+after 18 more rounds.
+
+Repair on its routes then ran as in route_18: before it -181.5 ps setup and -22.9 ps hold;
+repair_design buffered 781 nets (793 slew and 56 capacitance violations, 1,899 buffers); setup
+repair went from -193.7 to -14.2 ps with 11 endpoints left (the worst ``port2_rsp_valid``, a
+cluster output); hold repair ended at +5.0 ps. The incremental route of the repaired nets then
+stopped the stage after 94 min:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: global_route.tcl, 121 GRT-0116
+
+The incremental routes of ``grt.tcl`` now allow their overflow, as the closing full route after
+them routes every net again. No database of this stage was written.

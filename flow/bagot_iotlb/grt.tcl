@@ -34,7 +34,11 @@ if {$::env(TOP_GRT_REPAIR)} {
     utl::warn FLW 983 "Hold repair on global-route parasitics stopped: $message"
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  # The tree stage of commit 0ca3e0a leaves this incremental route with overflow, and it stopped
+  # the stage after 94 min (GRT-0116, bagot_iotlb_route_20). The closing full route below routes
+  # every net again, so the incremental routes keep their overflow.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
   # The incremental route of the repaired nets takes detours through the centre band, so setup
   # read after it can be far below what the repair left: -14.6 ps at the end of the setup repair
@@ -49,7 +53,8 @@ if {$::env(TOP_GRT_REPAIR)} {
     repair_design -verbose
     repair_timing -setup -setup_margin 0 -max_passes $::env(TOP_GRT_SETUP_PASSES) -verbose
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
   }
 
   # CLOCK LAYERS AFTER THE REPAIRS

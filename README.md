@@ -35,8 +35,9 @@ spot, judged on copies of its global-route database, did not help (`bagot_iotlb_
 the flow is unchanged. The top's 528 untapped wells
 were the partitions' LVT taps, which the top's well check does not count; the partition now uses
 RVT taps. The tree stage has been changed to close the clk_core spread (`bagot_iotlb_cts_18`,
-flops 501 to 652 ps at SS on global-route parasitics); in the flow it leaves the first global
-route with overflow after 30 rounds (`bagot_iotlb_route_20`), and it is not yet routed.
+flops 501 to 652 ps at SS on global-route parasitics); in the flow it leaves the global routes
+with overflow, and the global-route stage stopped in its incremental route after repair
+(`bagot_iotlb_route_20`), which now allows overflow, so it is not yet routed.
 What is open stands in `signoff/pending` with its figure.
 
 Targets and results
