@@ -2,9 +2,10 @@ bagot_iotlb: the router's congested spot at the corridor mouth
 ================================================================
 
 ``bagot_iotlb_route_18`` converged slowly in detailed routing, with nearly all of its late
-markers in one spot. This record reads that spot on route_18's databases and judges four fixes
-on copies of its global-route database, by the router's first rounds. None of them helped, and
-the flow stays as committed. Probes ran in a scratch folder at 7 or 14 threads; the full run
+markers in one spot. This record reads that spot on route_18's databases and judges fixes on
+copies of its global-route database by the router's first rounds. Layer adjustments and
+padding did not help; taking the tree builder's spacing rule off the clock nets did, and the
+tree stage now does that. Probes ran in a scratch folder at 7 or 14 threads; the full run
 at 8 threads.
 
 The spot
@@ -109,6 +110,9 @@ Each probe started from route_18's global-route database.
 - **E, padding the compare logic.** Two sites on each side of the 6,834 XOR2, XNOR2, OR4, AO22,
   AO221 and OAI22 cells, with every cell on a clock net held, legalized, incremental global
   route, rounds 0 and 1 at 14 threads.
+- **H, no spacing rule on the clock nets.** The tree builder's double-spacing rule taken off
+  the 311 clock nets that carry it (one sink of each disconnected and connected again, so that
+  the incremental global route takes the net again), rounds 0 and 1 at 14 threads.
 - **F, route_18 again.** The router alone on route_18's global-route database, rounds 0 and 1
   at 14 threads, to check that a probe repeats the flow's router and to count the spot after
   round 1.
@@ -151,16 +155,23 @@ Each probe started from route_18's global-route database.
      - 43,144
      - 13,181
      - 8,477
+   * - H
+     - 14
+     - 30,280
+     - 6,766
+     - 3,022
 
 The router splits its work by thread, so counts compare only at one thread count: C against A,
-and D and E against route_18. F repeats route_18's rounds exactly, so the probes read the flow's
+and D, E and H against route_18. F repeats route_18's rounds exactly, so the probes read the flow's
 router faithfully. C took 3.3% off round 0. D made both rounds worse; its incremental global
 route routed the clock nets of every moved tree cell again, as in ``bagot_iotlb_route_15``, so
 the padding alone is not judged by it. E, which held every cell on a clock net, made them worse
-still. After round 1 the spot held 5,004 markers in F, 6,604 in D and 8,477 in E. After D's
-round 1 the spot (x = 240 to 280 um, y = 80 to 140 um) held 58% of all markers, and the cells
-nearest them were the compare logic, beyond the cells' share: AO221 six times, AO22, OR4 and
-OAI22 about twice and a half, XOR2 one and a half; BUFx24 one and a half.
+still. After round 1 the spot held 5,004 markers in F, 6,604 in D and 8,477 in E. H is the one
+fix that helped: 16.5% fewer violations after round 0, 26% fewer after round 1 and 40% fewer in
+the spot, whose share fell from 55% to 45%. After D's round 1 the spot (x = 240 to 280 um, y =
+80 to 140 um) held 58% of all markers, and the cells nearest them were the compare logic, beyond
+the cells' share: AO221 six times, AO22, OR4 and OAI22 about twice and a half, XOR2 one and a
+half; BUFx24 one and a half.
 
 The full run with padding
 -------------------------
@@ -230,14 +241,10 @@ What is left
 ------------
 
 The spot is where the fill unit's entry compare logic, the clk_core root and the fill unit's
-gated tree roots meet the traffic between the banks and the east strip. Global routing considers
-it routable, and neither the committed nor a larger layer adjustment makes it plan that spot
-with the room the router needs, while a region adjustment, which would, does not work in this
-OpenROAD. Local padding moved the cells by fractions of a micron and did not help. Not yet
-tried: the tree builder's routing rule (double spacing) on fewer clock nets, since the rule's
-nets are the ones global routing gives up first and the gated roots in the spot carry it (326 of
-the 1,502 clock nets carry it in ``bagot_iotlb_route_20``); global placement in its routability
-mode with a bound on its inflation, since probe G spread the spot but lengthened the wiring by
-40%; and smaller buffers for the fill unit's gated trees. Until then the flow stays as in
-route_18, whose router converged at 20 to 25% a round after round 3, about 10 min a round at 14
-threads.
+gated tree roots meet the traffic between the banks and the east strip. The tree stage now takes
+the spacing rule off every clock net (``cts_post.tcl``, probe H), which leaves the clock nets
+with the default spacing; the flow does not analyse crosstalk. That change is judged on route_18's
+placement and tree only, and the spot still held 3,022 markers after round 1, so the router's
+convergence has to be read again on the next full run. Not yet tried: global placement in its
+routability mode with a bound on its inflation, since probe G spread the spot but lengthened
+the wiring by 40%, and smaller buffers for the fill unit's gated trees.

@@ -71,5 +71,6 @@ bagot_iotlb_spot_19d,bagot_iotlb,detailed route round 1 (scratch),,,,,11308,,,th
 bagot_iotlb_spot_19e,bagot_iotlb,detailed route round 1 (scratch),,,,,13181,,,two sites of padding on the 6834 compare cells (XOR2 XNOR2 OR4 AO22 AO221 OAI22) with clock cells held; rounds 0-1 at 14 threads 43144/13181; 8477 in the spot after round 1
 bagot_iotlb_spot_19f,bagot_iotlb,detailed route round 1 (scratch),,,,,9137,,,route_18's global-route database routed by the router alone at 14 threads; repeats route_18 (36284/9137); 5004 in the spot after round 1
 bagot_iotlb_spot_19g,bagot_iotlb,global placement (scratch),,,,,,,,route_20's placed input with GPL_ROUTABILITY_DRIVEN=1 and the layer adjustments set first; GPL-0089 target not reached; spot pins/um2 15.8 to 11.6 but HPWL 939394 to 1317511 um (+40%); later stages not run
+bagot_iotlb_spot_19h,bagot_iotlb,detailed route round 1 (scratch),,,,,6766,,,tree builder's double-spacing rule taken off the 311 clock nets that carry it on route_18's global-route database; rounds 0-1 at 14 threads 30280/6766 against 36284/9137; 3022 in the spot after round 1 against 5004; taken into cts_post.tcl
 bagot_iotlb_route_19,bagot_iotlb,global route (stopped),,,,,,,,tree of 0ca3e0a with CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1 (fence members unpadded after DPL-0011 on 288); first global route kept its overflow after 30 rounds and dropped a clock NDR (GRT-0273), as route_20 without padding did; stopped; padding taken out
 bagot_iotlb_route_20,bagot_iotlb,global route (failed),-0.0142,,0.0050,,,,,committed flow with the tree of 0ca3e0a; 7153 hold buffers (5.34%); first global route kept its overflow after 30 rounds and dropped the NDR of clknet_0_u_fill.g_entry[1].page_clk (GRT-0273); 326 of 1502 clock nets carry the tree's double-spacing rule; repair -193.7 to -14.2 ps setup and hold +5.0 ps on the first routes; the incremental route after repair stopped the stage (GRT-0116) after 94 min; incremental routes now allow congestion

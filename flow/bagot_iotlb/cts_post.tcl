@@ -746,6 +746,22 @@ check_placement -verbose
 global_connect
 report_sram_taps
 
+# CLOCK NET SPACING
+# The tree builder gives the upper nets of each tree double spacing. Those nets cross the spot
+# at the corridor mouth where the fill unit's gated roots and the clk_core root stand, global
+# routing dropped the rule on some of them to clear its overflow, and the router left most of its
+# markers there. With the rule taken off the 311 nets that carried it on route_18's database,
+# the router's first two rounds left 30,280 and 6,766 violations against 36,284 and 9,137, and
+# 3,022 in the spot against 5,004 (bagot_iotlb_spot_19).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 1021 "Clock nets without the tree builder's spacing rule: $cleared."
+
 # Hold buffers against the top's own cell area
 set hold_area 0.0
 set cell_area 0.0

@@ -30,9 +30,11 @@ carries the fixed reorder, parted tag stacks and a closing full global route, wh
 route at -35.3 ps of setup and -12.1 ps of hold, the best yet; its router had none of the old
 violations at the tag stacks but converged more slowly, with nearly all of its markers in one
 spot at the west mouth of the corridor between the east partitions, and the run was stopped in
-round 10 with 323 left, so the ECO and the top's sign-off have not run on it. Four fixes for that
-spot, judged on copies of its global-route database, did not help (`bagot_iotlb_spot_19`), and
-the flow is unchanged. The top's 528 untapped wells
+round 10 with 323 left, so the ECO and the top's sign-off have not run on it. Of the fixes for
+that spot judged on copies of its global-route database (`bagot_iotlb_spot_19`), layer
+adjustments and padding did not help, and taking the tree builder's double-spacing rule off the
+clock nets cut the router's violations after round 1 from 9,137 to 6,766 and those in the spot
+from 5,004 to 3,022; the tree stage now does that. The top's 528 untapped wells
 were the partitions' LVT taps, which the top's well check does not count; the partition now uses
 RVT taps. The tree stage has been changed to close the clk_core spread (`bagot_iotlb_cts_18`,
 flops 501 to 652 ps at SS on global-route parasitics); in the flow it leaves the global routes
