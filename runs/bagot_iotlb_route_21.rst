@@ -68,16 +68,15 @@ The router converged in 7 rounds and 33.2 min at 14 threads, with a peak of 30.3
    round            0       1      2     3    4    5    6
    violations   31939    6386   4745   216   30    4    0
 
-============================  ==============  ==============  ============
-\                             route_16        route_18        this run
-============================  ==============  ==============  ============
-clock spacing rule            on              on              off
-violations after round 0      34,210          36,284          31,939
-violations after round 1      n/a             9,137           6,386
-end                           4 after 64      323 after 9     0 after 6
-                                              (stopped)
-time at 14 threads            2 h 11 min      over 2 h 17 min 33 min
-============================  ==============  ==============  ============
+=========================  ============  ================  ==========
+\                          route_16      route_18          this run
+=========================  ============  ================  ==========
+clock spacing rule         on            on                off
+violations after round 0   34,210        36,284            31,939
+violations after round 1   n/a           9,137             6,386
+end                        4 after 64    323 after 9       0 after 6
+time at 14 threads         2 h 11 min    over 2 h 17 min   33 min
+=========================  ============  ================  ==========
 
 The congested spot at the corridor mouth between u_port1 and u_port3 (``bagot_iotlb_spot_19``)
 no longer holds the router: the last 4 markers, after round 5, were one M3 spacing and
