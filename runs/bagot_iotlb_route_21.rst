@@ -83,3 +83,91 @@ no longer holds the router: the last 4 markers, after round 5, were one M3 spaci
 end-of-line keep-out pair at (261.07, 114.34) um, between nets ``_10798_`` and ``_15805_``,
 which round 6 removed. The parted tag SRAM stacks left no marker. Wire length is 1,213,466 um
 with 882,045 vias.
+
+ECO
+---
+
+On the router's database, extracted by OpenRCX:
+
+.. code-block:: text
+
+   [INFO FLW-1003] Before the ECO, slow: setup -171.4 ps with 343 endpoints below 0, hold 40.6 ps with 0.
+   [INFO FLW-1003] Before the ECO, fast: setup 219.2 ps with 0 endpoints below 0, hold -48.0 ps with 174.
+   [INFO FLW-1004] Before the ECO: 717 slew, 2 capacitance and 0 fanout violations.
+
+The committed ECO stopped at once in its slew repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place25714/Y' and net
+                    'net25610' at grid (261345, 93195): found route to 9 pins, expected 10
+
+The resizer estimated the nets that it changes from the global routes, and those are read back
+from the guides that the database keeps, where a net at the corridor mouth had no path to one
+pin. A new global route in the ECO's session routes nothing, since every net has wires
+(``Routed nets: 0``), so the same error came back on another net (``net28335``, 1 of 2 pins).
+With the resizer's estimates taken from placement instead, the slew repair passed, and setup
+repair then stopped in the incremental route's update (GRT-0703). The ECO now keeps the global
+router out of the repair and routes the nets that lost their wires with a plain global route
+afterwards, which takes only those (3,873 nets, no overflow). That attempt completed:
+
+.. code-block:: text
+
+   repair            194 buffers for slew, setup -130.4 to -11.6 ps (port3_rsp_valid), hold -48.0 to +5.0 ps
+   [INFO FLW-1008] Repair: 433 cells inserted, 109 resized, 11 removed, 1238 nets to route again.
+   [INFO FLW-1017] 1782 cells touch a changed cell, and 3873 nets are routed again in all.
+   router            37,219 violations after round 0, 0 after its last round
+   [INFO FLW-1003] After the ECO, slow: setup -723.6 ps with 1285 endpoints below 0, hold -314.6 ps with 65.
+   [INFO FLW-1003] After the ECO, fast: setup -148.0 ps with 4 endpoints below 0, hold -325.3 ps with 253.
+
+The worst hold path shows why. A register next to a new buffer had its clock net routed again,
+and the root net of one of the fill unit's page clocks came back with 89.9 fF and 302 ps of wire
+at FF:
+
+.. code-block:: text
+
+   clkbuf_0_u_fill.g_entry[6].page_clk/Y     89.9 fF   21.5   368.3 ^
+   clkbuf_2_0_0_u_fill.g_entry[6].page_clk/A  slew 909.0  302.2  670.5 ^
+
+Clock nets now keep their wires. The cells that touch a changed cell have only their signal
+nets routed again, and a clock net's pins are compared by footprint, so that a threshold-voltage
+swap of a register leaves its wires alone. The next attempt routes 34 clock nets again (registers
+that the repair sized up or moved) out of 3,687 nets.
+
+Sign-off without the ECO
+------------------------
+
+To read the routed top whole while the ECO was being fixed, the router's database was copied by
+hand as ``5_2_route.odb`` and taken through fill, the final report and GDS by the flow's own
+targets, as in route_16. This is not what ``make`` builds. ``signoff run`` (1.6d, 8 jobs, 46 min)
+on it ended ``SIGNOFF FAIL bagot_iotlb``:
+
+.. code-block:: text
+
+   PASS  equiv, rtl, gatesim (24 of 25 items), power (157.5 mW at TT), lvs (0 n-wells without a tap,
+         0 shorts, 0 opens), routing (0 violations), drc (194 windows), mutants, macros, bench, coverage
+   PASS  ir    drop/VDD 1.3934 % (at most 1.5), 9.75 mV; drop/VSS 1.2407 %, 8.69 mV
+   OPEN  slack       setup/func/SS -171.4 ps (334 endpoints); hold/func/FF -73.0 ps on the cluster inputs
+   OPEN  clocks      port_skew/func/SS/clk_core 92.8 ps (at most 62.5); slew/func/TT 125.2 ps (at most 60)
+   OPEN  electrical  717 pins over the slew limit at SS
+   OPEN  record      no row for the top in runs/signoff.csv
+
+The seven items marked failed failed only because their pending rows no longer held, and those
+rows are removed: the scan reorder fix of route_18 gives a netlist that matches the synthesized
+one and the RTL, the gate-level bench passes, and with the partition's RVT taps every n-well
+reaches a tap. Power and IR drop ran for the first time on the top.
+
+The project's own scripts on the same database:
+
+.. code-block:: text
+
+   hold buffers: 7456 cells, 5.53% of cell area (limit 10%)                     pass
+   SLVT: 0 of 66478 cells, 0.0% (limit 35%)                                    pass
+   flat timing  func  SS  clk_core setup -171.4 ps (603)    FF hold -48.0 ps (174)
+                shift and capture  SS hold -40.9 ps (16)    FF hold -100.8 ps (504)
+   clock report slow: clk_core  12348  487.4 / 579.3 / 668.2  skew 180.8  SRAM lead 56.3 / 78.2 / 110.2
+                fast: clk_core  12348  308.1 / 365.1 / 443.1  skew 135.0
+
+The port clocks pass in flat timing (func setup +30.4 ps at SS, hold +10.1 ps at FF) and in the
+clock report (skew 11.4 ps). The worst test-mode hold runs from the reset inputs into the
+partitions' reset synchronizers and from the scan inputs into the partitions' first links.

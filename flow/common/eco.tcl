@@ -10,9 +10,6 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 if {![design_is_routed]} {
   utl::error FLW 1001 "$::env(ECO_INPUT) is not routed, so there is nothing for the ECO to start from."
 }
-if {![grt::have_routes]} {
-  utl::error FLW 1002 "$::env(ECO_INPUT) holds no global routes, which the incremental route needs."
-}
 
 # PARASITICS FROM THE ROUTES
 # OpenRCX with the platform's rules. The kit has one set, so one SPEF serves every corner. The
@@ -55,12 +52,20 @@ proc report_violations {stage report} {
   return [expr {$total + $slew + $capacitance + $fanout}]
 }
 
+# A clock net's pins are compared by footprint, so that a threshold-voltage swap of a register,
+# whose pins keep their shapes, leaves the net's wires alone.
 proc net_pins {net} {
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set pins {}
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
-                    [$inst getLocation] [$inst getOrient]]
+    set cell [$inst getMaster]
+    if {$clock} {
+      set cell [list [$cell getWidth] [$cell getHeight]]
+    } else {
+      set cell [$cell getName]
+    }
+    lappend pins [list [$inst getName] [[$term getMTerm] getName] $cell [$inst getLocation] [$inst getOrient]]
   }
   foreach term [$net getBTerms] {
     lappend pins [$term getName]
@@ -111,10 +116,12 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The resizer keeps the extracted parasitics and estimates the nets that it changes from
-# their incremental global routes.
-est::set_parasitics_src detailed_routing
-global_route -start_incremental
+# The resizer keeps the extracted parasitics of the nets that it leaves alone. It builds the
+# buffer trees of the nets that it changes from Steiner trees and estimates them from placement,
+# and the global router is kept out of the repair. On the top the resizer stopped on the global
+# routes read back from the database's guides, which did not reach every pin (RSZ-0074), and
+# then in the incremental route's update during setup repair (GRT-0703, run bagot_iotlb_route_21).
+est::set_parasitics_src placement
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
@@ -156,23 +163,25 @@ set removed [expr {[array size master] + $inserted - [llength [$block getInsts]]
 # The router keeps every net that still has wires, so a net whose pins changed or moved loses
 # its wires here and is routed afresh.
 set changed 0
+set clock_changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
   if {![info exists pins($name)] || $pins($name) ne [net_pins $net]} {
     incr changed
+    if {[$net getSigType] eq "CLOCK"} { incr clock_changed }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
-utl::info FLW 1008 "Repair: $inserted cells inserted, $resized resized, $removed removed, $changed nets to route again."
+utl::info FLW 1008 "Repair: $inserted cells inserted, $resized resized, $removed removed, $changed nets to route again ($clock_changed clock nets)."
 
 # NEIGHBOURS OF THE CHANGED CELLS
 # A cell that abuts a new or resized one gets its pin access computed again, and the wires of
 # untouched nets over its pins can leave a pin with none. The top's first ECO route stopped on
 # that after 16 minutes (DRT-1231 on a scan enable pin, run bagot_iotlb_route_16), so the nets of
 # every cell that touches a changed one are routed again too. A reach of a micron took 12,882
-# nets there, as many violations as a full route.
+# nets there, as many violations as a full route. Clock nets keep their wires.
 set reach 0
 set bucket [expr {4 * [$block getDbUnitsPerMicron]}]
 array set changed_boxes {}
@@ -208,7 +217,7 @@ foreach inst [$block getInsts] {
   incr neighbours
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -224,10 +233,12 @@ if {$changed == 0} {
 }
 
 # INCREMENTAL ROUTE
-# The top's incremental route of about a thousand nets ended over capacity on a few edges
-# (GRT-0116 in run bagot_iotlb_route_16), which the detailed router resolves on its own, so the
-# route goes on with the congestion written to its report.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The global router takes only the nets without wires, around the wires of the others. The top's
+# route of about a thousand nets ended over capacity on a few edges (GRT-0116 in run
+# bagot_iotlb_route_16), which the detailed router resolves on its own, so the route goes on with
+# the congestion written to its report.
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set router_args {}
 append_env_var router_args dbProcessNode -db_process_node 1
