@@ -152,6 +152,15 @@ on it ended ``SIGNOFF FAIL bagot_iotlb``:
    OPEN  electrical  717 pins over the slew limit at SS
    OPEN  record      no row for the top in runs/signoff.csv
 
+The routed top before the ECO (``make top-route-image``'s script on this database):
+
+.. image:: bagot_iotlb_route_21.png
+   :width: 600
+
+The partition's sign-off, run again on its GDS rebuilt after the ECO script's edits (the ECO
+passes its clean database through, and its views came out byte for byte the same), gives
+SIGNOFF PASS with the figures of ``iotlb_port_route_04`` (4 jobs).
+
 The seven items marked failed failed only because their pending rows no longer held, and those
 rows are removed: the scan reorder fix of route_18 gives a netlist that matches the synthesized
 one and the RTL, the gate-level bench passes, and with the partition's RVT taps every n-well

@@ -10,9 +10,9 @@ page-table walker outside. A first write to a clean page sets the dirty bit of b
 descriptors by compare-and-swap before the write is answered. The block also carries the
 read-data network's 512-bit bus from west to east with a fixed latency of two core cycles.
 
-<img src="runs/bagot_iotlb_route_16.png" width="480" alt="routed top">
+<img src="runs/bagot_iotlb_route_21.png" width="480" alt="routed top">
 
-The picture is the detailed route of the frozen RTL's top in run `bagot_iotlb_route_16`, before
+The picture is the detailed route of the frozen RTL's top in run `bagot_iotlb_route_21`, before
 the ECO: partitions at the north and south edges, the two banks' SRAMs between them, standard
 cells in the centre band and the east strip, and the pass-through's wires across the die on M6.
 
@@ -21,25 +21,17 @@ outlines given in the specification (section RTL freeze), which the locked limit
 die-area goals: the partition's core is 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The
 partition is routed to GDS by `make` from an empty build folder and its full sign-off gives
 SIGNOFF PASS (runs `iotlb_port_route_02` and `iotlb_port_route_03`, repeated in
-`bagot_iotlb_route_16`, `iotlb_port_route_04`). The top of the frozen RTL was routed in detail
-once (`bagot_iotlb_route_16`): the router converged to 4 M4 spacing violations where the stacked
-tag SRAMs abutted, and its sign-off, run without the ECO, found the netlist broken by the tree
-stage's scan reorder (equivalence and gate-level simulation fail), -162.3 ps of setup at SS,
--73.0 ps of hold at FF and clk_core flops 214 ps apart. The next run (`bagot_iotlb_route_18`)
-carries the fixed reorder, parted tag stacks and a closing full global route, which ended global
-route at -35.3 ps of setup and -12.1 ps of hold, the best yet; its router had none of the old
-violations at the tag stacks but converged more slowly, with nearly all of its markers in one
-spot at the west mouth of the corridor between the east partitions, and the run was stopped in
-round 10 with 323 left, so the ECO and the top's sign-off have not run on it. Of the fixes for
-that spot judged on copies of its global-route database (`bagot_iotlb_spot_19`), layer
-adjustments and padding did not help, and taking the tree builder's double-spacing rule off the
-clock nets cut the router's violations after round 1 from 9,137 to 6,766 and those in the spot
-from 5,004 to 3,022; the tree stage now does that. The top's 528 untapped wells
-were the partitions' LVT taps, which the top's well check does not count; the partition now uses
-RVT taps. The tree stage has been changed to close the clk_core spread (`bagot_iotlb_cts_18`,
-flops 501 to 652 ps at SS on global-route parasitics); in the flow it leaves the global routes
-with overflow, and the global-route stage stopped in its incremental route after repair
-(`bagot_iotlb_route_20`), which now allows overflow, so it is not yet routed.
+`bagot_iotlb_route_16`, `iotlb_port_route_04` and `bagot_iotlb_route_21`). With the tree
+builder's double-spacing rule taken off the clock nets, the top's detailed router converges to
+0 violations in 7 rounds and 33 min at 14 threads (`bagot_iotlb_route_21`; route_16 needed
+2 h 11 min and left 4). The top's sign-off on that route, run without the ECO, passes
+equivalence with the synthesized netlist and with the RTL, gate-level simulation, power
+(157.5 mW at TT), IR drop (1.39% on VDD), LVS, routing and DRC, and fails on setup (-171.4 ps
+at SS), hold (-48.0 ps at FF inside clk_core, -131.5 ps at SS on the cluster inputs counted from
+the ideal edge), clock skew and slew, and 717 slew violations. The clk_core tree still spreads
+its flops over 181 ps at SS (487 to 668 ps). The ECO that repairs these stopped on the
+resizer's global routes and then routed clock nets again; its fix was not yet through a route
+at this commit, so no top has yet been signed off with it.
 What is open stands in `signoff/pending` with its figure.
 
 Targets and results
@@ -59,20 +51,20 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
 | top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_10` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02`, `iotlb_port_route_04` |
-| top setup / hold slack, all modes and corners | 0 | -223 ps setup at SS, -92 ps hold at FF, -103 ps hold in shift (sign-off, routed); flat -223 ps and -200 ps | `bagot_iotlb_route_07` |
+| top setup / hold slack, all modes and corners | 0 | -171.4 ps setup at SS, -48.0 ps hold at FF inside clk_core, -131.5 ps at SS on the cluster inputs from the ideal edge (sign-off, routed, before the ECO); flat -171.4 ps, -48.0 ps in func and -100.8 ps in shift and capture at FF | `bagot_iotlb_route_21` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
 | top setup / hold at global route | 0 | -35.3 ps at SS / -12.1 ps at FF with the closing full route (-107.6 / -71.3 ps in `bagot_iotlb_route_16`) | `bagot_iotlb_route_18` |
-| top setup / hold routed, before the ECO | 0 | -162.3 ps at SS (332 endpoints) / -47.0 ps at FF (59), 674 slew violations (OpenRCX) | `bagot_iotlb_route_16` |
+| top setup / hold routed, before the ECO | 0 | -171.4 ps at SS (343 endpoints) / -48.0 ps at FF (174), 717 slew violations (OpenRCX); the ECO's repair reached -11.6 ps / +5.0 ps before its route | `bagot_iotlb_route_21` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 5.66% routed (7,531 cells, frozen RTL, before the ECO) | `iotlb_port_route_01`, `bagot_iotlb_route_16` |
-| clk_core insertion and skew | 600 ps / 100 ps | frozen RTL, routed, flat at SS: flops 453 to 667 ps (214 ps apart), SRAMs 46 to 114 ps ahead of their registers, 220 ps with SRAMs; clock nets on M2 and M3 after global route | `bagot_iotlb_route_16` |
-| port clock insertion and skew | 350 ps / 80 ps | flat: skew 10.2 ps at FF on the frozen RTL (`bagot_iotlb_route_16`); 323 to 334 ps at SS on older RTL | `bagot_iotlb_route_16`, `bagot_iotlb_route_07` |
-| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_01`, `bagot_iotlb_route_16` |
-| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.40% (VDD) and 1.25% (VSS) at the top (sign-off, ideal supplies at the M9 pins), with M5 straps every 2.16 um; the grid with straps every 5.4 um is not measured yet | `iotlb_port_route_01`, `bagot_iotlb_route_07` |
-| DRC / LVS of the top | clean | frozen RTL: the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows; router 4 M4 spacing violations at the abutting tag SRAM stacks, now parted (323 left after round 9 in `bagot_iotlb_route_18`, stopped; the congested spot in `bagot_iotlb_spot_19`); LVS 528 n-wells without a tap, the partitions' LVT taps, now RVT (`iotlb_port_route_04`) | `bagot_iotlb_route_16`, `bagot_iotlb_route_18`, `bagot_iotlb_spot_19` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 5.53% routed (7,456 cells, frozen RTL, before the ECO) | `iotlb_port_route_01`, `bagot_iotlb_route_21` |
+| clk_core insertion and skew | 600 ps / 100 ps | frozen RTL, routed, flat at SS: flops 487 to 668 ps (181 ps apart), SRAMs 56 to 110 ps ahead of their registers, 182 ps with SRAMs; 135 ps at FF | `bagot_iotlb_route_21` |
+| port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.4 to 327.9 ps, skew 11.4 ps (10.2 ps at FF) on the frozen RTL | `bagot_iotlb_route_21` |
+| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_01`, `bagot_iotlb_route_21` |
+| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.39% (VDD, 9.75 mV) and 1.24% (VSS) at the top against its 1.5% (sign-off, ideal supplies at the M9 pins, frozen RTL, before the ECO) | `iotlb_port_route_01`, `bagot_iotlb_route_21` |
+| DRC / LVS of the top | clean | frozen RTL, before the ECO: router 0 violations, the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows, LVS 0 shorts, 0 opens, every n-well tapped | `bagot_iotlb_route_21` |
 
 Building and testing
 --------------------
@@ -116,3 +108,4 @@ Documents
 - `doc/integration.rst`: what chip integration must provide.
 - `model/protocol/FINDINGS.md`: what the protocol models check and found.
 - `runs/`: the run table `runs.csv` and a record of each run that decided something.
+
