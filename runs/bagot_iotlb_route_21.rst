@@ -129,10 +129,34 @@ at FF:
    clkbuf_0_u_fill.g_entry[6].page_clk/Y     89.9 fF   21.5   368.3 ^
    clkbuf_2_0_0_u_fill.g_entry[6].page_clk/A  slew 909.0  302.2  670.5 ^
 
-Clock nets now keep their wires. The cells that touch a changed cell have only their signal
-nets routed again, and a clock net's pins are compared by footprint, so that a threshold-voltage
-swap of a register leaves its wires alone. The next attempt routes 34 clock nets again (registers
-that the repair sized up or moved) out of 3,687 nets.
+Clock nets then kept their wires: the cells that touch a changed cell had only their signal
+nets routed again, and a clock net's pins were compared by footprint, so that a threshold-voltage
+swap of a register left its wires alone. That attempt repaired exactly as before and routed 34
+clock nets again (registers that the repair sized up or moved) out of 3,687:
+
+.. code-block:: text
+
+   [INFO FLW-1008] Repair: 433 cells inserted, 109 resized, 11 removed, 1229 nets to route again (34 clock nets).
+   router            35,121 violations after round 0, 0 after its last round
+   [INFO FLW-1003] After the ECO, slow: setup -807.7 ps with 1361 endpoints below 0, hold 35.9 ps with 0.
+   [INFO FLW-1003] After the ECO, fast: setup -266.0 ps with 4 endpoints below 0, hold -23.3 ps with 2.
+   [INFO FLW-1004] After the ECO: 824 slew, 9 capacitance and 0 fanout violations.
+
+Hold came back, and setup did not. The worst path crosses two signal nets that were routed again
+with 80.4 fF and 65.5 fF, 313 ps and 261 ps of wire at SS:
+
+.. code-block:: text
+
+   place27140/Y (BUFx6f)     80.4 fF    _51725_/A   slew 935.6  wire 313.3 ps
+   place19977/Y (BUFx6f)     64.4 fF    _62433_/C   slew 778.5  wire 260.9 ps
+
+Each ECO route started its detailed router from as many violations as a full route (35,121 and
+37,219 after round 0), so the router rips up far more than the nets that lost their wires, and
+the rerouted nets can come back much longer. The count of rerouted nets is now cut at its
+source: a net's pins are compared by their shapes (the master's outline and pin geometry), so a
+swap to a master with the same outline and pins, such as a threshold-voltage swap, keeps the
+net's wires, and only new cells and cells with a new outline have their neighbours' nets routed
+again. That attempt was still running when this record was written.
 
 Sign-off without the ECO
 ------------------------

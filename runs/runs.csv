@@ -76,4 +76,4 @@ bagot_iotlb_route_19,bagot_iotlb,global route (stopped),,,,,,,,tree of 0ca3e0a w
 bagot_iotlb_route_20,bagot_iotlb,global route (failed),-0.0142,,0.0050,,,,,committed flow with the tree of 0ca3e0a; 7153 hold buffers (5.34%); first global route kept its overflow after 30 rounds and dropped the NDR of clknet_0_u_fill.g_entry[1].page_clk (GRT-0273); 326 of 1502 clock nets carry the tree's double-spacing rule; repair -193.7 to -14.2 ps setup and hold +5.0 ps on the first routes; the incremental route after repair stopped the stage (GRT-0116) after 94 min; incremental routes now allow congestion
 bagot_iotlb_route_21,bagot_iotlb,detailed route,-0.0757,,-0.0453,63,0,,,tree stage with the spacing rule off 326 clock nets (7bd9039) and incremental routes allowing overflow (f6b6d9f); first global route clear after 16 rounds; GRT stage 53.4 min (-129.1 then -14.7 ps after the repairs; closing route 63 edges over and -75.7/-45.3 ps); router 31939/6386/4745/216/30/4/0 after rounds 0-6 in 33.2 min at 14 threads (30.3 GB); figures are global route before the ECO
 bagot_iotlb_route_21_signoff,bagot_iotlb,sign-off without the ECO,-0.17137,,-0.13146,0,0,9832.6,,router database copied as 5_2_route.odb by hand; SIGNOFF FAIL only on slack clocks electrical record and seven pending rows that no longer held (equiv rtl gatesim power lvs ir routing pass; 157.5 mW; IR 1.39% VDD); hold share 5.53%; flat func -171.4/-48.0 ps; clk_core flops 180.8 ps apart at SS
-bagot_iotlb_route_21_eco,bagot_iotlb,ECO (scratch attempts),-0.7236,,-0.3253,0,0,,,RSZ-0074 on guides read back; placement estimates then GRT-0703; global router kept out of the repair: repair -11.6/+5.0 ps but rerouted clock nets left -723.6/-325.3 ps after extraction; clock nets now keep their wires
+bagot_iotlb_route_21_eco,bagot_iotlb,ECO (scratch attempts),-0.7236,,-0.3253,0,0,,,RSZ-0074 on guides read back; placement estimates then GRT-0703; global router kept out of the repair: repair -11.6/+5.0 ps but rerouted clock nets left -723.6/-325.3 ps after extraction; with clock nets kept -807.7/-23.3 ps (signal nets rerouted at 60-80 fF; router 35121 after round 0); nets now compared by pin shapes
