@@ -152,11 +152,23 @@ with 80.4 fF and 65.5 fF, 313 ps and 261 ps of wire at SS:
 
 Each ECO route started its detailed router from as many violations as a full route (35,121 and
 37,219 after round 0), so the router rips up far more than the nets that lost their wires, and
-the rerouted nets can come back much longer. The count of rerouted nets is now cut at its
-source: a net's pins are compared by their shapes (the master's outline and pin geometry), so a
-swap to a master with the same outline and pins, such as a threshold-voltage swap, keeps the
-net's wires, and only new cells and cells with a new outline have their neighbours' nets routed
-again. That attempt was still running when this record was written.
+the rerouted nets can come back much longer. A next attempt compared a net's pins by their shapes (the master's outline and pin geometry),
+so that a threshold-voltage swap kept the net's wires, and routed again only the neighbours of
+new cells and of cells with a new outline. It cut the rerouted nets only from 3,687 to 3,387
+and stopped in its router's round 0:
+
+.. code-block:: text
+
+   [INFO FLW-1008] Repair: 433 cells inserted, 109 resized, 11 removed, 1117 nets to route again (34 clock nets).
+   [ERROR DRT-1231] Pin u_fill.entry_waiting\[181\]$_SDFF_PN0_/SE does not have access point
+   [ERROR FLW-1018] The ECO's route stopped: DRT-1231
+
+The ECO's retry on a pin without access never applies: the error that the router raises to Tcl
+holds only its code, not the pin, so the pattern that should name the cell finds nothing. That
+change was taken out again, and the committed ECO is the one of the attempt before, which
+completes with the figures above. The ECO therefore does not yet give a routed top that is
+better than the router's own database, and the next step is to find why its router starts from
+a full route's count of violations.
 
 Sign-off without the ECO
 ------------------------

@@ -77,3 +77,4 @@ bagot_iotlb_route_20,bagot_iotlb,global route (failed),-0.0142,,0.0050,,,,,commi
 bagot_iotlb_route_21,bagot_iotlb,detailed route,-0.0757,,-0.0453,63,0,,,tree stage with the spacing rule off 326 clock nets (7bd9039) and incremental routes allowing overflow (f6b6d9f); first global route clear after 16 rounds; GRT stage 53.4 min (-129.1 then -14.7 ps after the repairs; closing route 63 edges over and -75.7/-45.3 ps); router 31939/6386/4745/216/30/4/0 after rounds 0-6 in 33.2 min at 14 threads (30.3 GB); figures are global route before the ECO
 bagot_iotlb_route_21_signoff,bagot_iotlb,sign-off without the ECO,-0.17137,,-0.13146,0,0,9832.6,,router database copied as 5_2_route.odb by hand; SIGNOFF FAIL only on slack clocks electrical record and seven pending rows that no longer held (equiv rtl gatesim power lvs ir routing pass; 157.5 mW; IR 1.39% VDD); hold share 5.53%; flat func -171.4/-48.0 ps; clk_core flops 180.8 ps apart at SS
 bagot_iotlb_route_21_eco,bagot_iotlb,ECO (scratch attempts),-0.7236,,-0.3253,0,0,,,RSZ-0074 on guides read back; placement estimates then GRT-0703; global router kept out of the repair: repair -11.6/+5.0 ps but rerouted clock nets left -723.6/-325.3 ps after extraction; with clock nets kept -807.7/-23.3 ps (signal nets rerouted at 60-80 fF; router 35121 after round 0); nets now compared by pin shapes
+bagot_iotlb_route_21_eco8,bagot_iotlb,ECO (scratch attempt),,,,,,,,nets compared by pin shapes and only neighbours of new or reshaped cells rerouted: 3387 nets; router stopped in round 0 on DRT-1231 (u_fill.entry_waiting[181] SE); the retry never matches since the Tcl error holds only the code; change taken out

@@ -52,32 +52,20 @@ proc report_violations {stage report} {
   return [expr {$total + $slew + $capacitance + $fanout}]
 }
 
-# A net's pins are compared by their shapes, so that a swap to a master with the same outline and
-# pins (a threshold-voltage swap, for one) leaves the net's wires alone.
-array set outline {}
-proc master_outline {master} {
-  set name [$master getName]
-  if {![info exists ::outline($name)]} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-                            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-    set ::outline($name) [lsort $shapes]
-  }
-  return $::outline($name)
-}
-
+# A clock net's pins are compared by footprint, so that a threshold-voltage swap of a register,
+# whose pins keep their shapes, leaves the net's wires alone.
 proc net_pins {net} {
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set pins {}
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    lappend pins [list [$inst getName] [[$term getMTerm] getName] [master_outline [$inst getMaster]] \
-                    [$inst getLocation] [$inst getOrient]]
+    set cell [$inst getMaster]
+    if {$clock} {
+      set cell [list [$cell getWidth] [$cell getHeight]]
+    } else {
+      set cell [$cell getName]
+    }
+    lappend pins [list [$inst getName] [[$term getMTerm] getName] $cell [$inst getLocation] [$inst getOrient]]
   }
   foreach term [$net getBTerms] {
     lappend pins [$term getName]
@@ -189,7 +177,7 @@ foreach net [$block getNets] {
 utl::info FLW 1008 "Repair: $inserted cells inserted, $resized resized, $removed removed, $changed nets to route again ($clock_changed clock nets)."
 
 # NEIGHBOURS OF THE CHANGED CELLS
-# A cell that abuts a new or reshaped one gets its pin access computed again, and the wires of
+# A cell that abuts a new or resized one gets its pin access computed again, and the wires of
 # untouched nets over its pins can leave a pin with none. The top's first ECO route stopped on
 # that after 16 minutes (DRT-1231 on a scan enable pin, run bagot_iotlb_route_16), so the nets of
 # every cell that touches a changed one are routed again too. A reach of a micron took 12,882
@@ -199,7 +187,7 @@ set bucket [expr {4 * [$block getDbUnitsPerMicron]}]
 array set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists master($name)] || [master_outline [$inst getMaster]] ne $outline($master($name))} {
+  if {![info exists master($name)] || $master($name) ne [[$inst getMaster] getName]} {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
