@@ -29,9 +29,11 @@ equivalence with the synthesized netlist and with the RTL, gate-level simulation
 (157.5 mW at TT), IR drop (1.39% on VDD), LVS, routing and DRC, and fails on setup (-171.4 ps
 at SS), hold (-48.0 ps at FF inside clk_core, -131.5 ps at SS on the cluster inputs counted from
 the ideal edge), clock skew and slew, and 717 slew violations. The clk_core tree still spreads
-its flops over 181 ps at SS (487 to 668 ps). The ECO that repairs these stopped on the
-resizer's global routes and then routed clock nets again; its fix was not yet through a route
-at this commit, so no top has yet been signed off with it.
+its flops over 181 ps at SS (487 to 668 ps). The ECO repairs these to -11.6 ps of
+setup and +5.0 ps of hold, but its detailed router then rips up as much as a full route and the
+nets that it routes again come back long (-807.7 ps of setup after extraction), so `make
+top-route` does not yet give a better top than the router's own database, and no top has been
+signed off with the ECO.
 What is open stands in `signoff/pending` with its figure.
 
 Targets and results
