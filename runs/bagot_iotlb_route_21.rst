@@ -167,8 +167,15 @@ The ECO's retry on a pin without access never applies: the error that the router
 holds only its code, not the pin, so the pattern that should name the cell finds nothing. That
 change was taken out again, and the committed ECO is the one of the attempt before, which
 completes with the figures above. The ECO therefore does not yet give a routed top that is
-better than the router's own database, and the next step is to find why its router starts from
-a full route's count of violations.
+better than the router's own database.
+
+Round 0 of the completed attempt's router shows where its violations come from. They are shorts
+and spacing errors on every layer from M2 to M7, where the new routes of the 3,687 nets meet the
+wires that stayed (3,806 shorts on M2, 3,538 on M3, 2,783 on M4, 1,770 on M5, 1,253 on M6), and
+the wire length grows by 45,809 um in that round (1,213,466 to 1,259,275 um). The router then
+rips up the wires that stayed as well, so nets that the ECO never touched can come back longer.
+Fewer nets to route again, with their global routes kept off full edges, is the next thing to
+try. This was read from the log only.
 
 Sign-off without the ECO
 ------------------------
