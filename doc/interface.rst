@@ -395,17 +395,19 @@ Read-data network
      - 512
      - ``clk_core``
      - ``rdn_in_data`` two cycles earlier while ``rdn_out_valid`` is 1, else
-       held
+       held (see Read-data network)
    * - ``rdn_out_tag``
      - out
      - 8
      - ``clk_core``
      - ``rdn_in_tag`` two cycles earlier, in every cycle
 
-The data registers load only with a valid beat and are not reset, so while
-``rdn_out_valid`` is 0, ``rdn_out_data`` holds the data of the last valid beat,
-also through a core reset. ``rdn_out_tag`` follows ``rdn_in_tag`` two cycles
-later whether the beat is valid or not, and is 0 during a core reset.
+The data registers load only with a beat that enters with valid 1 and are not
+reset, so while ``rdn_out_valid`` is 0, ``rdn_out_data`` holds the data of the
+last such beat. A beat on its way when a core reset starts loses its valid,
+but its data can still reach ``rdn_out_data``. ``rdn_out_tag`` follows
+``rdn_in_tag`` two cycles later whether the beat is valid or not, and is 0
+during a core reset.
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -623,7 +625,8 @@ interface and expects them on every input interface.
   sustains one request accepted and one micro-TLB hit answered in every port
   cycle while ``portN_rsp_ready`` is high.
 * A hit is answered no later than the third port cycle after its request is
-  taken, when ``portN_rsp_ready`` is high and no earlier response is waiting.
+  taken, when ``portN_rsp_ready`` is high, no earlier response is waiting
+  and no earlier miss waits for a free slot.
 * The walker and the fabric may hold their ready low and may answer after any
   number of cycles, in any order of ids.
 * ``cas_rsp_ready`` is high whenever the core domain is out of reset.
@@ -632,9 +635,10 @@ interface and expects them on every input interface.
 * ``inv_req_ready`` is low from the cycle after an invalidation is taken
   until its ``inv_done`` is taken.
 
-The read-data network has no back-pressure. The values at ``rdn_in_*`` on a
-rising edge of ``clk_core`` appear on ``rdn_out_*`` exactly two edges later,
-valid or not. Data and tag are defined only where valid is 1.
+The read-data network has no back-pressure. Outside a core reset,
+``rdn_out_valid`` and ``rdn_out_tag`` show ``rdn_in_valid`` and
+``rdn_in_tag`` of exactly two edges earlier, and ``rdn_out_data`` behaves as
+given under Read-data network.
 
 Between the partition and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,7 +647,8 @@ These rules hold at each partition's ``core_`` ports.
 
 * A partition has at most 8 misses outstanding at the top, and never two
   with the same ``core_req_slot[2:0]``. Bit 3 is a generation bit that the
-  partition flips at each port reset.
+  partition flips each time the link closes for a port reset, so resets that
+  come again before the link reopens flip it once.
 * The top answers every miss exactly once on ``core_rsp_`` with the
   ``core_req_slot`` it was sent with, unless a core reset comes first.
 * ``core_rsp_`` has no ready. The top sends at most one answer per cycle to
@@ -726,7 +731,9 @@ walk of the page. The waiting writes are answered from that walk's fill.
 * Retries are counted for each dirty update over both stages. When they pass
   the value of ``RETRY_LIMIT``, every waiting write is answered with fault 4
   and no further compare-and-swap is sent. With ``RETRY_LIMIT`` at 4, the
-  fifth miscompare of a swap gives fault 4.
+  fifth miscompare that would count as a retry gives fault 4. A new value of
+  ``RETRY_LIMIT`` applies from the next miscompare, also to updates already
+  open.
 * Every returned value, from a read or a miscompare, is checked first for
   bit 0 (valid) and bit 2 (write). Either one clear ends the update, and the
   waiting writes are walked again and answered from that walk.
@@ -934,14 +941,15 @@ so ``apb_pwdata[30:8]`` is ignored at every address.
      - ``STATUS``
      - RO
      -
-     - [0] invalidation busy. [1] tag sweep after reset busy. [5:2]
+     - [0] invalidation open, from the cycle after an invalidation is taken
+       until its ``inv_done`` is taken. [1] tag sweep after reset busy. [5:2]
        ``core_link_up`` of ports 3 to 0. [15:8] scoreboard entries busy, one
        bit for each entry.
    * - 0x00C
      - ``RETRY_LIMIT``
      - RW
      - 0x4
-     - [7:0] swap miscompares allowed for each dirty update before fault 4
+     - [7:0] retries allowed for each dirty update before fault 4
    * - 0x010
      - ``FAULT_COUNT``
      - RO
@@ -992,7 +1000,8 @@ so ``apb_pwdata[30:8]`` is ignored at every address.
      - ``EVT_CAS_RETRIES``
      - RO
      - 0
-     - swap miscompares
+     - retries of a swap, as counted against ``RETRY_LIMIT`` (see Dirty
+       update)
    * - 0x038
      - ``EVT_INVALIDATIONS``
      - RO
@@ -1176,7 +1185,8 @@ translation given by Translation above.
        tags of its outstanding requests distinct.
    * - a request and a core reset
      - a request taken before the reset is answered, by the micro-TLB, by an
-       answer that reached the port before the reset, or with fault 6.
+       answer that reached the port before the reset, with fault 6, or, if it
+       had not yet taken a slot, from the core after the link reopens.
    * - a request and a port reset
      - a request taken before the reset gets no response. A request taken
        after it never gets an answer meant for an earlier one.

@@ -292,8 +292,9 @@ core, which answers with the permission fault.
 An answer from the core is installed only when it has no fault, does not
 carry the no-install bit, and its slot was not marked no-install. An entry
 that already holds the page is updated in place and is never duplicated.
-Otherwise the lowest-numbered invalid entry is taken, or else the next entry
-in round-robin order.
+Otherwise the lowest-numbered invalid entry is taken, or else the entry at
+the replacement pointer, which a port reset sets to entry 0 and which moves
+to the next entry, wrapping, each time an install replaces a valid entry.
 
 Queues and slot table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,15 +303,18 @@ The request queue (port to core) and the response queue (core to port) are
 ``iotlb_async_fifo`` instances of 8 entries with Gray-coded pointers. Requests
 are taken in order. Each miss takes one of 8 slots, and a slot is taken only
 when the response queue has room for its answer, so the core side never holds
-back an answer. With no free slot, ``req_ready`` is low, and a hit behind
-the blocked miss waits as well.
+back an answer. With no free slot, a miss waits in the lookup's result
+register, and ``req_ready`` falls once the two registers before it are full,
+so up to three requests are taken after the last slot is used. They wait
+there, hits included, until a slot is free.
 
 The slot table on the port side keeps, for each slot, the cluster's tag, the
 page offset, VMID, PASID, VPN, the write bit and a no-install bit. The core
 side sends ``{generation, slot}`` on ``core_req_slot``, the top returns it
 unchanged on ``core_rsp_slot``, and the core side drops an answer whose slot
-is not outstanding. The generation bit lives in the core side, flips at
-each port reset and is cleared only by a core reset.
+is not outstanding. The generation bit lives in the core side. It flips each
+time the link closes for a port reset, so resets that come again before the
+link reopens flip it once, and it is cleared only by a core reset.
 
 An answer is sent to the cluster as ``{core_rsp_ppn, offset}`` with the
 slot's tag, or with address 0 when it carries a fault. Answers and hits share
