@@ -97,9 +97,9 @@
       "+test=workload",
       "+test=utlb_hits,passthru_latency,dirty_update,both_banks_same_cycle,core_hit_latency",
       "+test=walk_faults,utlb_exact",
-      "+test=apb_registers,bank_sets",
+      "+test=apb_registers,bank_sets,apb_read_core_reset",
       "+test=reset_each_domain",
-      "+test=retry_limit,cas_software_bits,first_write_uncached,remap_during_dirty,dirty_fault_slots,dirty_fault_entries",
+      "+test=retry_limit,cas_software_bits,first_write_uncached,remap_during_dirty,dirty_fault_slots,dirty_fault_entries,cas_retry_count",
       "+test=inv_kinds,inv_walk_merge,inv_port_in_reset",
       "+test=fill_held_way,fill_lookup_race,replay_return_route",
       "+test=core_reset_walks,double_port_reset,short_reset_slow_port,walker_backpressure",

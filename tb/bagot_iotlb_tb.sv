@@ -563,6 +563,7 @@ module bagot_iotlb_tb;
     int          latency_for [logic [HPA_W-1:0]];
     int          inject_for [logic [HPA_W-1:0]];
     logic [63:0] remap_after_read [logic [HPA_W-1:0]];
+    logic [63:0] flip_before_swap [logic [HPA_W-1:0]];   // leaf bits inverted once, just before the next swap
     cas_event    log[$];
     int unsigned cycle;
     int          reset_cycles;
@@ -597,6 +598,7 @@ module bagot_iotlb_tb;
       latency_for.delete();
       inject_for.delete();
       remap_after_read.delete();
+      flip_before_swap.delete();
       log.delete();
       reset_cycles = 0;
       running_cycles = 0;
@@ -740,6 +742,10 @@ module bagot_iotlb_tb;
                         || chance(s.inject_percent))) begin
           if (s.inject_for.exists(job.address) && s.inject_for[job.address] > 0) s.inject_for[job.address]--;
           model.write_memory(job.address, model.read_memory(job.address) ^ SOFTWARE_TOGGLE, now);
+        end
+        if (is_real && s.flip_before_swap.exists(job.address)) begin
+          model.write_memory(job.address, model.read_memory(job.address) ^ s.flip_before_swap[job.address], now);
+          s.flip_before_swap.delete(job.address);
         end
         job.result = model.compare_and_swap(job.address, job.compare, job.swap, now, error);
         if (error != "") fail(error);
@@ -1722,10 +1728,21 @@ module bagot_iotlb_tb;
   endfunction
 
   // RUN SET-UP
-  task automatic reset_all();
+  task automatic await_links_and_sweep();
     logic [APB_DATA_W-1:0] status;
     bit error;
     int tries;
+    tries = 0;
+    do begin
+      wait_ns(100);
+      apb_read(REG_STATUS, status, error);
+      tries++;
+    end while ((error || status[1] || status[5:2] != 4'hF) && tries < 40);
+    if (error || status[1] || status[5:2] != 4'hF)
+      fail($sformatf("after reset STATUS reads %h (error %0d), links and sweep never settle", status, error));
+  endtask
+
+  task automatic reset_all();
     int order [6];
     stop_traffic();
     for (int p = 0; p < 4; p++) begin
@@ -1776,14 +1793,7 @@ module bagot_iotlb_tb;
     end
 
     // LINKS UP AND TAG SWEEP DONE
-    tries = 0;
-    do begin
-      wait_ns(100);
-      apb_read(REG_STATUS, status, error);
-      tries++;
-    end while ((error || status[1] || status[5:2] != 4'hF) && tries < 40);
-    if (error || status[1] || status[5:2] != 4'hF)
-      fail($sformatf("after reset STATUS reads %h (error %0d), links and sweep never settle", status, error));
+    await_links_and_sweep();
   endtask
 
   task automatic begin_test(string name);
@@ -2670,6 +2680,35 @@ module bagot_iotlb_tb;
     end_test();
   endtask
 
+  // TEST: AN APB READ MET BY A CORE RESET AT EACH CORE CYCLE OF THE ACCESS
+  task automatic test_apb_read_core_reset();
+    apb_op op;
+    set_port_periods(1000, 1000, 1000, 1000);
+    apb_half_ps = 5000;
+    reset_all();
+    for (int delay = 0; delay < 64; delay++) begin
+      op = apb_start(1'b0, REG_ID, '0);
+      while (op.started == 0) @(posedge clk_core);
+
+      // RESET AFTER DELAY CORE CYCLES
+      repeat (delay) @(posedge clk_core);
+      #(core_half_ps / 2);
+      set_core_reset(1'b0);
+      apb_finish(op);
+
+      // The reset meets the access at any point, so either answer is allowed, but not a mix of the two.
+      if (op.done && !(op.slverr ? op.rdata == '0 : op.rdata == ID_VALUE))
+        fail($sformatf("APB read of ID with the core reset %0d core cycles after its setup phase gives error %0d data %h",
+                       delay, op.slverr, op.rdata));
+
+      // RELEASE AND SETTLE
+      repeat (2 * RESET_SETTLE) @(posedge clk_core);
+      set_core_reset(1'b1);
+      await_links_and_sweep();
+    end
+    end_test();
+  endtask
+
   // TEST: AN INVALIDATION WHILE ONE PORT IS HELD IN RESET
   task automatic test_inv_port_in_reset();
     page_list pool = new;
@@ -2903,6 +2942,39 @@ module bagot_iotlb_tb;
     request = send(2, pages[2], 1'b1);
     expect_fault(request, FAULT_DIRTY);
     expect_counter(REG_CAS_RETRIES, 3, "miscompares after two more concurrent changes");
+    set_retry_limit(DEFAULT_RETRY_LIMIT);
+    end_test();
+  endtask
+
+  // TEST: WHICH SWAP RESPONSES COUNT AS RETRIES
+  task automatic test_cas_retry_count();
+    page_key_t pages [3];
+    port_request request;
+    logic [63:0] flips [3] = '{64'h1 << 50, LEAF_ACCESSED | LEAF_DIRTY, LEAF_WRITE};
+    int swaps [3] = '{2, 1, 1};
+    logic [FAULT_W-1:0] faults [3] = '{FAULT_NONE, FAULT_NONE, FAULT_PERMISSION};
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    for (int i = 0; i < 3; i++)
+      pages[i] = add_page(16'h1C3, 20'h2, bank_vpn(i % 2, 12 + i, 10), LEAF_CLEAN, LEAF_CLEAN);
+    set_retry_limit(4);
+    clear_counters();
+
+    // Page 0: a software bit changes, one retry. Page 1: another agent sets accessed and dirty, the
+    // stage ends. Page 2: write permission is taken away, the update ends and the walk gives fault 3.
+    for (int i = 0; i < 3; i++) begin
+      request = send(i, pages[i], 1'b0);
+      expect_ppn(request, pages[i]);
+      fabric.flip_before_swap[model.s2_address_of(pages[i])] = flips[i];
+      request = send(i, pages[i], 1'b1);
+      if (faults[i] == FAULT_NONE) expect_ppn(request, pages[i]);
+      else expect_fault(request, faults[i]);
+      if (fabric.count_to(model.s2_address_of(pages[i]), 1'b1) != swaps[i])
+        fail($sformatf("page %0d: stage-2 swaps%s, expected %0d swaps", i, cas_sequence(pages[i], 0), swaps[i]));
+    end
+
+    wait_ns(50);
+    expect_counter(REG_CAS_RETRIES, 1, "retries after one software change, one stage ended and one update ended");
     set_retry_limit(DEFAULT_RETRY_LIMIT);
     end_test();
   endtask
@@ -4597,6 +4669,8 @@ module bagot_iotlb_tb;
   initial forever begin @(test_start); if (current_test == "both_banks_same_cycle") begin test_claimed = 1'b1; test_both_banks_same_cycle(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "core_hit_latency") begin test_claimed = 1'b1; test_core_hit_latency(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "walker_backpressure") begin test_claimed = 1'b1; test_walker_backpressure(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "apb_read_core_reset") begin test_claimed = 1'b1; test_apb_read_core_reset(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "cas_retry_count") begin test_claimed = 1'b1; test_cas_retry_count(); test_done = 1'b1; end end
 
   task automatic run_test(string name);
     begin_test(name);
