@@ -175,19 +175,25 @@ module iotlb_apb
 
   always_ff @(posedge clk_core) begin
     if (!core_link_up) begin
-      access     <= 1'b0;
-      core_ack   <= 1'b0;
-      core_error <= 1'b0;
-      core_rdata <= '0;
+      access   <= 1'b0;
+      core_ack <= 1'b0;
     end else if (access) begin
-      access     <= 1'b0;
-      core_ack   <= 1'b1;
+      access   <= 1'b0;
+      core_ack <= 1'b1;
+    end else if (apb_request_at_core && !core_ack) begin
+      access   <= 1'b1;
+    end else if (!apb_request_at_core) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  // Read data and error are held from the acknowledge until the next access, and a core
+  // reset leaves them alone, because the APB side can still take an acknowledge that was
+  // on its way when the reset started.
+  always_ff @(posedge clk_core) begin
+    if (core_link_up && access) begin
       core_error <= !access_mapped;
       core_rdata <= access_write || !access_mapped ? '0 : read_data;
-    end else if (apb_request_at_core && !core_ack) begin
-      access     <= 1'b1;
-    end else if (!apb_request_at_core) begin
-      core_ack   <= 1'b0;
     end
   end
 
