@@ -320,7 +320,7 @@ module iotlb_scoreboard
     end else begin
       cas_rsp_ready <= 1'b1;
       evt_cas       <= cas_req_valid && cas_req_ready;
-      evt_cas_retry <= response && descriptor_writable && swapping[response_entry] && !swap_matched;
+      evt_cas_retry <= response && descriptor_writable && swapping[response_entry] && !stage_done;
     end
   end
 
