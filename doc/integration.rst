@@ -633,9 +633,12 @@ Read back so far
        also list 9,226 unconstrained endpoints, mostly scan inputs of the
        top's registers, with some data inputs, the partitions'
        invalidation pins and the compare-and-swap, read-data and scan
-       outputs. The working ``shift`` constraints give the same 9,226 in
-       ``openroad`` on that database (``capture`` was not compared), and
-       the cause is not found yet.
+       outputs. The cause was the test-mode constraints of that time,
+       which held ``test_mode`` and ``scan_en`` at the ports: with the
+       clock gates' test enables constant, OpenSTA passes no rising edge
+       through the kit's gate, and 6,906 of the 10,229 register clock pins
+       had no clock. The constraints now hold both at the scan flops and
+       the partitions' pins and leave the gates' test enables free.
    * - top, routed
      - not run, because the routed database does not exist yet
      - none

@@ -79,8 +79,9 @@ Hold endpoints before repair
 
 Capture mode gave the same groups and counts as shift mode. In both test modes OpenSTA passes
 no clock through a clock gate whose test enable is held at 1, so the gated registers are
-untimed in these two columns. The sign-off times them, and the flow, which leaves
-``scan_en`` and ``test_mode`` free, repairs their scan shifts as functional paths.
+untimed in these two columns. The sign-off read the same test-mode constraints at the time
+and did not time them either. The flow, which leaves ``scan_en`` and ``test_mode`` free,
+repairs their scan shifts as functional paths.
 
 Two thirds of the misses at FF were scan shifts from one clock leaf into another. A shift has
 only the launching flop's clock to output and a short wire, so a capture leaf that arrives

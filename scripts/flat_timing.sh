@@ -42,7 +42,8 @@ inputs=("$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF")
 [ -n "$FLAT_BLOCK" ] && inputs+=("$FLAT_BLOCK_NETLIST" "$FLAT_BLOCK_SPEF")
 # A mode may have flat constraints of its own, which add the partitions' internal exceptions.
 mode_sdc() {
-  if [ -f "$sdc_dir/flat_$1.sdc" ]; then echo "$sdc_dir/flat_$1.sdc"; else echo "$sdc_dir/$1.sdc"; fi
+  local dir=${FLAT_SDC_DIR:-$sdc_dir}
+  if [ -f "$dir/flat_$1.sdc" ]; then echo "$dir/flat_$1.sdc"; else echo "$dir/$1.sdc"; fi
 }
 for mode in $modes; do inputs+=("$(mode_sdc $mode)"); done
 for file in "${inputs[@]}"; do

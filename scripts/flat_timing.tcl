@@ -165,6 +165,28 @@ set_propagated_clock [all_clocks]
 
 if {[info exists ::flat_load_only] && $::flat_load_only} { return }
 
+# REGISTER CLOCKS
+# Every register must see the clock edge that triggers it. OpenSTA passes no rising edge through
+# the kit's clock gate whose test enable is constant, and the registers behind such a gate then
+# go untimed without a warning. The kit's flops are rising-edge, except DFFL*.
+set registers 0
+set without_edge {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr registers
+  set edge rise
+  if {[string match DFFL* [get_property [get_cells -of_objects $pin] ref_name]]} { set edge fall }
+  set arrival [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $arrival] || [string match *INF* $arrival]} {
+    lappend without_edge [get_full_name $pin]
+  }
+}
+if {$registers == 0} { stop "all_registers finds no register clock pin" }
+puts "$label: register clock pins $registers, without their triggering edge [llength $without_edge]"
+foreach name [lrange $without_edge 0 9] { puts "$label:   $name" }
+if {[llength $without_edge]} {
+  fail "[llength $without_edge] of $registers register clock pins without their triggering edge"
+}
+
 # SLACK PER PATH GROUP
 # Path ends live only until the next search, so each list is read before the next one is made.
 proc group_slack {group delay} {

@@ -6,10 +6,18 @@ set_clock_uncertainty -setup 300 [get_clocks clk_test]
 set_clock_uncertainty -hold 10 [get_clocks clk_test]
 
 # TEST CONTROLS
-# Capture loads the functional inputs of the scan flops
-set_case_analysis 0 [get_ports scan_en]
-# Test mode holds every clock gate open
-set_case_analysis 1 [get_ports test_mode]
+# The tester holds scan_en low and test_mode high, so the scan flops load their functional
+# inputs and every clock gate is open. Both are held at the scan flops and the partitions'
+# pins, as in shift, so that the registers behind the gates keep their clock.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 0 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+set_case_analysis 0 [get_pins u_port*/scan_en]
+set_case_analysis 1 [get_pins u_port*/test_mode]
+
+# The two ports are static for the whole mode.
+set_false_path -from [get_ports {scan_en test_mode}]
 
 # DERATES
 # Every cell and wire gets 5% of on-chip variation

@@ -6,9 +6,8 @@
 # delay with a reference pin can't be moved to clk_test, and the installed OpenROAD crashes when
 # scenes of a second mode are defined next to the flow's corners (run bagot_iotlb_cts_12). The
 # repair then also sees func setup at both corners.
-# The func reading clocks the registers behind the clock gates as well. With test_mode held at 1,
-# OpenSTA passes no rising edge through a gate, and the test modes' SDC as read in a session of
-# its own leaves 6,906 of the top's 10,229 register clock pins without a clock.
+# The func reading clocks the registers behind the clock gates as well, as the test modes' own
+# SDC does by holding scan_en and test_mode at the scan flops and partition pins, not at the gates.
 
 set margin $::env(HOLD_SLACK_MARGIN)
 set corners {slow fast}
