@@ -59,6 +59,8 @@ signoff: port-route port-views top-route
 	scripts/own_check scan_flush scripts/scan_flush.sh
 	scripts/own_check flat_timing scripts/flat_timing.sh
 	scripts/own_check clock_report scripts/clock_report.sh
+	scripts/own_check hold_share_port $(MAKE) --no-print-directory port-hold-share
+	scripts/own_check slvt_share_port $(MAKE) --no-print-directory port-slvt-share
 	scripts/own_check hold_share_top $(MAKE) --no-print-directory top-hold-share
 	scripts/own_check slvt_share_top $(MAKE) --no-print-directory top-slvt-share
 
