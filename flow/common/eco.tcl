@@ -38,6 +38,7 @@ proc report_violations {stage report} {
   foreach corner $::corners {
     set setup [sta::worst_slack -max -corner $corner]
     set hold [sta::worst_slack -min -corner $corner]
+    set ::worst($stage,$corner) [list $setup $hold]
     set setup_count [failing_endpoints max $corner]
     set hold_count [failing_endpoints min $corner]
     utl::info FLW 1003 [format "%s, %s: setup %.1f ps with %d endpoints below 0, hold %.1f ps with %d." \
@@ -121,11 +122,24 @@ foreach net [$block getNets] {
 # and the global router is kept out of the repair. On the top the resizer stopped on the global
 # routes read back from the database's guides, which did not reach every pin (RSZ-0074), and
 # then in the incremental route's update during setup repair (GRT-0703, run bagot_iotlb_route_21).
+# A level can limit the ECO to some of its repairs (ECO_REPAIRS, a list of design, setup and
+# hold), when the route of the others costs more than they gain.
 est::set_parasitics_src placement
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
-if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
-  utl::warn FLW 1007 "Hold repair stopped: $message"
+set repairs {design setup hold}
+if {[env_var_exists_and_non_empty ECO_REPAIRS]} {
+  set repairs $::env(ECO_REPAIRS)
+}
+utl::info FLW 1021 "Repairs of this ECO: $repairs."
+if {"design" in $repairs} {
+  repair_design -verbose
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+if {"hold" in $repairs} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+    utl::warn FLW 1007 "Hold repair stopped: $message"
+  }
 }
 
 # LEGALIZATION
@@ -259,16 +273,27 @@ set router_args [concat -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_
                    $router_args]
 # A pin that still has no access point stops the router (DRT-1231). The nets of its cell then
 # lose their wires too, and the route starts again, at most three times.
+# KEEPING THE ROUTER'S DATABASE
+# The ECO's result is kept only when it is better. A route that stops, leaves more violations or
+# unrouted nets, or a slack below 0 that is worse at any corner after extraction, gives the router's
+# database unchanged as the output, so that the level is never left worse than the router left
+# it (in bagot_iotlb_route_21 the ECO's route took setup from -171.4 to -807.7 ps).
+proc keep_input {reason} {
+  utl::warn FLW 1022 "$reason $::env(ECO_OUTPUT) is a copy of $::env(ECO_INPUT), the router's database."
+  file copy -force $::input $::output
+  exit
+}
+
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {log_cmd detailed_route {*}$router_args} message]} {
     break
   }
   if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> cell]} {
-    utl::error FLW 1018 "The ECO's route stopped: $message"
+    keep_input "The ECO's route stopped: $message."
   }
   set inst [$block findInst [string map {\\ {}} $cell]]
   if {$inst eq "NULL"} {
-    utl::error FLW 1019 "The ECO's route stopped on a pin of $cell, which the database does not hold."
+    keep_input "The ECO's route stopped on a pin of $cell, which the database does not hold."
   }
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -295,10 +320,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 1010 "Incremental route: $violations router violations."
 if {$violations > $router_violations} {
-  utl::error FLW 1011 "The ECO's route left $violations violations, $router_violations before it (see 5_2_eco_drc.rpt)."
+  keep_input "The ECO's route left $violations violations, $router_violations before it (see 5_2_eco_drc.rpt)."
 }
 if {![design_is_routed -verbose]} {
-  utl::error FLW 1012 "The ECO's route left nets unrouted."
+  keep_input "The ECO's route left nets unrouted."
 }
 write_db $output
 
@@ -311,3 +336,12 @@ read_parasitics $::env(RESULTS_DIR)/5_2_eco_after.spef
 if {[report_violations "After the ECO" 5_2_eco_after.rpt] > 0} {
   utl::warn FLW 1013 "Violations remain after the ECO."
 }
+foreach corner $corners {
+  lassign $worst(Before the ECO,$corner) setup_before hold_before
+  lassign $worst(After the ECO,$corner) setup_after hold_after
+  if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
+    keep_input [format "At %s the ECO leaves setup %.1f ps and hold %.1f ps, against %.1f ps and %.1f ps before it." \
+      $corner $setup_after $hold_after $setup_before $hold_before]
+  }
+}
+utl::info FLW 1023 "The ECO's database is kept."
