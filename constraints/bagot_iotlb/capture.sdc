@@ -8,16 +8,17 @@ set_clock_uncertainty -hold 10 [get_clocks clk_test]
 # TEST CONTROLS
 # The tester holds scan_en low and test_mode high, so the scan flops load their functional
 # inputs and every clock gate is open. Both are held at the scan flops and the partitions'
-# pins, as in shift, so that the registers behind the gates keep their clock.
+# pins, as in shift, so that the registers behind the gates keep their clock, and the two
+# ports are timed into the gates' test enables as the tester's inputs.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
+  # Scan enable of the top's scan flops
   set_case_analysis 0 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
+# Scan enable of the partitions
 set_case_analysis 0 [get_pins u_port*/scan_en]
+# Test mode of the partitions
 set_case_analysis 1 [get_pins u_port*/test_mode]
-
-# The two ports are static for the whole mode.
-set_false_path -from [get_ports {scan_en test_mode}]
 
 # DERATES
 # Every cell and wire gets 5% of on-chip variation

@@ -9,15 +9,15 @@ set_clock_uncertainty -hold 10 [get_clocks clk_test]
 # The tester holds scan_en and test_mode high through the shift. They are held at the scan
 # flops and the partitions' pins rather than at the ports, because OpenSTA passes no rising
 # edge through the kit's clock gate whose test enable is constant, and every register behind
-# a gate would then go untimed. The gates' test enables stay free.
+# a gate would then go untimed. The gates' test enables stay free, and the two ports are
+# timed into them as the tester's inputs.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
+  # Scan enable of the top's scan flops
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
+# Scan enable and test mode of the partitions
 set_case_analysis 1 [get_pins {u_port*/scan_en u_port*/test_mode}]
-
-# The two ports are static for the whole mode.
-set_false_path -from [get_ports {scan_en test_mode}]
 
 # DERATES
 # Every cell and wire gets 5% of on-chip variation
