@@ -100,7 +100,7 @@
       "+test=apb_registers,bank_sets,apb_read_core_reset",
       "+test=reset_each_domain",
       "+test=retry_limit,cas_software_bits,first_write_uncached,remap_during_dirty,dirty_fault_slots,dirty_fault_entries,cas_retry_count",
-      "+test=inv_kinds,inv_walk_merge,inv_port_in_reset",
+      "+test=inv_kinds,inv_walk_merge,inv_port_in_reset,inv_drain_race",
       "+test=fill_held_way,fill_lookup_race,replay_return_route",
       "+test=core_reset_walks,double_port_reset,short_reset_slow_port,walker_backpressure",
       "+test=tables_full,sweep_held_way,inv_queued_answer,inv_scope,fill_write_race,fault_pair",

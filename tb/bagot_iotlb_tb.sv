@@ -3332,6 +3332,44 @@ module bagot_iotlb_tb;
     end_test();
   endtask
 
+  // TEST: SHARED-CACHE HITS ON A PAGE WHILE THE SWEEP OF ITS INVALIDATION CLEARS IT
+  // Three ports look the page up in the bank about once per core cycle, and each round starts the invalidation
+  // one core cycle later against the burst. In most rounds one lookup reads the tag just before the sweep clears
+  // it and answers in the cycle of the clear, and the two behind it are replayed.
+  task automatic test_inv_drain_race();
+    page_key_t key;
+    port_request requests[$];
+    port_request request;
+    inv_command command;
+    set_port_periods(1000, 1000, 1000, 1000);
+    reset_all();
+    for (int offset = 0; offset < 28; offset++) begin
+      key = add_page(16'h1E6, 20'h5, bank_vpn(offset % 2, 130 + offset, 7), LEAF_WRITTEN, LEAF_WRITTEN);
+      request = send(0, key, 1'b0);
+      expect_ppn(request, key);
+      wait_ns(20);
+
+      // MICRO-TLB MISSES THAT HIT THE BANK
+      requests.delete();
+      for (int i = 0; i < 8; i++)
+        for (int p = 1; p < 4; p++) requests.push_back(send(p, key, 1'b0));
+      repeat (offset) @(posedge clk_core);
+
+      // INVALIDATION AGAINST THE BURST
+      remap_stage2(key);
+      command = invalidate(INV_PAGE, key);
+      await_invalidation(command);
+      await_all(requests);
+
+      // ONLY THE NEW MAPPING AFTER THE COMPLETION
+      for (int p = 0; p < 4; p++) begin
+        request = send(p, key, 1'b0);
+        expect_ppn(request, key);
+      end
+    end
+    end_test();
+  endtask
+
   // TEST: A LEAF REMAPPED BEFORE ITS DIRTY UPDATE
   task automatic test_remap_during_dirty();
     page_key_t key;
@@ -4671,6 +4709,7 @@ module bagot_iotlb_tb;
   initial forever begin @(test_start); if (current_test == "walker_backpressure") begin test_claimed = 1'b1; test_walker_backpressure(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "apb_read_core_reset") begin test_claimed = 1'b1; test_apb_read_core_reset(); test_done = 1'b1; end end
   initial forever begin @(test_start); if (current_test == "cas_retry_count") begin test_claimed = 1'b1; test_cas_retry_count(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (current_test == "inv_drain_race") begin test_claimed = 1'b1; test_inv_drain_race(); test_done = 1'b1; end end
 
   task automatic run_test(string name);
     begin_test(name);
