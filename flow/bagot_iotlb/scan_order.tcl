@@ -109,10 +109,14 @@ foreach term [$block getBTerms] {
       incr i
       lappend members [lindex $chain $i]
     }
-    set leaf [[[$flop findITerm CLK] getNet] getName]
-    if {![dict exists $leaf_arrival $leaf]} {
-      dict set leaf_arrival $leaf [fast_arrival [$flop findITerm CLK]]
+    # A synchronizer's second stage can sit on another leaf, whose arrival the hop count needs.
+    foreach member $members {
+      set member_leaf [[[$member findITerm CLK] getNet] getName]
+      if {![dict exists $leaf_arrival $member_leaf]} {
+        dict set leaf_arrival $member_leaf [fast_arrival [$member findITerm CLK]]
+      }
     }
+    set leaf [[[$flop findITerm CLK] getNet] getName]
     lappend units [list $leaf $i $members]
   }
   set leaves {}
