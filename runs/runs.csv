@@ -78,3 +78,4 @@ bagot_iotlb_route_21,bagot_iotlb,detailed route,-0.0757,,-0.0453,63,0,,,tree sta
 bagot_iotlb_route_21_signoff,bagot_iotlb,sign-off without the ECO,-0.17137,,-0.13146,0,0,9832.6,,router database copied as 5_2_route.odb by hand; SIGNOFF FAIL only on slack clocks electrical record and seven pending rows that no longer held (equiv rtl gatesim power lvs ir routing pass; 157.5 mW; IR 1.39% VDD); hold share 5.53%; flat func -171.4/-48.0 ps; clk_core flops 180.8 ps apart at SS
 bagot_iotlb_route_21_eco,bagot_iotlb,ECO (scratch attempts),-0.7236,,-0.3253,0,0,,,RSZ-0074 on guides read back; placement estimates then GRT-0703; global router kept out of the repair: repair -11.6/+5.0 ps but rerouted clock nets left -723.6/-325.3 ps after extraction; with clock nets kept -807.7/-23.3 ps (signal nets rerouted at 60-80 fF; router 35121 after round 0); nets now compared by pin shapes
 bagot_iotlb_route_21_eco8,bagot_iotlb,ECO (scratch attempt),,,,,,,,nets compared by pin shapes and only neighbours of new or reshaped cells rerouted: 3387 nets; router stopped in round 0 on DRT-1231 (u_fill.entry_waiting[181] SE); the retry never matches since the Tcl error holds only the code; change taken out
+iotlb_port_route_05,iotlb_port,sign-off,0.0128,,0.0067,0,0,3587.1,25242,rebuilt from an empty build folder in 34 min; ECO found nothing to repair; SIGNOFF PASS 28 passed; hold share 4.84% and SLVT 0.1% on 6_final.odb (own checks now run there)

@@ -59,12 +59,12 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | top setup / hold routed, before the ECO | 0 | -171.4 ps at SS (343 endpoints) / -48.0 ps at FF (174), 717 slew violations (OpenRCX); the ECO's repair reached -11.6 ps / +5.0 ps before its route | `bagot_iotlb_route_21` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
-| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (1 proved equivalent) on the frozen RTL | sign-off `mutants`, commit 9b686a3 |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20; the survivor (bit 1 of the fill unit's drain count inverted on its decrement) still reaches 0 after four cycles, so no output differs, which the tool did not prove | sign-off `mutants` |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed / 5.53% routed (7,456 cells, frozen RTL, before the ECO) | `iotlb_port_route_01`, `bagot_iotlb_route_21` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed (own check on the final database) / 5.53% routed (7,456 cells, frozen RTL, before the ECO) | `iotlb_port_route_05`, `bagot_iotlb_route_21` |
 | clk_core insertion and skew | 600 ps / 100 ps | frozen RTL, routed, flat at SS: flops 487 to 668 ps (181 ps apart), SRAMs 56 to 110 ps ahead of their registers, 182 ps with SRAMs; 135 ps at FF | `bagot_iotlb_route_21` |
 | port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.4 to 327.9 ps, skew 11.4 ps (10.2 ps at FF) on the frozen RTL | `bagot_iotlb_route_21` |
-| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_01`, `bagot_iotlb_route_21` |
+| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_05`, `bagot_iotlb_route_21` |
 | static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.39% (VDD, 9.75 mV) and 1.24% (VSS) at the top against its 1.5% (sign-off, ideal supplies at the M9 pins, frozen RTL, before the ECO) | `iotlb_port_route_01`, `bagot_iotlb_route_21` |
 | DRC / LVS of the top | clean | frozen RTL, before the ECO: router 0 violations, the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows, LVS 0 shorts, 0 opens, every n-well tapped | `bagot_iotlb_route_21` |
 
@@ -89,8 +89,9 @@ sign-off.
 | `make top-synth`, `make top-place`, `make top-route` | the top level |
 | `make port-check-failures` | every own floorplan and scan check on its bad case |
 | `make top-cts`, `make top-grt` | the top's clock trees and global routing |
-| `make port-eco`, `make top-eco` | the ECO after the detailed route (extraction, repair, incremental route), which `port-route` and `top-route` include |
-| `make top-hold-share`, `make top-slvt-share`, `make top-route-image` | own checks and the layout picture of the routed top |
+| `make port-eco`, `make top-eco` | the ECO after the detailed route (extraction, repair, incremental route), which `port-route` and `top-route` include; it keeps the router's database when its own result is worse |
+| `make port-hold-share`, `make port-slvt-share`, `make top-hold-share`, `make top-slvt-share` | hold-buffer and SLVT shares of each routed level (own checks) |
+| `make top-route-image` | the layout picture of the routed top |
 | `make signoff` | every level to GDS, the full sign-off of both, and the own scripts |
 | `make flat-timing`, `make clock-report` | flat timing and clock trees across the partitions (own scripts) |
 | `make handoff`, `make handoff-check-failures` | the hand-off views of both levels read back in `sta`, and the read-back's bad inputs |
