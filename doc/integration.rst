@@ -466,10 +466,13 @@ APB trees arrive ahead of the core tree's mean that the budget counts from
 (``bagot_iotlb_cts_09``). These outputs can therefore change up to 89 ps
 sooner after the test clock edge than the budget allows.
 
-Note that OpenSTA, with ``test_mode`` held at 1 by case analysis, passes no
-clock through a clock gate. A session of one's own in ``sta`` therefore
-leaves the gated registers untimed in ``shift`` and ``capture``
-(``bagot_iotlb_cts_09``). The sign-off times them.
+Note that OpenSTA passes no rising edge through the kit's clock gate whose
+test enable is held constant by case analysis, and every register behind
+the gate is then untimed without a warning. The handed-off ``shift`` and
+``capture`` constraints therefore hold ``scan_en`` and ``test_mode`` at the
+scan flops' SE pins and the partitions' pins, not at the ports, and a
+chip-level reading must do the same. Flat timing fails any mode in which a
+register clock pin has no arrival of its triggering edge.
 
 Power and IR drop
 -----------------

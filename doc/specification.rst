@@ -223,7 +223,11 @@ ports and there is no separate test clock pin.
      - the capture cycle, flop to flop across the six trees
 
 Setup uncertainty is 3% of the period and hold uncertainty is 10 ps in every
-mode. Case analysis sets ``scan_en`` and ``test_mode`` as in the table.
+mode. Case analysis sets ``scan_en`` and ``test_mode`` as in the table, in
+the test modes at the scan flops' SE pins and the partitions' pins, so that
+the clock gates' test enables stay free and the registers behind them are
+timed (OpenSTA passes no rising edge through a gate whose test enable is
+constant).
 ``capture`` exists because every functional path between two domains becomes
 a timed path when one clock drives all the trees. Its setup is easy at
 10 ns, but its hold spans the difference between the trees, which is the same
