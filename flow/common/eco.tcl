@@ -272,7 +272,26 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 set router_args [concat -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
                    $router_args]
 # A pin that still has no access point stops the router (DRT-1231). The nets of its cell then
-# lose their wires too, and the route starts again, at most three times.
+# lose their wires too, and the route starts again, at most three times. The router's Tcl error
+# holds only the message code, so the pin is read from the last such line of the stage's log.
+proc pin_without_access {message} {
+  if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> cell]} {
+    return $cell
+  }
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![string match *DRT-1231* $message] || ![file readable $log]} {
+    return ""
+  }
+  after 2000
+  set file [open $log]
+  set matches [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $file]]
+  close $file
+  if {![llength $matches]} {
+    return ""
+  }
+  return [lindex $matches end]
+}
+
 # KEEPING THE ROUTER'S DATABASE
 # The ECO's result is kept only when it is better. A route that stops, leaves more violations or
 # unrouted nets, or a slack below 0 that is worse at any corner after extraction, gives the router's
@@ -288,10 +307,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {log_cmd detailed_route {*}$router_args} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> cell]} {
+  set cell [pin_without_access $message]
+  if {$attempt >= 3 || $cell eq ""} {
     keep_input "The ECO's route stopped: $message."
   }
-  set inst [$block findInst [string map {\\ {}} $cell]]
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $cell]]
+  }
   if {$inst eq "NULL"} {
     keep_input "The ECO's route stopped on a pin of $cell, which the database does not hold."
   }
