@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_test]
 # The tester holds scan_en low and test_mode high, so the scan flops load their functional
 # inputs and every clock gate is open. Both are held at the scan flops and the partitions'
 # pins, as in shift, so that the registers behind the gates keep their clock, and the two
-# ports are timed into the gates' test enables as the tester's inputs.
+# ports are timed into the gates' test enables for hold.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
   # Scan enable of the top's scan flops
@@ -19,6 +19,12 @@ if {[llength $scan_flops]} {
 set_case_analysis 0 [get_pins u_port*/scan_en]
 # Test mode of the partitions
 set_case_analysis 1 [get_pins u_port*/test_mode]
+
+# The tester changes scan_en and test_mode only between modes, with the test clock stopped for a
+# period, and holds them for the whole mode, as the case analysis above states at their loads.
+# Their paths into the gates' test enables therefore keep their hold check but no setup check:
+# the scan enable's buffer tree spans the die and takes up to 6.2 ns at SS.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # DERATES
 # Every cell and wire gets 5% of on-chip variation

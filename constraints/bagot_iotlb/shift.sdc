@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_test]
 # flops and the partitions' pins rather than at the ports, because OpenSTA passes no rising
 # edge through the kit's clock gate whose test enable is constant, and every register behind
 # a gate would then go untimed. The gates' test enables stay free, and the two ports are
-# timed into them as the tester's inputs.
+# timed into them for hold.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
   # Scan enable of the top's scan flops
@@ -18,6 +18,12 @@ if {[llength $scan_flops]} {
 }
 # Scan enable and test mode of the partitions
 set_case_analysis 1 [get_pins {u_port*/scan_en u_port*/test_mode}]
+
+# The tester changes scan_en and test_mode only between modes, with the test clock stopped for a
+# period, and holds them for the whole mode, as the case analysis above states at their loads.
+# Their paths into the gates' test enables therefore keep their hold check but no setup check:
+# the scan enable's buffer tree spans the die and takes up to 6.2 ns at SS.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # DERATES
 # Every cell and wire gets 5% of on-chip variation
