@@ -460,11 +460,17 @@ clock arrival after the tree (``bagot_iotlb_cts_09``), and every shift then
 runs from a later leaf into an earlier one.
 
 Hold in the test modes is not met yet (see Open items). In shift and
-capture the outputs that the partitions and the APB registers drive miss
-their zero minimum output delay by up to 89 ps at FF, because the port and
-APB trees arrive ahead of the core tree's mean that the budget counts from
-(``bagot_iotlb_cts_09``). These outputs can therefore change up to 89 ps
-sooner after the test clock edge than the budget allows.
+capture the outputs that the partitions drive miss their zero minimum output
+delay by up to 101 ps at FF, because the port trees arrive ahead of the core
+tree's mean that the budget counts from (``bagot_iotlb_route_22``). These
+outputs can therefore change up to 101 ps sooner after the test clock edge
+than the budget allows.
+
+The scan enable reaches the clock gates' test enables through a buffer tree
+that takes up to 6.2 ns at SS. The tester must change ``scan_en`` and
+``test_mode`` only between modes, with the test clock stopped for at least
+one 10 ns period, and the test-mode constraints time those two pins for hold
+alone.
 
 Note that OpenSTA passes no rising edge through the kit's clock gate whose
 test enable is held constant by case analysis, and every register behind
@@ -642,79 +648,52 @@ Read back so far
        through the kit's gate, and 6,906 of the 10,229 register clock pins
        had no clock. The constraints now hold both at the scan flops and
        the partitions' pins and leave the gates' test enables free.
-   * - top, routed
-     - not run, because the routed database does not exist yet
-     - none
+   * - top, routed (``bagot_iotlb_route_22``), with its SPEF
+     - ``make handoff``: every view, and the nine read-back sessions of
+       each level
+     - every session passes. The read-back does not judge slack, and the
+       slack that it prints is the sign-off's (see Open items)
 
 Open items
 ----------
 
 The block is not signed off yet. The partition passes its full sign-off
-(``iotlb_port_route_02``), and the top still misses every row below, as
-listed in ``signoff/pending``.
+(``iotlb_port_route_05``). The top misses the rows below, as listed in
+``signoff/pending``, on the router's database of ``bagot_iotlb_route_22``.
 
 .. list-table::
    :header-rows: 1
 
    * - row
      - what is open
-     - run
-   * - ``capture_hold``
-     - Capture-mode hold on the routed top reads -199.7 ps at SS and
-       -153.3 ps at FF in flat timing, as in shift, with -182.9 ps on the
-       paths into partition 3. The partition alone passes at +6.7 ps.
-     - ``bagot_iotlb_route_07``, ``iotlb_port_route_01``
    * - ``clock_report``
-     - ``clk_core`` fails at SS. The latest flop is at 614.2 ps against
-       600 ps, the flops are 86.8 ps apart against 65 ps, 226.0 ps with the
+     - ``clk_core`` fails at SS. The latest flop is at 640.5 ps against
+       600 ps, the flops are 109.6 ps apart against 65 ps, 132.5 ps with the
        SRAMs against 100 ps, and the SRAMs lead their input registers by
-       92.9 to 191.1 ps against 35 ps (SRAM figures are estimates). The port
+       41.5 to 75.2 ps against 35 ps (SRAM figures are estimates). The port
        trees and ``clk_apb`` pass.
-     - ``bagot_iotlb_route_07``
    * - ``flat_timing``
      - Fails in all six mode and corner sessions, with ``func`` setup
-       -223.2 ps at SS, ``func`` hold -91.8 ps at FF, and ``shift`` and
-       ``capture`` hold -199.7 ps at SS and -153.3 ps at FF.
-     - ``bagot_iotlb_route_07``
+       -218.5 ps at SS, ``func`` hold -24.7 ps at FF, and ``shift`` and
+       ``capture`` hold -141.6 ps at SS and -120.6 ps at FF, the worst from
+       ``walk_fill_data`` into the fill unit's gated registers.
    * - ``bagot_iotlb:slack``
-     - At global route the frozen RTL reads -141.8 ps of setup at SS on the
-       two banks' write-select registers, behind a late clock leaf, and
-       -14.6 ps on the cluster outputs, with 5 functional endpoints at down
-       to -11.3 ps of hold at FF. It has no complete detailed route yet.
-       The routed top on the older RTL reads -223.2 ps of setup at SS and
-       -91.8 ps of hold at FF.
-     - ``bagot_iotlb_route_14``, ``bagot_iotlb_route_07``
+     - Setup -139.3 ps at SS, hold -131.4 ps at SS on the cluster inputs
+       counted from the ideal edge (see ``top_port_budget``), and the
+       cluster outputs up to 101.2 ps short of their zero minimum output
+       delay in shift and capture. The ECO's hold repair is not in the
+       layout, because its route did not converge.
    * - ``bagot_iotlb:electrical``
-     - 994 pins over the 320 ps slew limit at SS and 15 over the
-       capacitance limit, because the first pass skipped the repair after
-       global routing.
-     - ``bagot_iotlb_route_07``
+     - 677 pins over the 320 ps slew limit at SS and 3 over the capacitance
+       limit.
    * - ``bagot_iotlb:clocks``
-     - Clock slew up to 204.9 ps against 60 ps at TT on 157 register clock
-       pins of the pass-through. The tree stage now splits spread leaves, and
-       the global-route estimate fell to 123.3 ps, which the sign-off has not
-       judged yet.
-     - ``bagot_iotlb_route_07``, ``bagot_iotlb_route_10``
-   * - ``bagot_iotlb:routing``
-     - The router left 34,649 violations after round 0 and 7,451 after round 1
-       on the frozen RTL, mostly on M2 east of the SRAMs, once the
-       core grid's M5 straps stood every 5.4 um. The older RTL kept 16,718
-       after two rounds.
-     - ``bagot_iotlb_route_14``, ``bagot_iotlb_route_07``
-   * - ``bagot_iotlb:drc``
-     - Not judged on a routed top. The DRC deck had not finished when the
-       session ended, and it cannot pass with the router violations above.
-     - ``bagot_iotlb_route_07``
-   * - ``bagot_iotlb:lvs``
-     - 502 shorts left by the stopped router, and 528 n-wells without a tap
-       inside the outline of ``u_port1``, whose own LVS passes. The cause of
-       the wells is not found yet.
-     - ``bagot_iotlb_route_07``
+     - Clock slew up to 119.0 ps against 60 ps at TT on 111 register clock
+       pins.
+   * - ``bagot_iotlb:ir``
+     - Static drop on VDD 1.535% against the top's 1.5%.
    * - ``bagot_iotlb:record``
      - The top has no row of sign-off figures yet. It gets one once a routed
        top's timing settles.
-     - none
    * - ``top_port_budget``
      - ``tool:`` row. The sign-off counts the top's cluster budgets from the
        ideal edge (see Port budgets), and flat timing stands in.
-     - ``bagot_iotlb_route_07``

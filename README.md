@@ -10,30 +10,29 @@ page-table walker outside. A first write to a clean page sets the dirty bit of b
 descriptors by compare-and-swap before the write is answered. The block also carries the
 read-data network's 512-bit bus from west to east with a fixed latency of two core cycles.
 
-<img src="runs/bagot_iotlb_route_21.png" width="480" alt="routed top">
+<img src="runs/bagot_iotlb_route_22.png" width="480" alt="routed top">
 
-The picture is the detailed route of the frozen RTL's top in run `bagot_iotlb_route_21`, before
-the ECO: partitions at the north and south edges, the two banks' SRAMs between them, standard
-cells in the centre band and the east strip, and the pass-through's wires across the die on M6.
+The picture is the detailed route of the top in run `bagot_iotlb_route_22`: partitions at the
+north and south edges, the two banks' SRAMs between them, standard cells in the centre band and
+the east strip, and the pass-through's wires across the die on M6.
 
-**Status.** The design is not signed off. The RTL is frozen at commit 9b686a3, with the
-outlines given in the specification (section RTL freeze), which the locked limits hold as
-die-area goals: the partition's core is 79.596 x 71.01 um and the top's 435.24 x 217.62 um. The
-partition is routed to GDS by `make` from an empty build folder and its full sign-off gives
-SIGNOFF PASS (runs `iotlb_port_route_02` and `iotlb_port_route_03`, repeated in
-`bagot_iotlb_route_16`, `iotlb_port_route_04` and `bagot_iotlb_route_21`). With the tree
-builder's double-spacing rule taken off the clock nets, the top's detailed router converges to
-0 violations in 7 rounds and 33 min at 14 threads (`bagot_iotlb_route_21`; route_16 needed
-2 h 11 min and left 4). The top's sign-off on that route, run without the ECO, passes
-equivalence with the synthesized netlist and with the RTL, gate-level simulation, power
-(157.5 mW at TT), IR drop (1.39% on VDD), LVS, routing and DRC, and fails on setup (-171.4 ps
-at SS), hold (-48.0 ps at FF inside clk_core, -131.5 ps at SS on the cluster inputs counted from
-the ideal edge), clock skew and slew, and 717 slew violations. The clk_core tree still spreads
-its flops over 181 ps at SS (487 to 668 ps). The ECO repairs these to -11.6 ps of
-setup and +5.0 ps of hold, but its detailed router then rips up as much as a full route and the
-nets that it routes again come back long (-807.7 ps of setup after extraction), so `make
-top-route` does not yet give a better top than the router's own database, and no top has been
-signed off with the ECO.
+**Status.** The design is not signed off. The RTL was frozen at commit 9b686a3 and has since
+taken two fixes, each with the bench test that failed before it: an APB read in flight when a
+core reset starts now returns the register or an error, never 0 without one
+(`apb_read_core_reset`), and `EVT_CAS_RETRIES` counts the retries that `RETRY_LIMIT` limits
+(`cas_retry_count`). The outlines are those of the specification (section RTL freeze), which the
+locked limits hold as die-area goals: the partition's core is 79.596 x 71.01 um and the top's
+435.24 x 217.62 um. `make` takes both levels from an empty build folder to GDS (runs
+`iotlb_port_route_05` and `bagot_iotlb_route_22`). The partition's full sign-off gives SIGNOFF
+PASS. The top's sign-off passes equivalence with the synthesized netlist and with the RTL,
+gate-level simulation, power, LVS, routing, DRC, the constraint checks and the port-register
+skew, and fails on setup (-139.3 ps at SS), hold (-17.8 ps at FF inside clk_core, -131.4 ps at
+SS on the cluster inputs counted from the ideal edge, and up to -101.2 ps on the cluster outputs
+in shift and capture), clock slew at TT, 677 slew violations and IR drop on VDD (1.535% against
+the top's 1.5%). The shift and capture constraints now time the registers behind the clock
+gates, which they left untimed before. The top's ECO repairs hold, but its router does not
+converge on the top (2,193 violations left), so the ECO keeps the router's database and the
+layout is the detailed route without it.
 What is open stands in `signoff/pending` with its figure.
 
 Targets and results
@@ -53,20 +52,20 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
 | top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_10` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02`, `iotlb_port_route_04` |
-| top setup / hold slack, all modes and corners | 0 | -171.4 ps setup at SS, -48.0 ps hold at FF inside clk_core, -131.5 ps at SS on the cluster inputs from the ideal edge (sign-off, routed, before the ECO); flat -171.4 ps, -48.0 ps in func and -100.8 ps in shift and capture at FF | `bagot_iotlb_route_21` |
+| top setup / hold slack, all modes and corners | 0 | sign-off: -139.3 ps setup at SS; hold -131.4 ps at SS on the cluster inputs from the ideal edge, up to -101.2 ps on the cluster outputs in shift and capture; flat: -218.5 ps setup and -24.7 ps hold at FF in func, -141.6 ps hold at SS in shift and capture | `bagot_iotlb_route_22` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -35.3 ps at SS / -12.1 ps at FF with the closing full route (-107.6 / -71.3 ps in `bagot_iotlb_route_16`) | `bagot_iotlb_route_18` |
-| top setup / hold routed, before the ECO | 0 | -171.4 ps at SS (343 endpoints) / -48.0 ps at FF (174), 717 slew violations (OpenRCX); the ECO's repair reached -11.6 ps / +5.0 ps before its route | `bagot_iotlb_route_21` |
+| top setup / hold at global route | 0 | -62.8 ps at SS / -16.5 ps at FF with the closing full route (17 edges over capacity) | `bagot_iotlb_route_22` |
+| top setup / hold routed | 0 | -122.2 ps at SS (273 endpoints) / -17.8 ps at FF (89), 677 slew violations (OpenRCX, the ECO's reading); the ECO's hold repair was not kept, since its route left 2,193 violations | `bagot_iotlb_route_22` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20; the survivor (bit 1 of the fill unit's drain count inverted on its decrement) still reaches 0 after four cycles, so no output differs, which the tool did not prove | sign-off `mutants` |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% routed (own check on the final database) / 5.53% routed (7,456 cells, frozen RTL, before the ECO) | `iotlb_port_route_05`, `bagot_iotlb_route_21` |
-| clk_core insertion and skew | 600 ps / 100 ps | frozen RTL, routed, flat at SS: flops 487 to 668 ps (181 ps apart), SRAMs 56 to 110 ps ahead of their registers, 182 ps with SRAMs; 135 ps at FF | `bagot_iotlb_route_21` |
-| port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.4 to 327.9 ps, skew 11.4 ps (10.2 ps at FF) on the frozen RTL | `bagot_iotlb_route_21` |
-| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_05`, `bagot_iotlb_route_21` |
-| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.39% (VDD, 9.75 mV) and 1.24% (VSS) at the top against its 1.5% (sign-off, ideal supplies at the M9 pins, frozen RTL, before the ECO) | `iotlb_port_route_01`, `bagot_iotlb_route_21` |
-| DRC / LVS of the top | clean | frozen RTL, before the ECO: router 0 violations, the kit's deck finds nothing beyond stock-block rules on 194 of 968 windows, LVS 0 shorts, 0 opens, every n-well tapped | `bagot_iotlb_route_21` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 6.78% (9,169 cells), own checks on the routed databases | `iotlb_port_route_05`, `bagot_iotlb_route_22` |
+| clk_core insertion and skew | 600 ps / 100 ps | routed, flat at SS: flops 531 to 641 ps (110 ps apart), SRAMs 42 to 75 ps ahead of their registers, 133 ps with SRAMs; 115 ps at FF | `bagot_iotlb_route_22` |
+| port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.3 to 327.8 ps, skew 11.4 ps (10.2 ps at FF) | `bagot_iotlb_route_22` |
+| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_05`, `bagot_iotlb_route_22` |
+| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.535% on VDD (10.7 mV) at the top against its 1.5%, VSS within it (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_22` |
+| DRC / LVS of the top | clean | router 0 violations, the kit's deck finds nothing beyond stock-block rules, LVS passes (sign-off) | `bagot_iotlb_route_22` |
 
 Building and testing
 --------------------
