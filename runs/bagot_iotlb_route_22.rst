@@ -91,8 +91,8 @@ Sign-off
    PASS  routing      6 of 6 items passed, 1372 s
    OPEN  clocks       15 of 18 items passed, 1686 s
            fail slew/func/TT: 119.02 ps (at most 60), u_xbar.request_generation[25]$_DFF_P_/CLK; 111 of 10205 pins over
-   PASS  mutants      2 of 2 items passed, 2166 s
-   PASS  drc          3 of 3 items passed, 2316 s
+   PASS  mutants      2 of 2 items passed, 2270 s
+   PASS  drc          3 of 3 items passed, 2359 s
    FAIL  levels       0 of 1 items passed, 0 s
            fail iotlb_port: no run of its own has judged this GDS
    SIGNOFF FAIL bagot_iotlb (not signed off): 24 passed; failed: ir, levels; open: slack, clocks, electrical, record
