@@ -51,7 +51,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | top cells of its own | about 18,000 (planned size corrected in the specification) | 48,693, 44,403 without buffers | `bagot_iotlb_synth_03` |
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
 | top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_10` |
-| partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_02`, `iotlb_port_route_04` |
+| partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_05` |
 | top setup / hold slack, all modes and corners | 0 | sign-off: -139.3 ps setup at SS; hold -131.4 ps at SS on the cluster inputs from the ideal edge, up to -101.2 ps on the cluster outputs in shift and capture; flat: -218.5 ps setup and -24.7 ps hold at FF in func, -141.6 ps hold at SS in shift and capture | `bagot_iotlb_route_22` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
 | top setup / hold at global route | 0 | -62.8 ps at SS / -16.5 ps at FF with the closing full route (17 edges over capacity) | `bagot_iotlb_route_22` |
