@@ -116,6 +116,10 @@ With the constraints as committed, the timing items read (``--only slack``):
    fail hold/shift/FF: -0.017782 ns, u_port3/core_req_vmid[6] to u_xbar.context_vmid[454]$_DFF_P_/D; 527 of 23104 endpoints miss
    fail hold/shift/SS: -0.017704 ns, walk_fill_data[80] to u_fill.fill_word[80]$_DFF_P_/D; 2 of 23104 endpoints miss
 
+The partition's sign-off on its new GDS gave SIGNOFF PASS again (28 passed), and the top's
+``levels`` item then passed (``--only levels``). ``exceptions`` and ``sdc`` pass with the
+constraints as committed (``--only exceptions``: 3 of 3 and 30 of 30).
+
 Setup in shift and capture passes. The cluster inputs' hold counts from the ideal edge at this
 level (``top_port_budget``); flat timing reads +10.1 ps of hold on every port clock.
 
