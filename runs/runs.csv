@@ -81,4 +81,4 @@ bagot_iotlb_route_21_eco8,bagot_iotlb,ECO (scratch attempt),,,,,,,,nets compared
 iotlb_port_route_05,iotlb_port,sign-off,0.0128,,0.0067,0,0,3587.1,25242,rebuilt from an empty build folder in 34 min; ECO found nothing to repair; SIGNOFF PASS 28 passed; hold share 4.84% and SLVT 0.1% on 6_final.odb (own checks now run there)
 bagot_iotlb_route_22,bagot_iotlb,detailed route,-0.0628,,-0.0165,17,0,9860.3,,RTL with the APB and retry-counter fixes from an empty folder; tree stage 17.1 min with 8205 hold buffers (6.07%); GRT 51.3 min (-377.6 before repair; closing route 17 edges over); router 27916/4536/3201/90/18/18 then 1-2 for 16 rounds then 0 in 36.6 min at 14 threads (34.3 GB); figures are global route
 bagot_iotlb_route_22_eco,bagot_iotlb,ECO (hold alone),-0.1222,,-0.0178,0,2193,,,before the ECO -122.2 ps setup (273) and -17.8 ps hold at FF (89); 147 cells and 1028 nets; DRT-1231 on u_xbar.context_vpn[479] SE read from the log and retried; router 9290/2528/2397/2199 then 2193 to round 64; router's database kept (FLW-1022)
-bagot_iotlb_route_22_signoff,bagot_iotlb,sign-off,-0.13925,,-0.13142,0,0,9860.3,,router's database; SIGNOFF FAIL 24 passed; ir 1.535% VDD; levels (partition GDS written again after its sign-off); open slack clocks (slew 119.0 ps TT) electrical (677 slew) record; port skew passes; shift setup passes with the committed constraints; flat func -218.5/-24.7 and test modes -141.6 ps hold; hold share 6.78%
+bagot_iotlb_route_22_signoff,bagot_iotlb,sign-off,-0.13925,,-0.13142,0,0,9860.3,,router's database; SIGNOFF FAIL 24 passed; ir 1.535% VDD; levels (partition GDS written again after its sign-off; passes after the partition signed off again); open slack clocks (slew 119.0 ps TT) electrical (677 slew) record; port skew passes; shift setup passes with the committed constraints; flat func -218.5/-24.7 and test modes -141.6 ps hold; hold share 6.78%
