@@ -468,9 +468,9 @@ than the budget allows.
 
 The scan enable reaches the clock gates' test enables through a buffer tree
 that takes up to 6.2 ns at SS. The tester must change ``scan_en`` and
-``test_mode`` only between modes, with the test clock stopped for at least
-one 10 ns period, and the test-mode constraints time those two pins for hold
-alone.
+``test_mode`` only between modes and stop the test clock for at least two
+10 ns periods after a change. The test-mode constraints bound those two pins'
+paths at 20 ns and keep their hold check.
 
 Note that OpenSTA passes no rising edge through the kit's clock gate whose
 test enable is held constant by case analysis, and every register behind

@@ -20,11 +20,12 @@ set_case_analysis 0 [get_pins u_port*/scan_en]
 # Test mode of the partitions
 set_case_analysis 1 [get_pins u_port*/test_mode]
 
-# The tester changes scan_en and test_mode only between modes, with the test clock stopped for a
-# period, and holds them for the whole mode, as the case analysis above states at their loads.
-# Their paths into the gates' test enables therefore keep their hold check but no setup check:
-# the scan enable's buffer tree spans the die and takes up to 6.2 ns at SS.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# The tester changes scan_en and test_mode only between modes, and holds them for the whole
+# mode, as the case analysis above states at their loads. It stops the test clock for two
+# periods after a change, so their paths into the gates' test enables are bounded at 20 ns
+# instead of one period, and keep their hold check. The scan enable's buffer tree spans the
+# die and takes up to 6.2 ns at SS after the 5 ns input budget.
+set_max_delay 20000 -from [get_ports {scan_en test_mode}]
 
 # DERATES
 # Every cell and wire gets 5% of on-chip variation
