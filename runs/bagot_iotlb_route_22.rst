@@ -103,7 +103,7 @@ new file) after the partition's own sign-off, when a later ``make`` found the EC
 and ran the partition's ECO, fill and GDS steps again; the partition's sign-off was run again on
 that GDS and the top's ``levels`` item after it (below).
 
-With the constraints as committed, the timing items read (``--only slack``):
+With the setup false path, the timing items read (``--only slack``):
 
 .. code-block:: text
 
@@ -117,8 +117,8 @@ With the constraints as committed, the timing items read (``--only slack``):
    fail hold/shift/SS: -0.017704 ns, walk_fill_data[80] to u_fill.fill_word[80]$_DFF_P_/D; 2 of 23104 endpoints miss
 
 The partition's sign-off on its new GDS gave SIGNOFF PASS again (28 passed), and the top's
-``levels`` item then passed (``--only levels``). ``exceptions`` and ``sdc`` pass with the
-constraints as committed (``--only exceptions``: 3 of 3 and 30 of 30).
+``levels`` item then passed (``--only levels``). ``exceptions`` and ``sdc`` passed with the setup
+false path (``--only exceptions``: 3 of 3 and 30 of 30).
 
 Setup in shift and capture passes. The cluster inputs' hold counts from the ideal edge at this
 level (``top_port_budget``); flat timing reads +10.1 ps of hold on every port clock.
@@ -130,9 +130,11 @@ before this change, ``shift`` leaves 6,906 of them without it (flat timing's sel
 Once the gated registers were timed, the scan enable's buffer tree, which spans the die in a
 chain of 40 buffers and takes up to 6.2 ns at SS, reached the clock gates' test enables 1.87 ns
 after the next test clock edge in ``shift`` (``setup/shift/SS``). The tester holds ``scan_en``
-and ``test_mode`` for a whole mode, so those paths keep their hold check and lose the setup check
-(commit of the constraints), and the timing items were run again with the constraints as
-committed (``--only slack``, 4 jobs).
+and ``test_mode`` for a whole mode and stops the test clock for two periods after changing them,
+so those paths are now bounded at 20 ns and keep their hold check. A setup false path was tried
+first and run through the timing items (``--only slack``, 4 jobs; the lines below), but the
+landing check's early sign-off then failed ``constrained`` (both pins cut in every mode), so
+the bound replaced it; ``--only slack,constrained`` was run again with it.
 
 Flat timing and the clock report on the same database:
 
