@@ -134,7 +134,8 @@ and ``test_mode`` for a whole mode and stops the test clock for two periods afte
 so those paths are now bounded at 20 ns and keep their hold check. A setup false path was tried
 first and run through the timing items (``--only slack``, 4 jobs; the lines below), but the
 landing check's early sign-off then failed ``constrained`` (both pins cut in every mode), so
-the bound replaced it; ``--only slack,constrained`` was run again with it.
+the bound replaced it. With the bound, ``--only slack,constrained`` gives the same slack items
+(36 of 54, the shift and capture setup passing) and ``constrained`` 26 of 26.
 
 Flat timing and the clock report on the same database:
 
