@@ -453,18 +453,25 @@ budgeted at 5 ns maximum and 0 minimum from the test clock's mean arrival
      - 254 or 255 flops in ``clk_core`` and 69 in ``clk_apb``
        (``bagot_iotlb_place_04``)
 
-All 104 chains were flushed through the top's ports on the placed
-databases (``bagot_iotlb_place_04``), not on routed ones. The chain lengths
+All 104 chains were flushed through the top's ports on the routed
+databases (``bagot_iotlb_route_23``), 0 bits wrong. The chain lengths
 of the frozen RTL are not recorded. The top's chains are ordered by falling
 clock arrival after the tree (``bagot_iotlb_cts_09``), and every shift then
 runs from a later leaf into an earlier one.
 
-Hold in the test modes is not met yet (see Open items). In shift and
-capture the outputs that the partitions drive miss their zero minimum output
-delay by up to 101 ps at FF, because the port trees arrive ahead of the core
-tree's mean that the budget counts from (``bagot_iotlb_route_22``). These
-outputs can therefore change up to 101 ps sooner after the test clock edge
-than the budget allows.
+Hold in the test modes is not met at every port yet (see Open items). In
+shift and capture 220 of the outputs that the partitions drive miss their
+zero minimum output delay by up to 102 ps at FF, because the port trees
+arrive ahead of the core tree's mean that the budget counts from, and their
+hold repair would cost their func setup at SS (``bagot_iotlb_route_23``).
+These outputs can therefore change up to 102 ps sooner after the test clock
+edge than the budget allows. Counted from the test clock's mean over every
+register, the partitions' included, as flat timing counts it, the data
+inputs into the fill unit and the read-data network miss their zero minimum
+input delay by up to 112 ps at SS: the tester must hold them that much
+longer after the test clock edge. Hold between registers is met in both
+test modes as the sign-off reads the top, while flat timing finds misses of
+up to 12.9 ps at FF inside the partitions' FIFOs (see Open items).
 
 The scan enable reaches the clock gates' test enables through a buffer tree
 that takes up to 6.2 ns at SS. The tester must change ``scan_en`` and
@@ -648,7 +655,7 @@ Read back so far
        through the kit's gate, and 6,906 of the 10,229 register clock pins
        had no clock. The constraints now hold both at the scan flops and
        the partitions' pins and leave the gates' test enables free.
-   * - top, routed (``bagot_iotlb_route_22``), with its SPEF
+   * - top, routed (``bagot_iotlb_route_23``), with its SPEF
      - ``make handoff``: every view, and the nine read-back sessions of
        each level
      - every session passes. The read-back does not judge slack, and the
@@ -659,7 +666,8 @@ Open items
 
 The block is not signed off yet. The partition passes its full sign-off
 (``iotlb_port_route_05``). The top misses the rows below, as listed in
-``signoff/pending``, on the router's database of ``bagot_iotlb_route_22``.
+``signoff/pending``, on the layout of ``bagot_iotlb_route_23`` (the ECO's
+database on the router's database of ``bagot_iotlb_route_22``).
 
 .. list-table::
    :header-rows: 1
@@ -667,30 +675,33 @@ The block is not signed off yet. The partition passes its full sign-off
    * - row
      - what is open
    * - ``clock_report``
-     - ``clk_core`` fails at SS. The latest flop is at 640.5 ps against
-       600 ps, the flops are 109.6 ps apart against 65 ps, 132.5 ps with the
+     - ``clk_core`` fails at SS. The latest flop is at 647.2 ps against
+       600 ps, the flops are 114.1 ps apart against 65 ps, 138.1 ps with the
        SRAMs against 100 ps, and the SRAMs lead their input registers by
-       41.5 to 75.2 ps against 35 ps (SRAM figures are estimates). The port
+       41.8 to 76.6 ps against 35 ps (SRAM figures are estimates). The port
        trees and ``clk_apb`` pass.
    * - ``flat_timing``
      - Fails in all six mode and corner sessions, with ``func`` setup
-       -218.5 ps at SS, ``func`` hold -24.7 ps at FF, and ``shift`` and
-       ``capture`` hold -141.6 ps at SS and -120.6 ps at FF, the worst from
-       ``walk_fill_data`` into the fill unit's gated registers.
+       -211.1 ps at SS, ``func`` hold -4.1 ps at FF (the partitions'
+       ``core_req`` registers into the crossbar), and ``shift`` and
+       ``capture`` hold -112.0 ps at SS and -92.4 ps at FF, on the data
+       inputs counted from the mean over every register and, at FF, inside
+       the partitions' FIFOs by up to 12.9 ps.
    * - ``bagot_iotlb:slack``
-     - Setup -139.3 ps at SS, hold -131.4 ps at SS on the cluster inputs
-       counted from the ideal edge (see ``top_port_budget``), and the
-       cluster outputs up to 101.2 ps short of their zero minimum output
-       delay in shift and capture. The ECO's hold repair is not in the
-       layout, because its route did not converge.
+     - Setup -141.6 ps at SS, hold -131.3 ps at SS on the cluster inputs
+       counted from the ideal edge (see ``top_port_budget``), and 220
+       cluster outputs up to 101.9 ps short of their zero minimum output
+       delay in shift and capture. Hold inside the top is met in every mode
+       and corner.
    * - ``bagot_iotlb:electrical``
-     - 677 pins over the 320 ps slew limit at SS and 3 over the capacitance
+     - 659 pins over the 320 ps slew limit at SS and 3 over the capacitance
        limit.
    * - ``bagot_iotlb:clocks``
-     - Clock slew up to 119.0 ps against 60 ps at TT on 111 register clock
+     - Clock slew up to 117.5 ps against 60 ps at TT on 107 register clock
        pins.
    * - ``bagot_iotlb:ir``
-     - Static drop on VDD 1.535% against the top's 1.5%.
+     - Static drop on VDD 1.538% against the top's 1.5%, at the east end of
+       the cell rows between bank 1's tag SRAM columns.
    * - ``bagot_iotlb:record``
      - The top has no row of sign-off figures yet. It gets one once a routed
        top's timing settles.

@@ -82,3 +82,5 @@ iotlb_port_route_05,iotlb_port,sign-off,0.0128,,0.0067,0,0,3587.1,25242,rebuilt 
 bagot_iotlb_route_22,bagot_iotlb,detailed route,-0.0628,,-0.0165,17,0,9860.3,,RTL with the APB and retry-counter fixes from an empty folder; tree stage 17.1 min with 8205 hold buffers (6.07%); GRT 51.3 min (-377.6 before repair; closing route 17 edges over); router 27916/4536/3201/90/18/18 then 1-2 for 16 rounds then 0 in 36.6 min at 14 threads (34.3 GB); figures are global route
 bagot_iotlb_route_22_eco,bagot_iotlb,ECO (hold alone),-0.1222,,-0.0178,0,2193,,,before the ECO -122.2 ps setup (273) and -17.8 ps hold at FF (89); 147 cells and 1028 nets; DRT-1231 on u_xbar.context_vpn[479] SE read from the log and retried; router 9290/2528/2397/2199 then 2193 to round 64; router's database kept (FLW-1022)
 bagot_iotlb_route_22_signoff,bagot_iotlb,sign-off,-0.13925,,-0.13142,0,0,9860.3,,router's database; SIGNOFF FAIL 24 passed; ir 1.535% VDD; levels (partition GDS written again after its sign-off; passes after the partition signed off again); open slack clocks (slew 119.0 ps TT) electrical (677 slew) record; port skew passes; shift setup passes with the committed constraints; flat func -218.5/-24.7 and test modes -141.6 ps hold; hold share 6.78%
+bagot_iotlb_route_23_eco,bagot_iotlb,ECO (func and test-mode hold; full route),-0.1416,,0.0021,0,0,,,on route_22's router database at commit 7870b3a; own flow constraints read on the extracted parasitics (setup -139.0 before); 1077 hold buffers (test modes 484 endpoints from -35.4 to +10.0 ps); every net routed again from its guides 29130/4457/3237/62/7/3/2/2/0 in 39.0 min (32.1 GB); kept (FLW-1023)
+bagot_iotlb_route_23_signoff,bagot_iotlb,sign-off,-0.14163,,-0.13134,0,0,9970.2,,SIGNOFF FAIL 24 passed; levels failed (partition signed off beside it) and passes after; open slack (hold inside met in every mode; cluster inputs from the ideal edge; 220 cluster outputs in test modes -101.9) clocks (slew 117.5 ps TT) electrical (659 slew) ir (1.538% VDD) record; flat func -211.1/-4.1 and test modes -112.0 SS/-92.4 FF (input ports); hold share 7.81%; scan flush 104 chains; hand-off passes

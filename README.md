@@ -10,9 +10,9 @@ page-table walker outside. A first write to a clean page sets the dirty bit of b
 descriptors by compare-and-swap before the write is answered. The block also carries the
 read-data network's 512-bit bus from west to east with a fixed latency of two core cycles.
 
-<img src="runs/bagot_iotlb_route_22.png" width="480" alt="routed top">
+<img src="runs/bagot_iotlb_route_23.png" width="480" alt="routed top">
 
-The picture is the detailed route of the top in run `bagot_iotlb_route_22`: partitions at the
+The picture is the detailed route of the top in run `bagot_iotlb_route_23`: partitions at the
 north and south edges, the two banks' SRAMs between them, standard cells in the centre band and
 the east strip, and the pass-through's wires across the die on M6.
 
@@ -23,16 +23,19 @@ core reset starts now returns the register or an error, never 0 without one
 (`cas_retry_count`). The outlines are those of the specification (section RTL freeze), which the
 locked limits hold as die-area goals: the partition's core is 79.596 x 71.01 um and the top's
 435.24 x 217.62 um. `make` takes both levels from an empty build folder to GDS (runs
-`iotlb_port_route_05` and `bagot_iotlb_route_22`). The partition's full sign-off gives SIGNOFF
+`iotlb_port_route_05` and `bagot_iotlb_route_22`, whose router database the ECO of
+`bagot_iotlb_route_23` takes to the current layout). The partition's full sign-off gives SIGNOFF
 PASS. The top's sign-off passes equivalence with the synthesized netlist and with the RTL,
 gate-level simulation, power, LVS, routing, DRC, the constraint checks and the port-register
-skew, and fails on setup (-139.3 ps at SS), hold (-17.8 ps at FF inside clk_core, -131.4 ps at
-SS on the cluster inputs counted from the ideal edge, and up to -101.2 ps on the cluster outputs
-in shift and capture), clock slew at TT, 677 slew violations and IR drop on VDD (1.535% against
-the top's 1.5%). The shift and capture constraints now time the registers behind the clock
-gates, which they left untimed before. The top's ECO repairs hold, but its router does not
-converge on the top (2,193 violations left), so the ECO keeps the router's database and the
-layout is the detailed route without it.
+skew, and hold inside the top in every mode and corner. It fails on setup (-141.6 ps at SS),
+hold on the cluster inputs counted from the ideal edge (-131.3 ps at SS), the cluster outputs
+in shift and capture (up to -101.9 ps, those that the test-mode repair leaves out for their func
+setup), clock slew at TT, 659 slew violations and IR drop on VDD (1.538% against the top's 1.5%).
+The shift and capture constraints time the registers behind the clock gates. The top's ECO
+repairs func and then test-mode hold and routes every net again from its guides, since a route
+of the changed nets alone did not converge. Flat timing still finds test-mode hold misses on
+the tester-interface inputs, counted from the mean over every register, and inside the
+partitions at FF.
 What is open stands in `signoff/pending` with its figure.
 
 Targets and results
@@ -52,20 +55,20 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
 | top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_10` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_05` |
-| top setup / hold slack, all modes and corners | 0 | sign-off: -139.3 ps setup at SS; hold -131.4 ps at SS on the cluster inputs from the ideal edge, up to -101.2 ps on the cluster outputs in shift and capture; flat: -218.5 ps setup and -24.7 ps hold at FF in func, -141.6 ps hold at SS in shift and capture | `bagot_iotlb_route_22` |
+| top setup / hold slack, all modes and corners | 0 | sign-off: -141.6 ps setup at SS; hold -131.3 ps at SS on the cluster inputs from the ideal edge, up to -101.9 ps on 220 cluster outputs in shift and capture, met inside the top; flat: -211.1 ps setup and -4.1 ps hold at FF in func, -112.0 ps hold at SS in shift and capture (input ports) | `bagot_iotlb_route_23` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
 | top setup / hold at global route | 0 | -62.8 ps at SS / -16.5 ps at FF with the closing full route (17 edges over capacity) | `bagot_iotlb_route_22` |
-| top setup / hold routed | 0 | -122.2 ps at SS (273 endpoints) / -17.8 ps at FF (89), 677 slew violations (OpenRCX, the ECO's reading); the ECO's hold repair was not kept, since its route left 2,193 violations | `bagot_iotlb_route_22` |
+| top setup / hold routed | 0 | after the ECO: -141.6 ps at SS (361 endpoints) / +2.1 ps at FF, 659 slew violations (OpenRCX, the ECO's reading); before it -139.0 ps / -17.8 ps (126) | `bagot_iotlb_route_23` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20; the survivor (bit 1 of the fill unit's drain count inverted on its decrement) still reaches 0 after four cycles, so no output differs, which the tool did not prove | sign-off `mutants` |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 6.78% (9,169 cells), own checks on the routed databases | `iotlb_port_route_05`, `bagot_iotlb_route_22` |
-| clk_core insertion and skew | 600 ps / 100 ps | routed, flat at SS: flops 531 to 641 ps (110 ps apart), SRAMs 42 to 75 ps ahead of their registers, 133 ps with SRAMs; 115 ps at FF | `bagot_iotlb_route_22` |
-| port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.3 to 327.8 ps, skew 11.4 ps (10.2 ps at FF) | `bagot_iotlb_route_22` |
-| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_05`, `bagot_iotlb_route_22` |
-| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.535% on VDD (10.7 mV) at the top against its 1.5%, VSS within it (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_22` |
-| DRC / LVS of the top | clean | router 0 violations, the kit's deck finds nothing beyond stock-block rules, LVS passes (sign-off) | `bagot_iotlb_route_22` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 7.81% (10,246 cells), own checks on the routed databases | `iotlb_port_route_05`, `bagot_iotlb_route_23` |
+| clk_core insertion and skew | 600 ps / 100 ps | routed, flat at SS: flops 533 to 647 ps (114 ps apart), SRAMs 42 to 77 ps ahead of their registers, 138 ps with SRAMs; 114 ps at FF | `bagot_iotlb_route_23` |
+| port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.3 to 327.8 ps, skew 11.4 ps (10.2 ps at FF) | `bagot_iotlb_route_23` |
+| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_05`, `bagot_iotlb_route_23` |
+| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.538% on VDD (10.8 mV) at the top against its 1.5%, VSS within it (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_23` |
+| DRC / LVS of the top | clean | router 0 violations, the kit's deck finds nothing beyond stock-block rules, LVS passes (sign-off) | `bagot_iotlb_route_23` |
 
 Building and testing
 --------------------
@@ -88,7 +91,7 @@ sign-off.
 | `make top-synth`, `make top-place`, `make top-route` | the top level |
 | `make port-check-failures` | every own floorplan and scan check on its bad case |
 | `make top-cts`, `make top-grt` | the top's clock trees and global routing |
-| `make port-eco`, `make top-eco` | the ECO after the detailed route (extraction, repair, incremental route), which `port-route` and `top-route` include; it keeps the router's database when its own result is worse |
+| `make port-eco`, `make top-eco` | the ECO after the detailed route (extraction, repair, and a route of the changed nets, or at the top of every net from its guides), which `port-route` and `top-route` include; it keeps the router's database when its own result is worse |
 | `make port-hold-share`, `make port-slvt-share`, `make top-hold-share`, `make top-slvt-share` | hold-buffer and SLVT shares of each routed level (own checks) |
 | `make top-route-image` | the layout picture of the routed top |
 | `make signoff` | every level to GDS, the full sign-off of both, and the own scripts |
