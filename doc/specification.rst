@@ -828,6 +828,17 @@ return route and fault record, the miss table and the scoreboard) stand
 across the centre band from the SRAMs, and a decision formed in cycle 4 left
 no time for those wires.
 
+The return registers belong at the partition's ``core_rsp_`` pins, which lie
+at the west end of each partition's core edge, because the partition spends
+most of the next cycle behind them. Placement alone pulls them towards their
+input logic in the centre band and the east strip, and for the west ports
+that put them about 350 um from their pins (run ``bagot_iotlb_route_23``).
+After global placement the flow moves each of them, with the buffers and
+inverters between it and its pin, to just outside the partition in front of
+its pin, and detailed placement legalizes them there. The route from the
+banks, the miss table and the scoreboard then takes cycle 4, as the table
+gives it.
+
 The latency has no cycle to spare. Any further stage on the lookup path,
 such as a register on the return route, would break the requirement.
 
@@ -1424,6 +1435,19 @@ M4 landing sits off the M4 track grid and blocks two tracks. With straps every
 2.16 um those landings took a third of the M4 tracks east of the SRAMs, where
 the router left most of its violations (``bagot_iotlb_route_13``), so global
 routing keeps 30% of M4 for them.
+
+The rows in a channel between two macros (the 10 um SRAM pin channels and
+the gaps beside the partitions) are fed only by the M5 straps inside it.
+With one ``VDD`` strap in the tag channel of bank 1, the far ends of its rows
+hung on 5 um of M1 and M2 rail and gave the top's worst drop, 1.54%
+(run ``bagot_iotlb_route_23``). The phase of the M5 pattern is therefore set
+from the macro positions, so that every such channel holds two straps of
+each rail. The straps stop 1.07 um from a macro, so the rows keep 1.2 um
+from a macro's top and bottom edges, where their first rail still meets the
+straps' ends. Once the grid is built the flow stops if a channel holds fewer
+than two straps of a rail, or if any point of a row's rail lies more than
+3.5 um from a via stack (the pitch of 5.4 um leaves 2.7 um at most in the
+open rows).
 
 SRAM power for the analysis is 3 mW for each 256x64 and 5 mW for each
 256x128, 64 mW in all and 32 mW for each bank. A data SRAM draws about

@@ -17,8 +17,12 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
-export MACRO_ROWS_HALO_Y   = 1
+# The M5 straps stop 1.07 um from a macro, so at 1 um the rail of the row next to a macro's top or
+# bottom edge got no via and was fed along 8 to 19 um of rail (pdn_check.tcl on the first tree
+# stage of bagot_iotlb_route_24). At 1.2 um that rail lies under the straps' ends.
+export MACRO_ROWS_HALO_Y   = 1.2
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/pdn_check.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
@@ -39,5 +43,8 @@ export MAX_ROUTING_LAYER    = M7
 # placed. The pattern takes the first stages of the iotlb_sync instances and none of the
 # stage1_* pipeline registers of the banks and the scoreboard.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# The crossbar's return registers stand at the partitions' core_rsp_ pins.
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/return_registers.tcl
 export SCAN_MAX_LENGTH               = 300
 export SCAN_SYNC_FIRST_STAGE         = *sync*.stage1*

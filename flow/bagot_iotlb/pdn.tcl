@@ -13,7 +13,52 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The M5 straps stand every 20 rows, as in the partitions. Every strap drops a via stack onto
 # each rail, and at a pitch of 2.16 um their M4 landings took 35% of the M4 tracks in the centre
 # band, which global routing barely counts (bagot_iotlb_route_13).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+
+# M5 PHASE
+# The rows in a channel between two macros draw their current from the M5 straps inside it
+# alone. With one strap of a rail there, the far ends of the rows hang on 5 um of M1 and M2
+# rail, and the worst VDD drop of the top sat at such an end (bagot_iotlb_route_23). The phase
+# of the straps is chosen so that every channel holds two straps of each rail, as far from its
+# edges as it can. The grid cuts a strap within the macro halo plus one spacing of a macro.
+source [file join [file dirname [info script]] channels.tcl]
+set block [ord::get_db_block]
+set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set halo 1.0
+set keep_out [expr {$halo + $m5_spacing}]
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+set channels [macro_channels $block 13.0]
+if {[llength $channels] == 0} {
+  utl::error FLW 1030 "no channel between macros found for the M5 phase"
+}
+
+set m5_offset ""
+set best_margin -1.0
+for {set step 0} {$step < 450} {incr step} {
+  set offset [expr {$step * 0.012}]
+  set margin 1e9
+  foreach channel $channels {
+    lassign $channel left right
+    set low [expr {$left + $keep_out}]
+    set high [expr {$right - $keep_out}]
+    set first [expr {$core_left + $offset - $m5_width / 2.0}]
+    set first [expr {$first + ceil(($low - $first) / $m5_pitch - 1e-9) * $m5_pitch}]
+    set last [expr {$first + $m5_pitch + $pair_width}]
+    set margin [expr {min($margin, $first - $low, $high - $last)}]
+  }
+  if {$margin > $best_margin + 1e-9} {
+    set best_margin $margin
+    set m5_offset $offset
+  }
+}
+if {$best_margin < 0} {
+  utl::error FLW 1031 "no M5 phase gives every channel two straps of each rail"
+}
+utl::info FLW 1032 [format "M5 straps at offset %.3f um: two of each rail in each of %d channels, %.2f um from their edges" \
+  $m5_offset [llength $channels] $best_margin]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4

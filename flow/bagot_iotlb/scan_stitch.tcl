@@ -1,3 +1,7 @@
+# The return registers move to their partition pins first, so that their chains are stitched
+# where they will stand.
+source [file join [file dirname [info script]] return_registers.tcl]
+
 set block [ord::get_db_block]
 set max_length $::env(SCAN_MAX_LENGTH)
 set first_stage_pattern $::env(SCAN_SYNC_FIRST_STAGE)
