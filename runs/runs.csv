@@ -84,3 +84,7 @@ bagot_iotlb_route_22_eco,bagot_iotlb,ECO (hold alone),-0.1222,,-0.0178,0,2193,,,
 bagot_iotlb_route_22_signoff,bagot_iotlb,sign-off,-0.13925,,-0.13142,0,0,9860.3,,router's database; SIGNOFF FAIL 24 passed; ir 1.535% VDD; levels (partition GDS written again after its sign-off; passes after the partition signed off again); open slack clocks (slew 119.0 ps TT) electrical (677 slew) record; port skew passes; shift setup passes with the committed constraints; flat func -218.5/-24.7 and test modes -141.6 ps hold; hold share 6.78%
 bagot_iotlb_route_23_eco,bagot_iotlb,ECO (func and test-mode hold; full route),-0.1416,,0.0021,0,0,,,on route_22's router database at commit 7870b3a; own flow constraints read on the extracted parasitics (setup -139.0 before); 1077 hold buffers (test modes 484 endpoints from -35.4 to +10.0 ps); every net routed again from its guides 29130/4457/3237/62/7/3/2/2/0 in 39.0 min (32.1 GB); kept (FLW-1023)
 bagot_iotlb_route_23_signoff,bagot_iotlb,sign-off,-0.14163,,-0.13134,0,0,9970.2,,SIGNOFF FAIL 24 passed; levels failed (partition signed off beside it) and passes after; open slack (hold inside met in every mode; cluster inputs from the ideal edge; 220 cluster outputs in test modes -101.9) clocks (slew 117.5 ps TT) electrical (659 slew) ir (1.538% VDD) record; flat func -211.1/-4.1 and test modes -112.0 SS/-92.4 FF (input ports); hold share 7.81%; scan flush 104 chains; hand-off passes
+bagot_iotlb_route_24_first,bagot_iotlb,clock tree (stopped),,,,,,,,M5 phase from the macro channels at commit 56de6ca with rows 1.0 um from macros; pdn_check rail test found 9 rails beside macro top and bottom edges without a via stack; stopped for MACRO_ROWS_HALO_Y 1.2
+bagot_iotlb_route_24_grt,bagot_iotlb,global route,-0.0252,,-0.0190,0,,,,M5 two straps per channel; rows 1.2 um from macro edges; return registers at the partition pins; tree stage -112.6 ps after repair; 7816 hold buffers
+bagot_iotlb_route_24_eco,bagot_iotlb,ECO (func and test-mode hold; full route),-0.0769,,0.0047,0,0,,,before -67.0 ps SS / -30.9 ps FF hold; 357 cells; full route 0 violations; kept
+bagot_iotlb_route_24_signoff,bagot_iotlb,sign-off,-0.076871,,-0.13187,0,0,9724.1,,SIGNOFF FAIL 25 passed; ir passes (VDD 1.385% VSS 1.242%; failed only on its stale pending row); flat func -76.9 SS and FF passes; worse: clk_core spread 216.3 ps; port skew 85.7 ps; clock slew 144.4 ps TT; shift hold -17.6 ps on 5 inputs; flat test modes -150.4/-117.0; hold share 6.55%

@@ -10,9 +10,9 @@ page-table walker outside. A first write to a clean page sets the dirty bit of b
 descriptors by compare-and-swap before the write is answered. The block also carries the
 read-data network's 512-bit bus from west to east with a fixed latency of two core cycles.
 
-<img src="runs/bagot_iotlb_route_23.png" width="480" alt="routed top">
+<img src="runs/bagot_iotlb_route_24.png" width="480" alt="routed top">
 
-The picture is the detailed route of the top in run `bagot_iotlb_route_23`: partitions at the
+The picture is the detailed route of the top in run `bagot_iotlb_route_24`: partitions at the
 north and south edges, the two banks' SRAMs between them, standard cells in the centre band and
 the east strip, and the pass-through's wires across the die on M6.
 
@@ -23,19 +23,16 @@ core reset starts now returns the register or an error, never 0 without one
 (`cas_retry_count`). The outlines are those of the specification (section RTL freeze), which the
 locked limits hold as die-area goals: the partition's core is 79.596 x 71.01 um and the top's
 435.24 x 217.62 um. `make` takes both levels from an empty build folder to GDS (runs
-`iotlb_port_route_05` and `bagot_iotlb_route_22`, whose router database the ECO of
-`bagot_iotlb_route_23` takes to the current layout). The partition's full sign-off gives SIGNOFF
+`iotlb_port_route_05` and `bagot_iotlb_route_24`). The partition's full sign-off gives SIGNOFF
 PASS. The top's sign-off passes equivalence with the synthesized netlist and with the RTL,
-gate-level simulation, power, LVS, routing, DRC, the constraint checks and the port-register
-skew, and hold inside the top in every mode and corner. It fails on setup (-141.6 ps at SS),
-hold on the cluster inputs counted from the ideal edge (-131.3 ps at SS), the cluster outputs
-in shift and capture (up to -101.9 ps, those that the test-mode repair leaves out for their func
-setup), clock slew at TT, 659 slew violations and IR drop on VDD (1.538% against the top's 1.5%).
-The shift and capture constraints time the registers behind the clock gates. The top's ECO
-repairs func and then test-mode hold and routes every net again from its guides, since a route
-of the changed nets alone did not converge. Flat timing still finds test-mode hold misses on
-the tester-interface inputs, counted from the mean over every register, and inside the
-partitions at FF.
+gate-level simulation, power, IR drop (1.385% on VDD against the top's 1.5%), LVS, routing, DRC
+and the constraint checks. Every channel between macros holds two M5 straps of each rail, and the
+crossbar's return registers stand at the partitions' pins. It fails on setup (-76.9 ps at SS),
+hold on the cluster inputs counted from the ideal edge (-131.9 ps at SS), the cluster outputs in
+shift and capture (up to -105.4 ps), five tester-interface inputs in shift and capture
+(-17.6 ps), the `clk_core` port-register skew at SS, clock slew at TT and 359 slew violations.
+Flat timing reads func setup -76.9 ps at SS and passes func at FF; it still finds test-mode hold
+misses.
 What is open stands in `signoff/pending` with its figure.
 
 Targets and results
@@ -55,20 +52,20 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition utilization | 58% | 57.5% placed, 63.9% routed | `iotlb_port_place_03`, `iotlb_port_route_02` |
 | top utilization | 52% | 51.8% placed in 435.2 x 217.6 um | `bagot_iotlb_place_10` |
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_05` |
-| top setup / hold slack, all modes and corners | 0 | sign-off: -141.6 ps setup at SS; hold -131.3 ps at SS on the cluster inputs from the ideal edge, up to -101.9 ps on 220 cluster outputs in shift and capture, met inside the top; flat: -211.1 ps setup and -4.1 ps hold at FF in func, -112.0 ps hold at SS in shift and capture (input ports) | `bagot_iotlb_route_23` |
+| top setup / hold slack, all modes and corners | 0 | sign-off: -76.9 ps setup at SS; hold -131.9 ps at SS on the cluster inputs from the ideal edge, up to -105.4 ps on 220 cluster outputs and -17.6 ps on 5 inputs in shift and capture; flat: -76.9 ps setup at SS, func hold met at FF, -150.4 ps hold at SS in shift and capture | `bagot_iotlb_route_24` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -62.8 ps at SS / -16.5 ps at FF with the closing full route (17 edges over capacity) | `bagot_iotlb_route_22` |
-| top setup / hold routed | 0 | after the ECO: -141.6 ps at SS (361 endpoints) / +2.1 ps at FF, 659 slew violations (OpenRCX, the ECO's reading); before it -139.0 ps / -17.8 ps (126) | `bagot_iotlb_route_23` |
+| top setup / hold at global route | 0 | -25.2 ps at SS / -19.0 ps at FF, no overflow | `bagot_iotlb_route_24` |
+| top setup / hold routed | 0 | after the ECO: -76.9 ps at SS (189 endpoints) / +4.7 ps at FF, 359 slew violations (OpenRCX, the ECO's reading); before it -67.0 ps / -30.9 ps (90) | `bagot_iotlb_route_24` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20; the survivor (bit 1 of the fill unit's drain count inverted on its decrement) still reaches 0 after four cycles, so no output differs, which the tool did not prove | sign-off `mutants` |
 | mutants caught in the partition, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 with the partition's own bench, 26 of 30 / 17 of 20 by the top's bench alone, which binds at a release | sign-off `mutants`, `iotlb_port_mutants_02` |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 7.81% (10,246 cells), own checks on the routed databases | `iotlb_port_route_05`, `bagot_iotlb_route_23` |
-| clk_core insertion and skew | 600 ps / 100 ps | routed, flat at SS: flops 533 to 647 ps (114 ps apart), SRAMs 42 to 77 ps ahead of their registers, 138 ps with SRAMs; 114 ps at FF | `bagot_iotlb_route_23` |
-| port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.3 to 327.8 ps, skew 11.4 ps (10.2 ps at FF) | `bagot_iotlb_route_23` |
-| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_05`, `bagot_iotlb_route_23` |
-| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.538% on VDD (10.8 mV) at the top against its 1.5%, VSS within it (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_23` |
-| DRC / LVS of the top | clean | router 0 violations, the kit's deck finds nothing beyond stock-block rules, LVS passes (sign-off) | `bagot_iotlb_route_23` |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.84% / 6.55% (8,595 cells), own checks on the routed databases | `iotlb_port_route_05`, `bagot_iotlb_route_24` |
+| clk_core insertion and skew | 600 ps / 100 ps | routed, flat at SS: flops 509 to 725 ps (216 ps apart), SRAMs 32 to 158 ps ahead of their registers, 222 ps with SRAMs | `bagot_iotlb_route_24` |
+| port clock insertion and skew | 350 ps / 80 ps | flat at SS: mean 327.5 to 327.8 ps, skew 11.4 ps | `bagot_iotlb_route_24` |
+| SLVT share | at most 35% | 0.1% in the routed partition, none in the routed top | `iotlb_port_route_05`, `bagot_iotlb_route_24` |
+| static IR drop | 2% per rail, 0.5% of it in the partition | 0.43% in the partition; 1.385% on VDD (9.7 mV) and 1.242% on VSS at the top against its 1.5% (sign-off, ideal supplies at the M9 pins) | `iotlb_port_route_01`, `bagot_iotlb_route_24` |
+| DRC / LVS of the top | clean | router 0 violations, the kit's deck finds nothing beyond stock-block rules, LVS passes (sign-off) | `bagot_iotlb_route_24` |
 
 Building and testing
 --------------------
