@@ -454,17 +454,17 @@ budgeted at 5 ns maximum and 0 minimum from the test clock's mean arrival
        (``bagot_iotlb_place_04``)
 
 All 104 chains were flushed through the top's ports on the routed
-databases (``bagot_iotlb_route_23``), 0 bits wrong. The chain lengths
+databases (``bagot_iotlb_route_24``), 0 bits wrong. The chain lengths
 of the frozen RTL are not recorded. The top's chains are ordered by falling
 clock arrival after the tree (``bagot_iotlb_cts_09``), and every shift then
 runs from a later leaf into an earlier one.
 
 Hold in the test modes is not met at every port yet (see Open items). In
 shift and capture 220 of the outputs that the partitions drive miss their
-zero minimum output delay by up to 102 ps at FF, because the port trees
+zero minimum output delay by up to 105 ps, because the port trees
 arrive ahead of the core tree's mean that the budget counts from, and their
-hold repair would cost their func setup at SS (``bagot_iotlb_route_23``).
-These outputs can therefore change up to 102 ps sooner after the test clock
+hold repair would cost their func setup at SS (``bagot_iotlb_route_24``).
+These outputs can therefore change up to 105 ps sooner after the test clock
 edge than the budget allows. Counted from the test clock's mean over every
 register, the partitions' included, as flat timing counts it, the data
 inputs into the fill unit and the read-data network miss their zero minimum
@@ -655,7 +655,7 @@ Read back so far
        through the kit's gate, and 6,906 of the 10,229 register clock pins
        had no clock. The constraints now hold both at the scan flops and
        the partitions' pins and leave the gates' test enables free.
-   * - top, routed (``bagot_iotlb_route_23``), with its SPEF
+   * - top, routed (``bagot_iotlb_route_24``), with its SPEF
      - ``make handoff``: every view, and the nine read-back sessions of
        each level
      - every session passes. The read-back does not judge slack, and the
@@ -666,8 +666,7 @@ Open items
 
 The block is not signed off yet. The partition passes its full sign-off
 (``iotlb_port_route_05``). The top misses the rows below, as listed in
-``signoff/pending``, on the layout of ``bagot_iotlb_route_23`` (the ECO's
-database on the router's database of ``bagot_iotlb_route_22``).
+``signoff/pending``, on the layout of ``bagot_iotlb_route_24``.
 
 .. list-table::
    :header-rows: 1
@@ -675,33 +674,30 @@ database on the router's database of ``bagot_iotlb_route_22``).
    * - row
      - what is open
    * - ``clock_report``
-     - ``clk_core`` fails at SS. The latest flop is at 647.2 ps against
-       600 ps, the flops are 114.1 ps apart against 65 ps, 138.1 ps with the
+     - ``clk_core`` fails at SS. The latest flop is at 724.8 ps against
+       600 ps, the flops are 216.3 ps apart against 65 ps, 222.2 ps with the
        SRAMs against 100 ps, and the SRAMs lead their input registers by
-       41.8 to 76.6 ps against 35 ps (SRAM figures are estimates). The port
+       31.8 to 157.9 ps against 35 ps (SRAM figures are estimates). The port
        trees and ``clk_apb`` pass.
    * - ``flat_timing``
-     - Fails in all six mode and corner sessions, with ``func`` setup
-       -211.1 ps at SS, ``func`` hold -4.1 ps at FF (the partitions'
-       ``core_req`` registers into the crossbar), and ``shift`` and
-       ``capture`` hold -112.0 ps at SS and -92.4 ps at FF, on the data
-       inputs counted from the mean over every register and, at FF, inside
-       the partitions' FIFOs by up to 12.9 ps.
+     - Fails in five of the six mode and corner sessions, with ``func``
+       setup -76.9 ps at SS (``func`` at FF passes), and ``shift`` and
+       ``capture`` hold -150.4 ps at SS and -117.0 ps at FF, on the data
+       inputs counted from the mean over every register and at the
+       partitions' boundary.
    * - ``bagot_iotlb:slack``
-     - Setup -141.6 ps at SS, hold -131.3 ps at SS on the cluster inputs
-       counted from the ideal edge (see ``top_port_budget``), and 220
-       cluster outputs up to 101.9 ps short of their zero minimum output
-       delay in shift and capture. Hold inside the top is met in every mode
-       and corner.
+     - Setup -76.9 ps at SS, hold -131.9 ps at SS on the cluster inputs
+       counted from the ideal edge (see ``top_port_budget``), 220 cluster
+       outputs up to 105.4 ps short of their zero minimum output delay in
+       shift and capture, and 5 ``walk_fill_data`` inputs 17.6 ps short of
+       hold in shift and capture. Func hold inside the top is met.
    * - ``bagot_iotlb:electrical``
-     - 659 pins over the 320 ps slew limit at SS and 3 over the capacitance
+     - 359 pins over the 320 ps slew limit at SS and 1 over the capacitance
        limit.
    * - ``bagot_iotlb:clocks``
-     - Clock slew up to 117.5 ps against 60 ps at TT on 107 register clock
-       pins.
-   * - ``bagot_iotlb:ir``
-     - Static drop on VDD 1.538% against the top's 1.5%, at the east end of
-       the cell rows between bank 1's tag SRAM columns.
+     - Clock slew up to 144.4 ps against 60 ps at TT on 19 register clock
+       pins, and the ``clk_core`` port registers 85.7 ps from their mean at
+       SS against 62.5 ps.
    * - ``bagot_iotlb:record``
      - The top has no row of sign-off figures yet. It gets one once a routed
        top's timing settles.
