@@ -667,8 +667,10 @@ Open items
 The block is not signed off yet. The partition passes its full sign-off
 (``iotlb_port_route_05``). The top misses the rows below, as listed in
 ``signoff/pending``. The flat timing and clock figures are those of the
-latest layout, ``bagot_iotlb_route_25``, whose sign-off did not finish, and
-the sign-off's figures are those of ``bagot_iotlb_route_24``.
+latest routed layout, ``bagot_iotlb_route_25``, whose sign-off did not finish,
+and the sign-off's figures are those of ``bagot_iotlb_route_24``. The flow
+now builds the tree of ``bagot_iotlb_route_26``, which has been taken to
+global routing only.
 
 .. list-table::
    :header-rows: 1

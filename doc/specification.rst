@@ -1512,7 +1512,10 @@ area, or a leaf buffer far from the registers that stay on it after a long
 leaf is cut into runs. A tree net whose clock slew at a branch exceeds 100 ps
 at SS therefore has its farther branches moved to a copy of its driver placed
 among them, and a leaf buffer more than 20 um from its remaining run moves to
-that run.
+that run. The slew for that check is read on a global route of the tree, since
+the placement estimate gives a wide leaf net less than half of its routed wire
+delay. The tree is routed again after each round of copies until no net is
+over the limit.
 
 The partitions' ``clk_core`` pins sit at the west ends of their inner edges.
 They are fed by a trunk of buffers about 60 um apart along the centre band,

@@ -94,3 +94,5 @@ bagot_iotlb_route_25_eco2,bagot_iotlb,second ECO (changed nets routed),-0.0688,,
 bagot_iotlb_route_25_signoff,bagot_iotlb,sign-off (not finished),,,,,,,,rtl item passed; stopped when the machine holding the databases was replaced; no other item read
 iotlb_port_route_05_rebuild,iotlb_port,sign-off,0.012814,,0.006706,0,0,3587.1,25242,commit 4046045 from an empty build folder on a new machine (port to GDS in about 58 min at 6 threads beside other runs); SIGNOFF PASS 28 passed with the same figures as iotlb_port_route_05; hold share and SLVT share pass
 bagot_iotlb_route_25_rebuild,bagot_iotlb,detailed route (stopped),-0.0140,,-0.0047,0,,,,commit 4046045 from an empty build folder on a new machine; tree stage and global route equal to route_25 (8009 hold buffers; -14.0/-4.7 ps); router round 0 25054 as route_25; tree stage 60 min and global route 35 min on this machine; stopped in round 1 at the end of the session
+bagot_iotlb_route_25_rebuild2,bagot_iotlb,first ECO (stopped),-0.0140,,-0.0047,0,0,,,commit cb7ebe5 from an empty build folder on a new machine; tree stage (8009 hold buffers); global route and detailed route (25054/4164/2800/134/0) equal to route_25; tree stage 59 min; global route 35 min; detailed route 67 min at 14 threads; clock arrivals dumped on the estimate; the global route and the extraction (bagot_iotlb_route_26.rst); first ECO stopped for route_26
+bagot_iotlb_route_26_grt,bagot_iotlb,global route (stopped),-0.0140,,-0.0071,0,,,,route_25's placed top; the wide-net split reads clock slew on global routes of the tree; four splits (route_25's three and clknet_4_12 with 24 loads at 122.9 ps); 8047 hold buffers (5.93%); on global routes of the finished tree the latest top register 723.7 ps against route_25's 734.2 and the 99th percentile 712.1 against 726.9 (late at SS with 5% derate); not detailed routed

@@ -39,6 +39,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_A
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clustering_unbalance_ratio 0.8
 export TOP_SDC                = $(TOP_FLOW)/flow.sdc
 
+# Clock wires are read on global routes (global_route) or on the placement estimate (placement)
+# while the tree is balanced.
+export TOP_CLOCK_WIRES        = global_route
+export TOP_ROUTING_LAYERS     = MIN_ROUTING_LAYER $(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER $(MIN_CLK_ROUTING_LAYER) \
+                               MAX_ROUTING_LAYER $(MAX_ROUTING_LAYER)
+
 # Mean clk_core insertion inside a partition at SS, from the routed partition's view (245 to 264 ps), in ps
 export PORT_CORE_INSERTION = 255
 

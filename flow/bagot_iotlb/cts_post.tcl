@@ -107,48 +107,75 @@ proc far_group {driver loads} {
   return [lindex $groups 1]
 }
 
-set wide_slew 100.0
-set wide_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} continue
-  if {[llength [tree_loads $net]] >= 4} { lappend wide_nets $net }
+# The clock slew is read on global routes of the tree. On route_25's placed top the estimate gave
+# the widest leaf net 21.0 ps of wire and 91.6 ps of slew, below the limit, and its global route
+# 44.5 ps and 144.6 ps. The latest register came 52 ps later on the global routes than on the
+# estimate, and 64 ps later once detailed routed. Each round routes the tree again and splits
+# every net over the limit, until none is left.
+proc route_tree {} {
+  foreach {name layer} $::env(TOP_ROUTING_LAYERS) {
+    set ::env($name) $layer
+  }
+  source $::env(TOP_REPO)/flow/bagot_iotlb/grt_layers.tcl
+  global_route -congestion_iterations 10 -allow_congestion
+  estimate_parasitics -global_routing
 }
-set wide_count 0
-while {[llength $wide_nets] && $wide_count < 40} {
-  set net [lindex $wide_nets 0]
-  set wide_nets [lrange $wide_nets 1 end]
-  set loads [tree_loads $net]
-  if {[llength $loads] < 4} continue
-  set worst [tcl::mathfunc::max {*}[lmap iterm $loads {pin_slew $iterm}]]
-  if {$worst <= $wide_slew} continue
-  set driver [net_driver $net]
-  set far [far_group $driver $loads]
-  if {[llength $far] == 0} continue
 
-  set inst [$driver getInst]
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_wide$wide_count"]
-  lassign [centre $far] cx cy
-  $copy setLocation [expr {round($cx * $::dbu)}] [expr {round($cy * $::dbu)}]
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block "[$net getName]_wide$wide_count"]
-  $copy_net setSigType CLOCK
-  [clock_input $copy] connect [[clock_input $inst] getNet]
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+set wide_slew 100.0
+set wide_count 0
+set on_routes [expr {$::env(TOP_CLOCK_WIRES) eq "global_route"}]
+for {set round 0} {$round < 4 && $wide_count < 40} {incr round} {
+  if {$on_routes} {
+    route_tree
   }
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $copy_net
+  set wide_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [tree_loads $net]] >= 4} { lappend wide_nets $net }
   }
-  utl::info FLW 1043 [format "%s: %d loads, clock slew %.1f ps at SS, %d moved to a copy of its driver at (%.1f, %.1f)." \
-    [$net getName] [llength $loads] $worst [llength $far] $cx $cy]
-  incr wide_count
-  global_connect
-  estimate_parasitics -placement
-  lappend wide_nets $net $copy_net
+  set round_count 0
+  while {[llength $wide_nets] && $wide_count < 40} {
+    set net [lindex $wide_nets 0]
+    set wide_nets [lrange $wide_nets 1 end]
+    set loads [tree_loads $net]
+    if {[llength $loads] < 4} continue
+    set worst [tcl::mathfunc::max {*}[lmap iterm $loads {pin_slew $iterm}]]
+    if {$worst <= $wide_slew} continue
+    set driver [net_driver $net]
+    set far [far_group $driver $loads]
+    if {[llength $far] == 0} continue
+
+    set inst [$driver getInst]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_wide$wide_count"]
+    lassign [centre $far] cx cy
+    $copy setLocation [expr {round($cx * $::dbu)}] [expr {round($cy * $::dbu)}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block "[$net getName]_wide$wide_count"]
+    $copy_net setSigType CLOCK
+    [clock_input $copy] connect [[clock_input $inst] getNet]
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    utl::info FLW 1043 [format "%s: %d loads, clock slew %.1f ps at SS, %d moved to a copy of its driver at (%.1f, %.1f)." \
+      [$net getName] [llength $loads] $worst [llength $far] $cx $cy]
+    incr wide_count
+    incr round_count
+    global_connect
+    # On routes the next round reads the new nets, and the rest of this round's readings stand.
+    if {!$on_routes} {
+      estimate_parasitics -placement
+      lappend wide_nets $net $copy_net
+    }
+  }
+  if {!$on_routes || $round_count == 0} break
 }
+estimate_parasitics -placement
 utl::info FLW 1044 "$wide_count copies of tree buffers for wide tree nets."
 
 # SRAM CLOCKS
@@ -916,6 +943,17 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == iotlb_port" *]
   regexp {(\d)/clk_port$} [get_full_name $pin] -> index
   set clock clk_port$index
   utl::info FLW 973 [format "%s: pin at %.1f ps at SS." [get_full_name $pin] [pin_arrival [get_full_name $pin] $clock]]
+}
+
+# Register clocks on global routes of the finished tree, for the record
+if {$on_routes} {
+  route_tree
+  set times [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]
+  set times [lsort -real $times]
+  utl::info FLW 1046 [format "clk_core registers on global routes at SS: %.1f to %.1f ps, 1st to 99th percentile %.1f to %.1f ps, %d registers." \
+    [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 100}]] \
+    [lindex $times [expr {[llength $times] * 99 / 100}]] [llength $times]]
+  estimate_parasitics -placement
 }
 
 source $::env(TOP_REPO)/flow/bagot_iotlb/scan_order.tcl

@@ -24,7 +24,9 @@ core reset starts now returns the register or an error, never 0 without one
 locked limits hold as die-area goals: the partition's core is 79.596 x 71.01 um and the top's
 435.24 x 217.62 um. `make` takes both levels from an empty build folder to GDS (runs
 `iotlb_port_route_05` and `bagot_iotlb_route_24`); route_25's rebuild from an empty folder gave
-the same figures as far as the top's detailed route, where it was stopped. The latest layout of the top,
+the same figures as far as the top's detailed route, and a second rebuild as far as its first ECO.
+`make` now runs the tree stage of `bagot_iotlb_route_26`, which splits wide clock nets on global
+routes of the tree, and that run was taken to global routing only. The latest routed layout of the top,
 `bagot_iotlb_route_25`, is route_24's placed top with a reworked `clk_core` tree and a second ECO.
 Its flow, flat timing and clock tree figures were read, but its sign-off did not finish, so the
 top's sign-off figures below are route_24's. The partition's full sign-off gives SIGNOFF PASS.
@@ -58,7 +60,7 @@ with 5% derate and the setup uncertainty, before the clock tree.
 | partition setup / hold slack, all modes and corners | 0 | +12.8 ps / +6.7 ps (sign-off) | `iotlb_port_route_05` |
 | top setup / hold slack, all modes and corners | 0 | sign-off: -76.9 ps setup at SS; hold -131.9 ps at SS on the cluster inputs from the ideal edge, up to -105.4 ps on 220 cluster outputs and -17.6 ps on 5 inputs in shift and capture; flat (route_25): -68.8 ps setup at SS, func hold met at FF, -118.4 ps hold at SS in shift and capture | `bagot_iotlb_route_24`, `bagot_iotlb_route_25` |
 | top placed WNS, clk_core | -62 ps | -9.8 ps at placement density 0.38 (+1.3 ps at 0.45) | `bagot_iotlb_place_10`, `bagot_iotlb_place_08` |
-| top setup / hold at global route | 0 | -14.0 ps at SS / -1.0 ps at FF, no overflow | `bagot_iotlb_route_25` |
+| top setup / hold at global route | 0 | -14.0 ps at SS / -7.1 ps at FF (the stage's last reading), no overflow | `bagot_iotlb_route_26` |
 | top setup / hold routed | 0 | after the second ECO: -68.8 ps at SS (135 endpoints) / +2.0 ps at FF, 348 slew violations (OpenRCX, the ECO's reading); before the first -77.8 ps / -15.4 ps (152) | `bagot_iotlb_route_25` |
 | scan chains | at most 300 flops | partition 183 to 261, top 69 to 255; all 104 flush | `bagot_iotlb_place_04` |
 | RTL line and branch coverage | 90% | top 99.9% / 99.8% (the APB fault counter's saturation is not reached), partition 100% / 100% | sign-off `coverage` in CI |
